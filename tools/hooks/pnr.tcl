@@ -1,0 +1,2 @@
+# repair_design leaves the nets of ports under case analysis unbuffered unless told
+set repair_design_options {-case_ports}
