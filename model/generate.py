@@ -1,0 +1,824 @@
+import argparse
+import copy
+import os
+
+import numpy as np
+
+from model import fields
+from model.engine import Engine
+from model.script import (Script, NO_SLOT, RESET_CORE, RESET_RING, LOCK_LOSS, LOCK_PULSE)
+from model.sparse import compress, random_dense, activation_words
+from model.tile import Tile, UnknownRead
+
+TILE_ID = 1
+ALL_TILES = 0xF
+
+TILE_STATUS = 1
+TILE_CLEAR = 2
+HEAD_STATUS = 0
+HEAD_DIVIDER = 1
+HEAD_BYPASS = 2
+HEAD_APPLY = 3
+HEAD_CLEAR = 4
+HEAD_DRIVE = 5
+
+
+class Builder:
+    def __init__(self, script, rng, tile_mask):
+        self.script = script
+        self.rng = rng
+        self.tile_mask = tile_mask
+
+    def load(self, kind, bank, address, words, tile_mask=None, trailing=()):
+        mask = self.tile_mask if tile_mask is None else tile_mask
+        header = fields.load_header(kind, bank, address, tile_mask=mask)
+        self.script.packet([header] + list(words) + list(trailing))
+
+    def weight_set(self, n, blocks, bank, base, mask_address, tile_mask=None):
+        dense = random_dense(self.rng, n, blocks)
+        weights = compress(dense, n)
+        self.install(weights, bank, base, mask_address, tile_mask)
+        return weights
+
+    def install(self, weights, bank, base, mask_address, tile_mask=None):
+        self.load(fields.KIND_WEIGHT, bank, base, weights.weight_words, tile_mask)
+        self.load(fields.KIND_POSITION, bank, base, weights.position_words, tile_mask)
+        self.load(fields.KIND_POSITION, bank, mask_address, [weights.mask], tile_mask)
+
+    def vectors(self, bank, first_slot, count, tile_mask=None, low=-128, high=128):
+        words = []
+        for _ in range(count):
+            vector = self.rng.integers(low, high, size=1024)
+            words.extend(activation_words(vector))
+        self.load(fields.KIND_ACTIVATION, bank, 64 * first_slot, words, tile_mask)
+
+    def run(self, tile_mask=None, trailing=(), **settings):
+        mask = self.tile_mask if tile_mask is None else tile_mask
+        values = dict(wp_bank=0, base=0, mask_address=255, n=1, act_bank=0, first_slot=0,
+                      vectors=1, acc_bank=0, acc_base=0, acc_stride=4, accumulate=0)
+        values.update(settings)
+        header = fields.run_header(tile_mask=mask, **values)
+        self.script.packet([header] + list(trailing))
+
+    def fill(self, acc_bank, first, words, **settings):
+        for address in range(first, first + words, 8):
+            self.run(vectors=2, acc_bank=acc_bank, acc_base=address % 256, acc_stride=4,
+                     **settings)
+
+    def drain(self, bank, address, count, tag=0, tile_mask=None, trailing=()):
+        mask = self.tile_mask if tile_mask is None else tile_mask
+        header = fields.drain_header(bank, address, count, tile_mask=mask, tag=tag)
+        self.script.packet([header] + list(trailing))
+
+    def fence(self, tag=0, tile_mask=None, trailing=()):
+        mask = self.tile_mask if tile_mask is None else tile_mask
+        self.script.packet([fields.fence_header(tile_mask=mask, tag=tag)] + list(trailing))
+
+    def junk(self, count):
+        return [int(self.rng.integers(0, 1 << 62)) << 64 | 0x1F1 for _ in range(count)]
+
+
+def tile_status_check(script, tile, mask=0x3):
+    script.wait(60)
+    script.ring_read(tile.tile_id + 1, TILE_STATUS, tile.status(), mask)
+
+
+def tile_directed(rng):
+    tile = Tile(TILE_ID)
+    script = Script(tile, "model/generate.py tile_directed")
+    build = Builder(script, rng, 1 << TILE_ID)
+    node = TILE_ID + 1
+
+    # registers and pass-through frames
+    script.ring_read(node, 0, TILE_ID)
+    script.ring_read(node, 9, 0)
+    script.ring_write(node, 0, 0x3)
+    script.ring_read(node, 0, TILE_ID)
+    script.ring_read(6, 1, 0x5A, sent=0x5A)
+    script.ring_read(TILE_ID + 2, 1, 0xA5, sent=0xA5)
+    script.ring_read(node, TILE_CLEAR, 0)
+
+    # first set, two vectors, replace then accumulate twice
+    build.weight_set(4, 8, bank=0, base=0, mask_address=200)
+    build.vectors(0, 0, 4)
+    build.run(n=4, mask_address=200, vectors=2, acc_base=0, acc_stride=4)
+    build.drain(0, 0, 7, tag=0x11)
+    build.run(n=4, mask_address=200, vectors=2, first_slot=2, accumulate=1)
+    build.run(n=4, mask_address=200, vectors=2, first_slot=1, accumulate=1)
+    build.drain(0, 0, 7, tag=0x12)
+    build.fence(tag=0x13)
+    script.sync()
+
+    # drain stalled at the response port, then a run into the drained words
+    script.ready(0)
+    build.drain(0, 0, 7, tag=0x21)
+    build.run(n=4, mask_address=200, vectors=4, acc_base=0, acc_stride=4)
+    build.drain(0, 0, 15, tag=0x22)
+    script.wait(400)
+    script.ready(100)
+    script.sync()
+
+    # load bank 1 while bank 0 runs, then load bank 0 behind its run
+    build.weight_set(2, 20, bank=1, base=10, mask_address=9)
+    build.run(n=4, mask_address=200, vectors=4, acc_bank=1, acc_base=32, acc_stride=4)
+    build.vectors(1, 0, 1)
+    build.weight_set(8, 5, bank=0, base=0, mask_address=200)
+    build.run(wp_bank=1, base=10, mask_address=9, n=2, act_bank=1, vectors=1,
+              acc_bank=1, acc_base=48)
+    build.run(n=8, mask_address=200, vectors=3, first_slot=1, acc_bank=1, acc_base=64,
+              acc_stride=4)
+    build.drain(1, 32, 19, tag=0x31)
+    build.drain(1, 64, 11, tag=0x33)
+    build.fence(tag=0x32)
+
+    # single block vectors back to back, replace and accumulate
+    build.weight_set(1, 1, bank=1, base=100, mask_address=99)
+    build.run(wp_bank=1, base=100, mask_address=99, n=1, vectors=4, acc_base=100, acc_stride=4)
+    build.run(wp_bank=1, base=100, mask_address=99, n=1, vectors=4, acc_base=100, acc_stride=4,
+              accumulate=1)
+    build.run(wp_bank=1, base=100, mask_address=99, n=1, vectors=4, acc_base=100, acc_stride=4,
+              accumulate=1)
+    build.drain(0, 100, 15, tag=0x41)
+
+    # empty mask, accumulating then replacing
+    build.load(fields.KIND_POSITION, 1, 98, [0])
+    build.run(wp_bank=1, base=100, mask_address=98, n=3, vectors=2, acc_base=0, acc_stride=4,
+              accumulate=1)
+    build.drain(0, 0, 7, tag=0x51)
+    build.run(wp_bank=1, base=100, mask_address=98, n=3, vectors=2, acc_base=0, acc_stride=4)
+    build.drain(0, 0, 7, tag=0x52)
+
+    # address wrap on loads, drains and the accumulator
+    words = build.weight_set(4, 1, bank=1, base=0, mask_address=120)
+    build.load(fields.KIND_POSITION, 1, 254, words.position_words[:2] + words.position_words[2:])
+    build.load(fields.KIND_ACTIVATION, 0, 250, [int(w) for w in rng.integers(0, 1 << 62, 12)])
+    build.run(wp_bank=1, base=0, mask_address=120, n=4, vectors=2, acc_bank=0, acc_base=254,
+              acc_stride=4)
+    build.drain(0, 254, 7, tag=0x61)
+
+    # trailing beats, empty load, bad kind
+    build.fence(tag=0x71, trailing=build.junk(2))
+    build.drain(0, 0, 0, tag=0x72, trailing=build.junk(3))
+    build.load(fields.KIND_POSITION, 1, 120, [])
+    build.run(wp_bank=1, base=0, mask_address=120, n=4, vectors=1, acc_base=200,
+              trailing=build.junk(1))
+    build.drain(0, 200, 3, tag=0x73)
+    script.packet([fields.load_header(3, 0, 0, tile_mask=1 << TILE_ID)] + build.junk(4))
+    build.fence(tag=0x74)
+    script.sync()
+    tile_status_check(script, tile)
+    script.ring_write(node, TILE_CLEAR, 0x2)
+    script.wait(60)
+    tile.bad_command = False
+    script.ring_read(node, TILE_STATUS, tile.status(), 0x3)
+    script.ring_read(node, TILE_CLEAR, 0x2)
+    script.ring_write(node, TILE_CLEAR, 0x0)
+    script.wait(60)
+    script.ring_read(node, TILE_STATUS, tile.status(), 0x3)
+    build.fence(tag=0x75)
+    script.sync(20)
+    return script
+
+
+def tile_limits(rng):
+    tile = Tile(TILE_ID)
+    script = Script(tile, "model/generate.py tile_limits")
+    build = Builder(script, rng, 1 << TILE_ID)
+    node = TILE_ID + 1
+    build.vectors(0, 0, 4)
+
+    # largest legal sets at n = 1, 4 and 16
+    build.weight_set(1, 64, bank=0, base=192, mask_address=0)
+    build.run(base=192, mask_address=0, n=1, vectors=4, acc_base=0, acc_stride=4)
+    build.weight_set(4, 63, bank=1, base=4, mask_address=0)
+    build.run(wp_bank=1, base=4, mask_address=0, n=4, vectors=4, acc_base=16, acc_stride=4)
+    build.drain(0, 0, 31, tag=1)
+    build.weight_set(16, 15, bank=0, base=16, mask_address=0)
+    build.run(base=16, mask_address=0, n=16, vectors=4, acc_bank=1, acc_base=0, acc_stride=4)
+    build.drain(1, 0, 15, tag=2)
+    build.fence(tag=3)
+    script.sync()
+    tile_status_check(script, tile)
+
+    # one word over the limit, and each other reject rule
+    rejects = [
+        dict(wp_bank=1, base=5, mask_address=0, n=4),
+        dict(wp_bank=1, base=4, mask_address=200, n=4),
+        dict(wp_bank=0, base=16, mask_address=0, n=0),
+        dict(wp_bank=0, base=16, mask_address=0, n=17),
+        dict(wp_bank=0, base=16, mask_address=0, n=16, vectors=0),
+        dict(wp_bank=0, base=16, mask_address=0, n=16, first_slot=2, vectors=3),
+        dict(wp_bank=0, base=16, mask_address=0, n=16, first_slot=0, vectors=5),
+    ]
+    for settings in rejects:
+        build.run(acc_base=0, acc_stride=4, **settings)
+        build.fence(tag=0x10)
+        script.sync()
+        tile_status_check(script, tile)
+        script.ring_write(node, TILE_CLEAR, 0x1)
+        script.wait(60)
+        tile.run_rejected = False
+        tile_status_check(script, tile)
+        script.ring_write(node, TILE_CLEAR, 0x0)
+
+    # mask word inside the stored set
+    build.load(fields.KIND_POSITION, 0, 100, [tile.position[0].words[0]])
+    build.run(base=16, mask_address=100, n=16, vectors=1)
+    build.fence(tag=0x11)
+    script.sync()
+    tile_status_check(script, tile)
+    build.drain(0, 0, 31, tag=0x12)
+    build.drain(1, 0, 15, tag=0x13)
+    script.sync()
+    return script
+
+
+def random_traffic(script, build, rng, commands, tile_mask_choices, tags=True):
+    target = script.target
+    base_mask = build.tile_mask
+    installed = []
+
+    def accepted(header):
+        trial = copy.deepcopy(target)
+        try:
+            trial.packet([header])
+        except UnknownRead:
+            return False
+        return True
+
+    for _ in range(commands):
+        choice = rng.integers(0, 100)
+        mask = int(rng.choice(tile_mask_choices))
+        build.tile_mask = mask
+        if choice < 12 or not installed:
+            n = int(rng.integers(1, 17))
+            blocks = int(rng.integers(0, max(1, 40 // n) + 1))
+            base = int(rng.integers(0, 256 - n * blocks + 1))
+            spare = [a for a in range(256) if not base <= a < base + n * blocks]
+            mask_address = int(rng.choice(spare))
+            bank = int(rng.integers(0, 2))
+            if blocks:
+                build.weight_set(n, blocks, bank, base, mask_address)
+            else:
+                build.load(fields.KIND_POSITION, bank, mask_address, [0])
+            installed.append(dict(wp_bank=bank, base=base, mask_address=mask_address, n=n))
+        elif choice < 24:
+            bank = int(rng.integers(0, 2))
+            count = int(rng.integers(1, 33))
+            words = [int(w) << 64 | int(x) for w, x in
+                     zip(rng.integers(0, 1 << 62, count), rng.integers(0, 1 << 62, count))]
+            build.load(fields.KIND_ACTIVATION, bank, int(rng.integers(0, 256)), words)
+        elif choice < 60:
+            for _attempt in range(20):
+                settings = dict(installed[int(rng.integers(0, len(installed)))])
+                settings.update(
+                    act_bank=int(rng.integers(0, 2)), first_slot=int(rng.integers(0, 4)),
+                    vectors=int(rng.integers(1, 5)), acc_bank=int(rng.integers(0, 2)),
+                    acc_base=int(rng.integers(0, 256)), acc_stride=int(rng.choice([4, 8, 16, 64])),
+                    accumulate=int(rng.integers(0, 2)))
+                if rng.integers(0, 8):
+                    settings["vectors"] = min(settings["vectors"], 4 - settings["first_slot"])
+                else:
+                    settings["n"] = int(rng.choice([0, 17, settings["n"], settings["n"] + 1]))
+                if accepted(fields.run_header(tile_mask=mask, **settings)):
+                    build.run(**settings)
+                    break
+        elif choice < 82:
+            for _attempt in range(20):
+                bank = int(rng.integers(0, 2))
+                tiles = [tile for tile in getattr(target, "tiles", [target])
+                         if mask >> tile.tile_id & 1]
+                if not tiles:
+                    build.drain(bank, 0, 0)
+                    break
+                known = tiles[0].accumulator[bank].known
+                starts = [a for a in range(256) if known[a]]
+                if not starts:
+                    continue
+                address = int(rng.choice(starts))
+                count = int(rng.integers(0, 24))
+                while count and not accepted(fields.drain_header(bank, address, count, tile_mask=mask)):
+                    count -= 1
+                if accepted(fields.drain_header(bank, address, count, tile_mask=mask)):
+                    build.drain(bank, address, count,
+                                tag=int(rng.integers(0, 1 << 16)) if tags else 0,
+                                trailing=build.junk(int(rng.integers(0, 2))))
+                    break
+        elif choice < 94:
+            build.fence(tag=int(rng.integers(0, 1 << 16)), trailing=build.junk(int(rng.integers(0, 2))))
+        else:
+            build.load(fields.KIND_WEIGHT, int(rng.integers(0, 2)), int(rng.integers(0, 256)),
+                       [int(w) for w in rng.integers(0, 1 << 62, int(rng.integers(0, 8)))])
+    build.tile_mask = base_mask
+
+
+def tile_random(rng, seed):
+    tile = Tile(TILE_ID)
+    script = Script(tile, "model/generate.py tile_random")
+    build = Builder(script, rng, 1 << TILE_ID)
+    build.vectors(0, 0, 2)
+    build.vectors(1, 2, 2)
+    random_traffic(script, build, rng, 50, [1 << TILE_ID])
+    build.fence(tag=0xFFFF)
+    script.sync()
+    tile_status_check(script, tile)
+    return script
+
+
+def tile_reset_core(rng):
+    tile = Tile(TILE_ID)
+    script = Script(tile, "model/generate.py tile_reset_core")
+    build = Builder(script, rng, 1 << TILE_ID)
+    node = TILE_ID + 1
+
+    # traffic, with a rejected run to set a sticky bit
+    build.vectors(0, 0, 2)
+    build.weight_set(4, 16, bank=0, base=0, mask_address=255)
+    build.run(n=4, mask_address=255, vectors=2)
+    build.run(n=4, mask_address=255, vectors=3, first_slot=2)
+    build.drain(0, 0, 7, tag=1)
+    script.sync()
+    tile_status_check(script, tile)
+
+    # cut a load in its payload
+    build.run(n=4, mask_address=255, vectors=2, acc_base=40, accumulate=0)
+    build.drain(0, 40, 7, tag=2)
+    words = [int(w) for w in rng.integers(0, 1 << 62, 40)]
+    script.reset(RESET_CORE, 300, cut=[fields.load_header(2, 1, 0, tile_mask=1 << TILE_ID)] + words,
+                 ring_node=node, ring_address=TILE_STATUS, ring_expected=0x8, ring_mask=0xB)
+
+    # first packet after the reset, then a cut response
+    build.vectors(0, 0, 2)
+    tile_status_check(script, tile)
+    build.weight_set(2, 30, bank=1, base=0, mask_address=200)
+    build.run(wp_bank=1, n=2, mask_address=200, vectors=2, acc_bank=1, acc_base=0, acc_stride=128)
+    build.drain(1, 0, 3, tag=3)
+    build.drain(1, 128, 3, tag=4)
+    build.fill(1, 0, 64, wp_bank=1, n=2, mask_address=200)
+    script.sync()
+    script.ready(20)
+    build.drain(1, 0, 63, tag=5)
+    script.reset(RESET_CORE, 200, wait_responses=len(script.expected) - 40,
+                 ring_node=node, ring_address=TILE_STATUS, ring_expected=0x8, ring_mask=0xB)
+    script.ready(100)
+    build.fence(tag=6)
+    build.vectors(1, 0, 1)
+    build.weight_set(1, 40, bank=0, base=50, mask_address=49)
+    build.run(wp_bank=0, base=50, n=1, mask_address=49, act_bank=1, acc_bank=0, acc_base=8)
+    build.drain(0, 8, 3, tag=7)
+    script.sync()
+    tile_status_check(script, tile)
+    return script
+
+
+def tile_reset_ring(rng):
+    tile = Tile(TILE_ID)
+    script = Script(tile, "model/generate.py tile_reset_ring")
+    build = Builder(script, rng, 1 << TILE_ID)
+    node = TILE_ID + 1
+
+    # sticky bit and clear bits before the reset
+    build.vectors(0, 0, 2)
+    build.weight_set(8, 16, bank=0, base=0, mask_address=255)
+    build.run(n=0, mask_address=255)
+    build.fence(tag=1)
+    script.sync()
+    script.ring_write(node, TILE_CLEAR, 0x2)
+    tile_status_check(script, tile)
+
+    # ring reset while the core runs
+    build.run(n=8, mask_address=255, vectors=2, acc_base=0, acc_stride=4)
+    script.reset(RESET_RING, 150, ring_node=node, ring_address=TILE_CLEAR, ring_expected=0,
+                 ring_mask=0xFF)
+    build.vectors(1, 0, 2)
+    build.run(n=8, mask_address=255, vectors=2, act_bank=1, accumulate=1, acc_base=0, acc_stride=4)
+    build.drain(0, 0, 7, tag=2)
+    build.fence(tag=3)
+    script.sync()
+    tile_status_check(script, tile)
+    script.ring_read(node, 0, TILE_ID)
+    return script
+
+
+def tile_overhead(rng):
+    tile = Tile(TILE_ID)
+    script = Script(tile, "model/generate.py tile_overhead")
+    build = Builder(script, rng, 1 << TILE_ID)
+    build.vectors(0, 0, 4)
+    build.weight_set(1, 16, bank=0, base=0, mask_address=255)
+    build.weight_set(4, 3, bank=1, base=0, mask_address=255)
+    build.weight_set(1, 1, bank=0, base=100, mask_address=99)
+    script.sync(20)
+
+    def span(**settings):
+        slot = script.mark()
+        if settings:
+            build.run(**settings)
+        build.fence(tag=slot)
+        script.mark_end()
+        script.sync(20)
+        return slot
+
+    fence_alone = span()
+    cases = [
+        (dict(wp_bank=0, base=0, mask_address=255, n=1, accumulate=0), 16, 16),
+        (dict(wp_bank=1, base=0, mask_address=255, n=4, accumulate=0), 12, 12),
+        (dict(wp_bank=0, base=0, mask_address=255, n=1, accumulate=1), 16, 16),
+        (dict(wp_bank=0, base=100, mask_address=99, n=1, accumulate=0), 1, 12),
+        (dict(wp_bank=0, base=100, mask_address=99, n=1, accumulate=1), 1, 16),
+    ]
+    for settings, length, stretched in cases:
+        one = span(vectors=1, **settings)
+        four = span(vectors=4, **settings)
+        script.check_span(four, one, 3 * stretched, 3 * stretched)
+        script.check_span(one, fence_alone, length, stretched + 16 + 4)
+    build.drain(0, 0, 15)
+    script.sync()
+    return script
+
+
+def workload(script, build, rng, tiles, runs):
+    lanes = 16 * len(tiles)
+    shapes = [(2, 64), (4, 32), (8, 16), (16, 8)]
+    for index, tile in enumerate(tiles):
+        n, blocks = shapes[index % len(shapes)]
+        build.weight_set(n, blocks, bank=0, base=0, mask_address=255, tile_mask=1 << tile)
+    mask = sum(1 << tile for tile in tiles)
+    build.vectors(0, 0, 4, tile_mask=mask)
+    script.sync(20)
+    script.window(lanes)
+    settings = [dict(n=shapes[index % len(shapes)][0]) for index in range(len(tiles))]
+    for run in range(runs):
+        bank = run % 2
+        for index, tile in enumerate(tiles):
+            build.run(tile_mask=1 << tile, mask_address=255, vectors=4, act_bank=bank,
+                      acc_bank=run % 2, acc_base=16 * (run // 2), acc_stride=4, **settings[index])
+        if run + 1 < runs:
+            build.vectors(1 - bank, 0, 4, tile_mask=mask)
+    build.fence(tag=0xF0, tile_mask=mask)
+    script.window_end()
+    script.sync()
+    for tile in tiles:
+        build.drain(0, 0, 16 * ((runs + 1) // 2) - 1, tag=tile, tile_mask=1 << tile)
+    script.sync()
+
+
+def tile_workload(rng):
+    tile = Tile(TILE_ID)
+    script = Script(tile, "model/generate.py tile_workload")
+    build = Builder(script, rng, 1 << TILE_ID)
+    workload(script, build, rng, [TILE_ID], 4)
+    return script
+
+
+def engine_status_check(script, engine, mask=0x12):
+    script.wait(60)
+    value = (int(engine.bad_command) << 4) | (int(engine.lock_lost) << 1) | 0x1
+    script.ring_read(0, HEAD_STATUS, value, mask | 0x1)
+
+
+def engine_directed(rng):
+    engine = Engine()
+    script = Script(engine, "model/generate.py engine_directed")
+    build = Builder(script, rng, ALL_TILES)
+
+    # ring registers at reset
+    build.fence(tag=0x99, tile_mask=0xF)
+    script.sync()
+    script.ring_read(0, HEAD_DIVIDER, 10)
+    script.ring_read(0, HEAD_BYPASS, 0)
+    script.ring_read(0, HEAD_APPLY, 0)
+    script.ring_read(0, HEAD_DRIVE, 10)
+    script.ring_read(0, HEAD_CLEAR, 0)
+    script.ring_read(0, 11, 0)
+    script.ring_read(0, HEAD_STATUS, 0x1, 0x1F)
+    for tile in range(4):
+        script.ring_read(tile + 1, 0, tile)
+    script.ring_read(5, 1, 0x3C, sent=0x3C)
+    script.ring_read(7, 0, 0x99, sent=0x99)
+    script.ring_write(6, 2, 0x42)
+
+    # multicast sets and vectors, per tile runs
+    build.vectors(0, 0, 3)
+    for tile in range(4):
+        build.weight_set(tile + 1, 10 + tile, bank=tile % 2, base=tile, mask_address=250,
+                         tile_mask=1 << tile)
+    for tile in range(4):
+        build.run(tile_mask=1 << tile, wp_bank=tile % 2, base=tile, mask_address=250, n=tile + 1,
+                  vectors=2, first_slot=tile % 2, acc_base=0, acc_stride=4)
+    build.drain(0, 0, 7, tag=0x100, tile_mask=0xF)
+    build.drain(0, 4, 3, tag=0x101, tile_mask=0xA)
+    build.fence(tag=0x102, tile_mask=0x5)
+    script.sync()
+
+    # a long run into an accumulator bank whose drain is held by m_axis_tready
+    script.ready(0)
+    build.drain(0, 0, 7, tag=0x105, tile_mask=0x1)
+    build.run(tile_mask=0x1, wp_bank=0, base=0, mask_address=250, n=1, vectors=3, acc_base=0,
+              acc_stride=4)
+    build.drain(0, 0, 11, tag=0x106, tile_mask=0x1)
+    script.wait(300)
+    script.ready(100)
+    build.fence(tag=0x103, tile_mask=0x0)
+    build.fence(tag=0x104, tile_mask=0x8, trailing=build.junk(2))
+
+    # drain of tiles 0 and 1 with tile 1 ready first
+    build.weight_set(16, 6, bank=1, base=16, mask_address=0, tile_mask=0x1)
+    build.run(tile_mask=0x1, wp_bank=1, base=16, mask_address=0, n=16, vectors=3, acc_bank=1,
+              acc_base=0, acc_stride=4)
+    build.run(tile_mask=0x2, wp_bank=1, base=1, mask_address=250, n=2, vectors=3, acc_bank=1,
+              acc_base=0, acc_stride=4)
+    build.drain(1, 0, 11, tag=0x110, tile_mask=0x3)
+    build.fence(tag=0x111, tile_mask=0x3)
+
+    # empty masks and illegal opcodes
+    build.load(fields.KIND_POSITION, 0, 250, [0], tile_mask=0x0)
+    build.run(tile_mask=0x0, n=1, mask_address=250)
+    build.drain(0, 0, 3, tile_mask=0x0)
+    for opcode in (0, 5, 15):
+        script.packet([fields.put(opcode, 3, 0) | fields.put(0xF, 7, 4)] + build.junk(3))
+    build.run(tile_mask=0x1, wp_bank=0, base=0, mask_address=250, n=1, vectors=1, acc_base=64)
+    build.drain(0, 64, 3, tag=0x120, tile_mask=0x1)
+    build.fence(tag=0x121, tile_mask=0xF)
+    script.sync()
+    engine_status_check(script, engine)
+    script.ring_write(0, HEAD_CLEAR, 0x2)
+    script.wait(60)
+    engine.bad_command = False
+    engine_status_check(script, engine)
+    script.ring_write(0, HEAD_CLEAR, 0x0)
+
+    # bad kind reaches the named tiles only
+    script.packet([fields.load_header(3, 0, 0, tile_mask=0x6)] + build.junk(2))
+    build.fence(tag=0x130, tile_mask=0x6)
+    script.sync()
+    for tile in range(4):
+        tile_status_check(script, engine.tiles[tile])
+    return script
+
+
+def engine_stall(rng):
+    engine = Engine()
+    script = Script(engine, "model/generate.py engine_stall")
+    build = Builder(script, rng, ALL_TILES)
+    build.vectors(0, 0, 4)
+    build.weight_set(16, 8, bank=0, base=16, mask_address=0, tile_mask=0x4)
+    build.weight_set(2, 20, bank=0, base=0, mask_address=255, tile_mask=0xB)
+    script.sync()
+    script.ready(50)
+
+    # tile 2 holds weight bank 0 while a multicast load into it arrives
+    build.run(tile_mask=0x4, base=16, mask_address=0, n=16, vectors=4, acc_base=0, acc_stride=4)
+    build.run(tile_mask=0xB, base=0, mask_address=255, n=2, vectors=4, acc_base=0, acc_stride=4)
+    dense = random_dense(rng, 4, 12)
+    weights = compress(dense, 4)
+    build.install(weights, 0, 100, 99, tile_mask=0xF)
+    build.drain(0, 0, 15, tag=1, tile_mask=0xF)
+    build.run(tile_mask=0xF, base=100, mask_address=99, n=4, vectors=4, acc_bank=1,
+              acc_base=0, acc_stride=4)
+    build.drain(1, 0, 15, tag=2, tile_mask=0xF)
+    build.fence(tag=3, tile_mask=0xF)
+    script.sync()
+    script.ready(100)
+    return script
+
+
+def engine_random(rng, seed):
+    engine = Engine()
+    script = Script(engine, "model/generate.py engine_random")
+    build = Builder(script, rng, ALL_TILES)
+    build.vectors(0, 0, 2)
+    build.vectors(1, 2, 2)
+    random_traffic(script, build, rng, 50, [0x1, 0x2, 0x4, 0x8, 0x3, 0xC, 0x5, 0xF, 0x0])
+    build.fence(tag=0xFFFF, tile_mask=0xF)
+    script.sync()
+    engine_status_check(script, engine)
+    return script
+
+
+def engine_reset_core(rng):
+    engine = Engine()
+    script = Script(engine, "model/generate.py engine_reset_core")
+    build = Builder(script, rng, ALL_TILES)
+    build.vectors(0, 0, 2)
+    build.weight_set(4, 16, bank=0, base=0, mask_address=255)
+    build.run(n=4, mask_address=255, vectors=2)
+    build.drain(0, 0, 7, tag=1, tile_mask=0x3)
+    script.packet([0x7] + build.junk(1))
+    script.sync()
+    engine_status_check(script, engine)
+
+    # core reset in the middle of an input packet
+    words = [int(w) for w in rng.integers(0, 1 << 62, 30)]
+    script.reset(RESET_CORE, 200, cut=[fields.load_header(2, 1, 0, tile_mask=0xF)] + words,
+                 ring_node=0, ring_address=HEAD_STATUS, ring_expected=0x4, ring_mask=0x14)
+
+    # first packet after the reset, then a cut output packet
+    build.vectors(0, 0, 2)
+    engine_status_check(script, engine)
+    build.weight_set(2, 30, bank=1, base=0, mask_address=200)
+    build.run(wp_bank=1, n=2, mask_address=200, vectors=1, acc_bank=1, acc_base=0, acc_stride=4)
+    build.drain(1, 0, 3, tag=2, tile_mask=0xF)
+    build.fill(1, 0, 64, wp_bank=1, n=2, mask_address=200)
+    script.sync()
+    script.ready(30)
+    build.drain(1, 0, 63, tag=3, tile_mask=0x6)
+    script.reset(RESET_CORE, 200, wait_responses=len(script.expected) - 100,
+                 ring_node=0, ring_address=HEAD_STATUS, ring_expected=0x4, ring_mask=0x4)
+    script.ready(100)
+    build.fence(tag=4, tile_mask=0x9)
+    build.vectors(1, 0, 1)
+    build.weight_set(2, 10, bank=1, base=0, mask_address=200)
+    build.run(wp_bank=1, n=2, mask_address=200, act_bank=1, acc_bank=0, acc_base=8)
+    build.drain(0, 8, 3, tag=5, tile_mask=0xF)
+    script.sync()
+    engine_status_check(script, engine)
+    return script
+
+
+def engine_reset_ring(rng):
+    engine = Engine()
+    script = Script(engine, "model/generate.py engine_reset_ring")
+    build = Builder(script, rng, ALL_TILES)
+    build.vectors(0, 0, 2)
+    build.weight_set(8, 16, bank=0, base=0, mask_address=255)
+    script.ring_write(0, HEAD_DIVIDER, 8)
+    script.ring_write(0, HEAD_BYPASS, 1)
+    script.ring_write(0, HEAD_CLEAR, 0x3)
+    script.ring_write(3, TILE_CLEAR, 0x1)
+    script.ring_read(0, HEAD_DIVIDER, 8)
+    script.ring_read(0, HEAD_CLEAR, 3)
+
+    # ring reset while runs and drains go on
+    build.run(n=8, mask_address=255, vectors=2, acc_base=0, acc_stride=4)
+    script.reset(RESET_RING, 150, ring_node=0, ring_address=HEAD_DIVIDER, ring_expected=10,
+                 ring_mask=0xFF)
+    build.vectors(1, 0, 2)
+    build.run(n=8, mask_address=255, vectors=2, act_bank=1, accumulate=1, acc_base=0, acc_stride=4)
+    build.drain(0, 0, 7, tag=1)
+    build.fence(tag=2)
+    script.sync()
+    script.ring_read(0, HEAD_DRIVE, 10)
+    script.ring_read(0, HEAD_BYPASS, 0)
+    script.ring_read(0, HEAD_CLEAR, 0)
+    script.ring_read(3, TILE_CLEAR, 0)
+    engine_status_check(script, engine, mask=0x1F)
+    return script
+
+
+def engine_lock(rng):
+    engine = Engine()
+    script = Script(engine, "model/generate.py engine_lock")
+    build = Builder(script, rng, ALL_TILES)
+    build.vectors(0, 0, 2)
+    build.weight_set(4, 16, bank=0, base=0, mask_address=255)
+    build.run(n=4, mask_address=255, vectors=2)
+    build.drain(0, 0, 7, tag=1)
+    script.sync()
+
+    # long loss of lock in the middle of an input packet
+    words = [int(w) for w in rng.integers(0, 1 << 62, 30)]
+    script.reset(LOCK_LOSS, 300, cut=[fields.load_header(2, 1, 0, tile_mask=0xF)] + words,
+                 ring_node=0, ring_address=HEAD_STATUS, ring_expected=0x4, ring_mask=0x5)
+    engine.lock_lost = True
+    build.fence(tag=2)
+    engine_status_check(script, engine, mask=0x13)
+    script.ring_write(0, HEAD_CLEAR, 0x1)
+    script.wait(60)
+    engine.lock_lost = False
+    engine_status_check(script, engine, mask=0x13)
+    script.ring_write(0, HEAD_CLEAR, 0x0)
+
+    # short pulse during a multicast payload
+    build.vectors(0, 0, 2)
+    build.weight_set(2, 20, bank=1, base=0, mask_address=200)
+    build.run(wp_bank=1, n=2, mask_address=200, vectors=2, acc_bank=1, acc_base=0, acc_stride=4)
+    build.drain(1, 0, 7, tag=5)
+    script.sync()
+    words = [int(w) for w in rng.integers(0, 1 << 62, 40)]
+    script.reset(LOCK_PULSE, 4, cut=[fields.load_header(2, 1, 0, tile_mask=0xF)] + words)
+    engine.lock_lost = True
+    build.fence(tag=3)
+    build.vectors(1, 0, 1)
+    build.weight_set(2, 10, bank=1, base=0, mask_address=200)
+    build.run(wp_bank=1, n=2, mask_address=200, act_bank=1, acc_bank=0, acc_base=8)
+    build.drain(0, 8, 3, tag=4)
+    script.sync()
+    engine_status_check(script, engine, mask=0x13)
+    for tile in range(4):
+        script.ring_read(tile + 1, TILE_STATUS, 0, 0xF)
+    return script
+
+
+def engine_apply(rng):
+    engine = Engine()
+    script = Script(engine, "model/generate.py engine_apply")
+    build = Builder(script, rng, ALL_TILES)
+    build.vectors(0, 0, 2)
+    build.weight_set(4, 16, bank=0, base=0, mask_address=255)
+    build.run(n=4, mask_address=255, vectors=2)
+    script.sync(20)
+
+    # new divider: core reset, relock, memories kept
+    script.ring_write(0, HEAD_DIVIDER, 8)
+    script.ring_read(0, HEAD_DRIVE, 10)
+    script.ring_write(0, HEAD_APPLY, 1)
+    script.restart(1250)
+    script.ring_read(0, HEAD_DRIVE, 8)
+    engine_status_check(script, engine, mask=0x1F)
+    build.drain(0, 0, 7, tag=1)
+    build.run(n=4, mask_address=255, vectors=2, accumulate=1)
+    build.drain(0, 0, 7, tag=2)
+    script.sync()
+
+    # bypass applied, then a loss of lock that must not reset the core
+    script.ring_write(0, HEAD_BYPASS, 1)
+    script.ring_write(0, HEAD_DIVIDER, 10)
+    script.ring_write(0, HEAD_APPLY, 1)
+    script.restart(10000)
+    script.ring_read(0, HEAD_DRIVE, 0x4A)
+    build.run(n=4, mask_address=255, vectors=2, acc_base=16)
+    script.pll(force_unlock=1)
+    build.drain(0, 16, 7, tag=3)
+    build.fence(tag=4)
+    script.sync()
+    script.wait(300)
+    script.pll(force_unlock=0)
+    engine_status_check(script, engine, mask=0x12)
+
+    # back to the locked clock
+    script.ring_write(0, HEAD_BYPASS, 0)
+    script.ring_write(0, HEAD_APPLY, 1)
+    script.restart(1000)
+    script.ring_read(0, HEAD_DRIVE, 10)
+    build.drain(0, 0, 7, tag=5)
+    build.drain(0, 16, 7, tag=6)
+    script.sync()
+    return script
+
+
+def engine_bypass_start(rng):
+    engine = Engine()
+    script = Script(engine, "model/generate.py engine_bypass_start")
+    build = Builder(script, rng, ALL_TILES)
+
+    # the loop never locks, so only a bypass apply starts the core
+    script.wait(2000)
+    script.ring_read(0, HEAD_STATUS, 0x4, 0x7)
+    script.ring_write(0, HEAD_BYPASS, 1)
+    script.ring_write(0, HEAD_APPLY, 1)
+    script.restart(10000)
+    script.ring_read(0, HEAD_DRIVE, 0x4A)
+    build.vectors(0, 0, 1)
+    build.weight_set(2, 8, bank=0, base=0, mask_address=255)
+    build.run(n=2, mask_address=255, vectors=1)
+    build.drain(0, 0, 3, tag=1)
+    script.sync()
+    return script
+
+
+def engine_workload(rng):
+    engine = Engine()
+    script = Script(engine, "model/generate.py engine_workload")
+    build = Builder(script, rng, ALL_TILES)
+    workload(script, build, rng, [0, 1, 2, 3], 4)
+    return script
+
+
+CASES = {
+    "tile_directed": tile_directed,
+    "tile_limits": tile_limits,
+    "tile_reset_core": tile_reset_core,
+    "tile_reset_ring": tile_reset_ring,
+    "tile_overhead": tile_overhead,
+    "tile_workload": tile_workload,
+    "engine_directed": engine_directed,
+    "engine_stall": engine_stall,
+    "engine_reset_core": engine_reset_core,
+    "engine_reset_ring": engine_reset_ring,
+    "engine_lock": engine_lock,
+    "engine_apply": engine_apply,
+    "engine_bypass_start": engine_bypass_start,
+    "engine_workload": engine_workload,
+}
+
+SEEDED = {"tile_random": tile_random, "engine_random": engine_random}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2])
+    options = parser.parse_args()
+    os.makedirs(options.out, exist_ok=True)
+    for name, build in CASES.items():
+        script = build(np.random.default_rng(sum(map(ord, name))))
+        script.write(os.path.join(options.out, name), "")
+    for name, build in SEEDED.items():
+        for seed in options.seeds:
+            script = build(np.random.default_rng(seed), seed)
+            script.write(os.path.join(options.out, f"{name}_{seed}"), f"seed={seed}")
+
+
+if __name__ == "__main__":
+    main()

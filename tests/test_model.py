@@ -1,0 +1,171 @@
+import numpy as np
+import pytest
+
+from model import fields
+from model.engine import Engine
+from model.sparse import prune, compress, random_dense, activation_words, dense_product
+from model.tile import Tile, UnknownRead, weight_address_check
+
+
+def install(tile, weights, bank, base, mask_address):
+    tile.packet([fields.load_header(fields.KIND_WEIGHT, bank, base)] + weights.weight_words)
+    tile.packet([fields.load_header(fields.KIND_POSITION, bank, base)] + weights.position_words)
+    tile.packet([fields.load_header(fields.KIND_POSITION, bank, mask_address), weights.mask])
+
+
+def load_vectors(tile, bank, vectors):
+    words = [word for vector in vectors for word in activation_words(vector)]
+    tile.packet([fields.load_header(fields.KIND_ACTIVATION, bank, 0)] + words)
+
+
+def lane_sums(tile, bank, address, vectors):
+    beats = tile.packet([fields.drain_header(bank, address, 4 * vectors - 1)])
+    sums = []
+    for vector in range(vectors):
+        lanes = []
+        for word in range(4):
+            data = beats[1 + 4 * vector + word][0]
+            lanes.extend(fields.signed32(data >> (32 * k)) for k in range(4))
+        sums.append(lanes)
+    return sums
+
+
+def check_against_dense(tile, weights, pruned, vectors, base, mask_address):
+    load_vectors(tile, 0, vectors)
+    install(tile, weights, 0, base, mask_address)
+    tile.packet([fields.run_header(0, base, mask_address, weights.n, 0, 0, len(vectors),
+                                   0, 0, 4, 0)])
+    assert not tile.run_rejected
+    got = lane_sums(tile, 0, 0, len(vectors))
+    for vector, sums in zip(vectors, got):
+        assert sums == dense_product(pruned, vector)
+
+
+@pytest.mark.parametrize("n, blocks, base, mask_address", [
+    (1, 64, 192, 0), (4, 63, 4, 0), (16, 15, 16, 0), (2, 7, 100, 3), (3, 0, 0, 1)])
+def test_sparse_run_equals_dense_product(n, blocks, base, mask_address):
+    rng = np.random.default_rng(n * 100 + blocks)
+    dense = random_dense(rng, n, blocks)
+    pruned = prune(dense, n)
+    assert np.array_equal(pruned, dense)
+    weights = compress(pruned, n)
+    assert weights.popcount == blocks
+    assert weights.length == n * blocks
+    vectors = [rng.integers(-128, 128, size=1024) for _ in range(4)]
+    check_against_dense(Tile(0), weights, pruned, vectors, base, mask_address)
+
+
+def test_wrong_weight_word_is_caught():
+    rng = np.random.default_rng(7)
+    dense = random_dense(rng, 4, 10)
+    pruned = prune(dense, 4)
+    weights = compress(pruned, 4)
+    weights.weight_words[5] ^= 1 << 40
+    vectors = [rng.integers(-128, 128, size=1024)]
+    with pytest.raises(AssertionError):
+        check_against_dense(Tile(0), weights, pruned, vectors, 0, 255)
+
+
+def test_prune_keeps_largest_per_lane_and_block():
+    dense = np.zeros((16, 1024), dtype=np.int64)
+    dense[3, 16:32] = np.arange(-5, 11)
+    pruned = prune(dense, 2)
+    assert list(np.nonzero(pruned[3])[0]) == [30, 31]
+    assert pruned[3, 30] == 9 and pruned[3, 31] == 10
+    with pytest.raises(ValueError):
+        compress(dense, 2)
+
+
+def test_counter_follows_prefix_sum():
+    mask = (1 << 3) | (1 << 9) | (1 << 63)
+    steps = weight_address_check(20, 3, mask)
+    assert [address for _, _, address in steps] == list(range(20, 29))
+    assert steps[3] == (9, 0, 23)
+
+
+def test_mixed_signs_wrap_to_int32():
+    tile = Tile(0)
+    for address in range(10, 14):
+        tile.accumulator[1].write(address, fields.pack_words32([0x7FFFFFFF] * 4))
+    weights = compress(np.pad(np.full((16, 1), 127), ((0, 0), (0, 1023))), 1)
+    install(tile, weights, 1, 0, 200)
+    vector = np.zeros(1024, dtype=np.int64)
+    vector[0] = 127
+    load_vectors(tile, 1, [vector])
+    tile.packet([fields.run_header(1, 0, 200, 1, 1, 0, 1, 1, 10, 4, 1)])
+    sums = lane_sums(tile, 1, 10, 1)[0]
+    assert sums == [fields.signed32(0x7FFFFFFF + 127 * 127)] * 16
+
+
+def reject_case(**changes):
+    tile = Tile(0)
+    rng = np.random.default_rng(3)
+    weights = compress(random_dense(rng, 4, 8), 4)
+    settings = dict(wp_bank=0, base=10, mask_address=200, n=4, act_bank=0, first_slot=0,
+                    vectors=1, acc_bank=0, acc_base=0, acc_stride=4, accumulate=0)
+    settings.update(changes)
+    install(tile, weights, 0, settings["base"], settings["mask_address"])
+    load_vectors(tile, 0, [rng.integers(-128, 128, size=1024) for _ in range(4)])
+    tile.accumulator[0].write(0, 0x1234)
+    responses = tile.packet([fields.run_header(**settings)])
+    assert responses == []
+    return tile
+
+
+@pytest.mark.parametrize("changes", [
+    dict(n=0), dict(n=17), dict(vectors=0), dict(first_slot=2, vectors=3), dict(vectors=5),
+    dict(base=225), dict(mask_address=10), dict(mask_address=41)])
+def test_reject_rules(changes):
+    tile = reject_case(**changes)
+    assert tile.run_rejected
+    assert tile.accumulator[0].words[0] == 0x1234
+
+
+@pytest.mark.parametrize("changes", [dict(base=224), dict(mask_address=9), dict(mask_address=42)])
+def test_boundaries_accepted(changes):
+    tile = reject_case(**changes)
+    assert not tile.run_rejected
+
+
+def test_load_and_drain_wrap():
+    tile = Tile(2)
+    tile.packet([fields.load_header(fields.KIND_POSITION, 0, 254), 1, 2, (5 << 64) | 3])
+    assert tile.position[0].words[254:] == [1, 2] and tile.position[0].words[0] == 3
+    for address in (254, 255, 0):
+        tile.accumulator[1].write(address, address + 1)
+    beats = tile.packet([fields.drain_header(1, 254, 2, tag=0xBEEF)])
+    assert beats[0] == ((0xBEEF << 112) | (2 << 8) | (2 << 4) | 3, False)
+    assert beats[1:] == [(255, False), (256, False), (1, True)]
+
+
+def test_empty_mask_and_bad_kind():
+    tile = Tile(0)
+    tile.packet([fields.load_header(fields.KIND_POSITION, 0, 5), 0])
+    for address in range(4):
+        tile.accumulator[0].write(address, 77)
+    tile.packet([fields.run_header(0, 0, 5, 2, 0, 0, 1, 0, 0, 4, 1)])
+    assert tile.accumulator[0].words[0:4] == [77] * 4
+    tile.packet([fields.run_header(0, 0, 5, 2, 0, 0, 1, 0, 0, 4, 0)])
+    assert tile.accumulator[0].words[0:4] == [0, 0, 0, 0]
+    tile.packet([fields.load_header(3, 0, 0), 1, 2])
+    assert tile.bad_command
+    with pytest.raises(UnknownRead):
+        tile.packet([fields.drain_header(1, 0, 0)])
+
+
+def test_engine_order_multicast_and_fences():
+    engine = Engine()
+    for tile in engine.tiles:
+        tile.accumulator[0].write(0, 100 + tile.tile_id)
+    beats = engine.packet([fields.drain_header(0, 0, 0, tile_mask=0b1010, tag=9)])
+    assert [beat >> 4 & 3 for beat, _ in beats[0::2]] == [1, 3]
+    assert [beat for beat, _ in beats[1::2]] == [101, 103]
+    assert engine.packet([fields.fence_header(tile_mask=0b0101, tag=4)]) == \
+        [((4 << 112) | (0b0101 << 4) | 4, True)]
+    assert engine.packet([fields.fence_header(tile_mask=0, tag=5)]) == [((5 << 112) | 4, True)]
+    assert engine.packet([0x5F, 1, 2]) == []
+    assert engine.bad_command
+    engine.packet([fields.load_header(fields.KIND_POSITION, 0, 9, tile_mask=0), 3])
+    assert not any(tile.position[0].known[9] for tile in engine.tiles)
+    engine.packet([fields.load_header(fields.KIND_POSITION, 0, 9, tile_mask=0b0110), 3])
+    assert [tile.position[0].known[9] for tile in engine.tiles] == [False, True, True, False]
