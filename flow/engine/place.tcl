@@ -1,0 +1,74 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+# the PLL reference has no clock in the functional mode, and it must reach the PLL pin without a buffer
+set_dont_touch [get_nets clk_ref]
+
+# global placement
+global_placement -timing_driven -density 0.6
+
+# ports and electrical repair
+estimate_parasitics -placement
+buffer_ports
+repair_design {*}$repair_design_options
+
+# legal placement
+detailed_placement
+
+# setup repair
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 20
+detailed_placement
+check_placement -verbose
+check_macros
+
+save_stage 4_place
+
+# reports
+set report $::env(STAGE_DIR)/4_place
+estimate_parasitics -placement
+# clocks, resets and scan ends carry no port delay, and the flops' scan inputs stay open until the chains are stitched
+# the tiles' ring reset and scan inputs are timed by their maximum delay, which the check does not count at a block's pins
+check_constrained $report.unconstrained.rpt {clk_ref axis_clk rst_n ring_rst_n scan_in* scan_out* */SI u_tile*/ring_rst_n u_tile*/scan_in*}
+report_worst_slack -max > $report.timing.rpt
+report_tns >> $report.timing.rpt
+report_worst_slack -min >> $report.timing.rpt
+report_checks -path_delay max -group_path_count 20 -format end >> $report.timing.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} >> $report.timing.rpt
+
+# spine to tile links
+set commands [get_pins -quiet {u_tile*/cmd_data* u_tile*/cmd_valid u_tile*/cmd_last u_tile*/rsp_ready}]
+set responses [get_pins -quiet {u_tile*/rsp_data* u_tile*/rsp_valid u_tile*/rsp_last u_tile*/cmd_ready}]
+report_checks -path_delay max -from [get_clocks clk_core] -to $commands -group_path_count 4 > $report.links.rpt
+report_checks -path_delay max -from [get_clocks clk_core] -through $responses -group_path_count 4 >> $report.links.rpt
+
+# area
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+  }
+}
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
+}
+set out [open $report.area.rpt w]
+puts $out [format "core area        %10.1f um2" $core_area]
+puts $out [format "macro area       %10.1f um2" $macro_area]
+puts $out [format "cell area        %10.1f um2 in %d cells, taps included" $cell_area $cells]
+puts $out [format "row area         %10.1f um2" $row_area]
+puts $out [format "utilization      %10.1f %%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts $out [format "row utilization  %10.1f %%" [expr {100.0 * $cell_area / $row_area}]]
+close $out
+report_design_area

@@ -1,0 +1,91 @@
+ENGINE := $(BUILD)/engine
+ENGINE_TILE_VIEWS ?= $(BUILD)/tile/views
+ENGINE_PLL_VIEWS := views/pll
+
+ENGINE_SOURCES := $(addprefix rtl/common/,reset_sync.sv sync_bit.sv skid_buffer.sv clock_gate.sv) \
+  $(filter-out rtl/engine/pll.sv,$(sort $(wildcard rtl/engine/*.sv)))
+ENGINE_SDC := constraints/engine_func.sdc
+ENGINE_SHIFT_SDC := constraints/engine_shift.sdc
+ENGINE_MACRO_LIBS := $(ENGINE_TILE_VIEWS)/tile_ss.lib $(ENGINE_PLL_VIEWS)/pll_ss.lib
+ENGINE_MACRO_LEFS := $(ENGINE_TILE_VIEWS)/tile.lef $(ENGINE_PLL_VIEWS)/pll.lef
+ENGINE_FLOW := flow/engine/setup.tcl flow/lib/common.tcl flow/lib/scan.tcl
+
+# flops that stay off the scan chains
+# synchronizer stages, and the core-run flip-flop with its asynchronous clear
+ENGINE_SCAN_EXEMPT := *sync*stage1_q* *sync*stage2_q* *core_run_q*
+
+# tile views
+# the tile flow writes them, so the engine waits for it unless another view folder is named
+ifeq ($(ENGINE_TILE_VIEWS),$(BUILD)/tile/views)
+$(addprefix $(ENGINE_TILE_VIEWS)/,tile.lef tile_ss.lib): $(BUILD)/tile/views.done
+endif
+
+.PHONY: engine engine-synth engine-floorplan engine-pdn engine-place engine-def engine-image engine-clean
+all: engine
+engine: engine-place engine-image
+engine-synth: $(ENGINE)/synth.v
+engine-floorplan: $(ENGINE)/2_floorplan.odb
+engine-pdn: $(ENGINE)/3_pdn.odb
+engine-place: $(ENGINE)/4_place.odb
+engine-def: $(ENGINE)/4_place.def
+engine-image: $(ENGINE)/engine_placed.png
+
+# synthesis
+# the tiles and the PLL are black boxes, timed by their own views
+$(ENGINE)/synth.stamp: stamp_settings = $(LIBS_SS) $(DONT_USE)
+$(ENGINE)/synth.stamp: $(ENGINE_SOURCES) $(ENGINE_SDC) $(ENGINE_MACRO_LIBS) $(SYNTH_SCRIPT) FORCE
+	$(write_stamp)
+
+$(ENGINE)/synth.v: $(ENGINE)/synth.stamp
+	$(call run_synthesis,engine,$(ENGINE_SOURCES),$(ENGINE_SDC),$(ENGINE),$(ENGINE_MACRO_LIBS),tile pll)
+
+# layout stages
+ENGINE_STAGES := $(ENGINE)/2_floorplan.odb $(ENGINE)/3_pdn.odb $(ENGINE)/4_place.odb
+$(ENGINE_STAGES): export TECH_LEF := $(TECH_LEF)
+$(ENGINE_STAGES): export CELL_LEFS := $(CELL_LEFS)
+$(ENGINE_STAGES): export SRAM_LEFS :=
+$(ENGINE_STAGES): export LIBS := $(LIBS_SS)
+$(ENGINE_STAGES): export MACRO_LIBS := $(ENGINE_MACRO_LIBS)
+$(ENGINE_STAGES): export TILE_LEF := $(ENGINE_TILE_VIEWS)/tile.lef
+$(ENGINE_STAGES): export PLL_LEF := $(ENGINE_PLL_VIEWS)/pll.lef
+$(ENGINE_STAGES): export SDC := $(ENGINE_SDC)
+$(ENGINE_STAGES): export RC_FILE := $(RC_FILE)
+$(ENGINE_STAGES): export PNR_DONT_USE := $(PNR_DONT_USE)
+$(ENGINE_STAGES): export STAGE_DIR := $(ENGINE)
+
+$(ENGINE)/floorplan.stamp: stamp_settings = $(ENGINE_SCAN_EXEMPT)
+$(ENGINE)/floorplan.stamp: $(ENGINE)/synth.v flow/engine/floorplan.tcl $(ENGINE_FLOW) $(ENGINE_MACRO_LEFS) $(ENGINE_MACRO_LIBS) $(ENGINE_SDC) FORCE
+	$(write_stamp)
+
+$(ENGINE)/2_floorplan.odb: private export NETLIST := $(ENGINE)/synth.v
+$(ENGINE)/2_floorplan.odb: private export SCAN_EXEMPT := $(ENGINE_SCAN_EXEMPT)
+$(ENGINE)/2_floorplan.odb: $(ENGINE)/floorplan.stamp
+	$(call run_pnr,flow/engine/floorplan.tcl,$(ENGINE)/2_floorplan.log)
+
+$(ENGINE)/pdn.stamp: $(ENGINE)/2_floorplan.odb flow/engine/pdn.tcl $(ENGINE_FLOW) FORCE
+	$(write_stamp)
+
+$(ENGINE)/3_pdn.odb: private export INPUT_DB := $(ENGINE)/2_floorplan.odb
+$(ENGINE)/3_pdn.odb: $(ENGINE)/pdn.stamp
+	$(call run_pnr,flow/engine/pdn.tcl,$(ENGINE)/3_pdn.log)
+
+$(ENGINE)/place.stamp: $(ENGINE)/3_pdn.odb flow/engine/place.tcl $(ENGINE_FLOW) FORCE
+	$(write_stamp)
+
+$(ENGINE)/4_place.odb: private export INPUT_DB := $(ENGINE)/3_pdn.odb
+$(ENGINE)/4_place.odb: $(ENGINE)/place.stamp
+	$(call run_pnr,flow/engine/place.tcl,$(ENGINE)/4_place.log)
+
+# placed layout for the early sign-off run
+$(ENGINE)/4_place.def: $(ENGINE)/4_place.odb
+	@test -s $@
+
+# picture
+# the router cannot draw, so the open viewer renders the placed DEF
+$(ENGINE)/engine_placed.png: $(ENGINE)/4_place.def flow/engine/image.tcl
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" TILE_LEF=$(ENGINE_TILE_VIEWS)/tile.lef PLL_LEF=$(ENGINE_PLL_VIEWS)/pll.lef \
+	  IMAGE_DEF=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) -log $(ENGINE)/image.log flow/engine/image.tcl > /dev/null 2>&1
+
+engine-clean:
+	rm -rf $(ENGINE)/*.stamp $(ENGINE)/*.odb $(ENGINE)/*.def $(ENGINE)/*.log $(ENGINE)/synth* $(ENGINE)/*.rpt $(ENGINE)/*.png

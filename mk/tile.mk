@@ -1,0 +1,143 @@
+TILE_DIR := $(BUILD)/tile
+TILE_LOGS := $(TILE_DIR)/logs
+TILE_VIEWS := $(TILE_DIR)/views
+TILE_SOURCES := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
+TILE_SDC := constraints/tile_func.sdc
+TILE_FLOW := $(wildcard flow/lib/*.tcl) flow/tile/setup.tcl
+
+# named paths for the timing report: name, from, through, to
+# the skip loop runs from the remaining-mask register through the search to the activation address pins
+TILE_NAMED_PATHS := \
+  skip_loop u_skip.remaining_q*/CLK - *u_activation.u_ram/addr_in* \
+  activation_read *u_activation.u_ram/clk - u_lanes.block_q*/D \
+  operand_select u_lanes.block_q*/CLK - u_lanes.g_lane*.u_lane.activation_q*/D
+
+tile_env = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SRAM_LEFS="$(SRAM_LEFS)" SRAM_LIBS="$(SRAM_LIBS)" \
+  RC_FILE=$(RC_FILE) PNR_DONT_USE="$(PNR_DONT_USE)" STAGE_DIR=$(TILE_DIR) SDC=$(TILE_SDC)
+
+.PHONY: tile tile-ci tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-report tile-views \
+  tile-views-floorplan tile-image tile-shift-constraints tile-equiv tile-equiv-global tile-equiv-placed tile-check \
+  tile-check-global
+all: tile
+ci: tile-ci
+tile: tile-report tile-views tile-image tile-shift-constraints tile-equiv tile-equiv-placed tile-check
+tile-ci: tile-global-place tile-shift-constraints tile-equiv tile-equiv-global tile-check-global
+tile-synth: $(TILE_DIR)/synth.v
+tile-floorplan: $(TILE_DIR)/2_floorplan.odb
+tile-global-place: $(TILE_DIR)/3_global_place.odb
+tile-place: $(TILE_DIR)/4_place.odb
+tile-cts: $(TILE_DIR)/5_cts.odb
+tile-report: $(TILE_DIR)/reports/wns.rpt
+tile-views: $(TILE_DIR)/views.done
+tile-views-floorplan: $(TILE_DIR)/views_floorplan.done
+tile-image: $(TILE_DIR)/tile_placed.png
+tile-shift-constraints: $(TILE_DIR)/shift_constraints.rpt
+tile-equiv: $(TILE_DIR)/equiv_synth.ok
+tile-equiv-global: $(TILE_DIR)/equiv_global.ok
+tile-equiv-placed: $(TILE_DIR)/equiv_placed.ok
+
+# synthesis
+$(TILE_DIR)/synth.sum: stamp_settings = $(LIBS_SS) $(SRAM_LIBS) $(DONT_USE)
+$(TILE_DIR)/synth.sum: $(TILE_SOURCES) $(TILE_SDC) $(SYNTH_SCRIPT) FORCE
+	$(write_stamp)
+
+$(TILE_DIR)/synth.v: $(TILE_DIR)/synth.sum
+	@mkdir -p $(@D)
+	@$(call run_synthesis,tile,$(TILE_SOURCES),$(TILE_SDC),$(TILE_DIR),$(SRAM_LIBS),)
+	@cat $(TILE_DIR)/synth_counts.txt
+
+# floorplan
+$(TILE_DIR)/floorplan.sum: stamp_settings = $(LIBS_SS) $(PNR_DONT_USE)
+$(TILE_DIR)/floorplan.sum: $(TILE_DIR)/synth.v $(TILE_SDC) $(TILE_FLOW) flow/tile/floorplan.tcl flow/tile/pdn.tcl FORCE
+	$(write_stamp)
+
+$(TILE_DIR)/2_floorplan.odb: $(TILE_DIR)/floorplan.sum
+	@mkdir -p $(TILE_LOGS)
+	@$(tile_env) LIBS="$(LIBS_SS)" NETLIST=$(TILE_DIR)/synth.v $(call run_pnr,flow/tile/floorplan.tcl,$(TILE_LOGS)/2_floorplan.log)
+
+# global placement
+$(TILE_DIR)/global_place.sum: stamp_settings = $(LIBS_SS) $(PNR_DONT_USE)
+$(TILE_DIR)/global_place.sum: $(TILE_DIR)/2_floorplan.odb $(TILE_SDC) $(TILE_FLOW) flow/tile/global_place.tcl FORCE
+	$(write_stamp)
+
+$(TILE_DIR)/3_global_place.odb: $(TILE_DIR)/global_place.sum
+	@$(tile_env) LIBS="$(LIBS_SS)" INPUT_DB=$(TILE_DIR)/2_floorplan.odb $(call run_pnr,flow/tile/global_place.tcl,$(TILE_LOGS)/3_global_place.log)
+
+# repair and detailed placement
+$(TILE_DIR)/place.sum: stamp_settings = $(LIBS_SS) $(PNR_DONT_USE)
+$(TILE_DIR)/place.sum: $(TILE_DIR)/3_global_place.odb $(TILE_SDC) $(TILE_FLOW) flow/tile/place.tcl FORCE
+	$(write_stamp)
+
+$(TILE_DIR)/4_place.odb: $(TILE_DIR)/place.sum
+	@$(tile_env) LIBS="$(LIBS_SS)" INPUT_DB=$(TILE_DIR)/3_global_place.odb $(call run_pnr,flow/tile/place.tcl,$(TILE_LOGS)/4_place.log)
+
+# clock tree
+$(TILE_DIR)/cts.sum: stamp_settings = $(LIBS_SS) $(PNR_DONT_USE)
+$(TILE_DIR)/cts.sum: $(TILE_DIR)/4_place.odb $(TILE_SDC) $(TILE_FLOW) flow/tile/cts.tcl FORCE
+	$(write_stamp)
+
+$(TILE_DIR)/5_cts.odb: $(TILE_DIR)/cts.sum
+	@$(tile_env) LIBS="$(LIBS_SS)" INPUT_DB=$(TILE_DIR)/4_place.odb REPORT_DIR=$(TILE_DIR)/reports \
+	  $(call run_pnr,flow/tile/cts.tcl,$(TILE_LOGS)/5_cts.log)
+	@cat $(TILE_DIR)/reports/cts_slack.rpt
+
+# shift mode constraints on the placed netlist
+$(TILE_DIR)/shift_constraints.rpt: $(TILE_DIR)/3_global_place.odb constraints/tile_shift.sdc flow/tile/check_mode.tcl
+	@$(tile_env) SDC=constraints/tile_shift.sdc LIBS="$(LIBS_SS)" INPUT_DB=$< REPORT=$@ \
+	  $(call run_pnr,flow/tile/check_mode.tcl,$(TILE_LOGS)/shift_constraints.log)
+
+# reports
+$(TILE_DIR)/reports/wns.rpt: $(TILE_DIR)/4_place.odb flow/tile/report.tcl
+	@$(tile_env) LIBS="$(LIBS_SS)" INPUT_DB=$< REPORT_DIR=$(TILE_DIR)/reports NAMED_PATHS='$(TILE_NAMED_PATHS)' \
+	  $(call run_pnr,flow/tile/report.tcl,$(TILE_LOGS)/report.log)
+	@cat $(TILE_DIR)/reports/wns.rpt $(TILE_DIR)/reports/area.rpt
+
+# views
+# each corner in its own session, from the constraints without port drivers
+# the floorplan's views come first, and the placed ones replace them
+TILE_VIEW_STAGE ?= 4_place
+tile_view = $(tile_env) LIBS="$(LIBS_$(1))" CORNER=$(shell echo $(1) | tr A-Z a-z) INPUT_DB=$(2) VIEW_DIR=$(TILE_VIEWS) SDC_PORT_DRIVERS=0 \
+  $(if $(filter 5_cts,$(notdir $(basename $(2)))),CLOCK_TREE_BUILT=1)
+
+$(TILE_DIR)/views.sum: stamp_settings = $(TILE_VIEW_STAGE) $(LIBS_SS) $(LIBS_TT) $(LIBS_FF)
+$(TILE_DIR)/views.sum: $(TILE_DIR)/$(TILE_VIEW_STAGE).odb $(TILE_SDC) $(TILE_FLOW) flow/tile/views.tcl FORCE
+	$(write_stamp)
+
+$(TILE_DIR)/views.done: $(TILE_DIR)/views.sum | $(TILE_DIR)/views_floorplan.done
+	@$(call tile_view,SS,$(TILE_DIR)/$(TILE_VIEW_STAGE).odb) PLACED=1 WRITE_LEF=1 $(call run_pnr,flow/tile/views.tcl,$(TILE_LOGS)/views_ss.log)
+	@$(call tile_view,TT,$(TILE_DIR)/$(TILE_VIEW_STAGE).odb) PLACED=1 $(call run_pnr,flow/tile/views.tcl,$(TILE_LOGS)/views_tt.log)
+	@$(call tile_view,FF,$(TILE_DIR)/$(TILE_VIEW_STAGE).odb) PLACED=1 $(call run_pnr,flow/tile/views.tcl,$(TILE_LOGS)/views_ff.log)
+	@touch $@
+
+$(TILE_DIR)/views_floorplan.done: $(TILE_DIR)/2_floorplan.odb flow/tile/views.tcl
+	@$(call tile_view,SS,$<) WRITE_LEF=1 $(call run_pnr,flow/tile/views.tcl,$(TILE_LOGS)/views_floorplan_ss.log)
+	@$(call tile_view,TT,$<) $(call run_pnr,flow/tile/views.tcl,$(TILE_LOGS)/views_floorplan_tt.log)
+	@$(call tile_view,FF,$<) $(call run_pnr,flow/tile/views.tcl,$(TILE_LOGS)/views_floorplan_ff.log)
+	@touch $@
+
+# picture
+$(TILE_DIR)/tile_placed.png: $(TILE_DIR)/4_place.odb flow/tile/image.tcl
+	@TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SRAM_LEFS="$(SRAM_LEFS)" INPUT_DEF=$(TILE_DIR)/4_place.def IMAGE=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS) flow/tile/image.tcl > $(TILE_LOGS)/image.log 2>&1
+
+# equivalence
+$(TILE_DIR)/equiv_synth.ok: $(TILE_DIR)/synth.v $(EQUIV_SCRIPT) tools/equiv_job.yaml.in
+	@$(call run_equiv,tile,$(TILE_SOURCES),$<,$(TILE_DIR)/synth_stages,$(TILE_DIR)/equiv/synth,$(LIBS_SS) $(SRAM_LIBS),clk ring_clk,scan_out)
+	@touch $@
+
+$(TILE_DIR)/equiv_global.ok: $(TILE_DIR)/3_global_place.odb $(EQUIV_SCRIPT) tools/equiv_job.yaml.in
+	@$(call run_equiv,tile,$(TILE_SOURCES),$(TILE_DIR)/3_global_place.v,$(TILE_DIR)/synth_stages,$(TILE_DIR)/equiv/global,$(LIBS_SS) $(SRAM_LIBS),clk ring_clk,scan_out)
+	@touch $@
+
+$(TILE_DIR)/equiv_placed.ok: $(TILE_DIR)/4_place.odb $(EQUIV_SCRIPT) tools/equiv_job.yaml.in
+	@$(call run_equiv,tile,$(TILE_SOURCES),$(TILE_DIR)/4_place.v,$(TILE_DIR)/synth_stages,$(TILE_DIR)/equiv/placed,$(LIBS_SS) $(SRAM_LIBS),clk ring_clk,scan_out)
+	@touch $@
+
+# floorplan and scan targets
+tile_check = python3 scripts/check_floorplan.py --def $(1) --flow flow/tile --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
+
+tile-check: $(TILE_DIR)/4_place.odb
+	@$(call tile_check,$(TILE_DIR)/4_place.def)
+
+tile-check-global: $(TILE_DIR)/3_global_place.odb
+	@$(call tile_check,$(TILE_DIR)/3_global_place.def)
