@@ -1,0 +1,296 @@
+Sparse engine plan
+==================
+
+The engine is a structured-sparse INT8 matrix engine for a data-center inference accelerator, which
+carries 256 of them. It contains four identical tiles, a north-south spine and a PLL, on ASAP7 at
+1.0 GHz. The tile (module ``tile``) is hardened once and placed four times. The top (module ``engine``)
+holds the spine, the four tile instances and the PLL, which is the clocking team's hard macro and is
+a black box here (module and macro ``pll``). Ports, packets, registers and resets are specified in
+the interface document of this repository.
+
+Weights are stored in the bank-balanced (N, M) format of "Moffett Antoum: A Deep-Sparse AI Inference
+System-on-Chip for Vision and Large-language Models" (Hot Chips 35, 2023), section "NNCore Subsystem:
+SPU", with M = 16 and N from 1 to 16. A 64-bit block mask marks the 16-column blocks that hold nonzero
+weights, so blocks without weights cost no cycle.
+
+Operation
+---------
+
+The host sends packets on the AXI4-Stream input. The command sequencer in the spine decodes each
+header and hands every beat, in one cycle, to the link branch of each tile that the header names. Each
+branch delivers on its own, so a multicast beat can reach its tiles in different cycles. A tile executes
+its commands in order and overlaps a load with a run when they use different banks, which is how the
+double-buffered banks are used. The result collector returns drain data and fence beats on the output
+stream in command order.
+
+A run multiplies one weight set of 16 lanes by V activation vectors of 1,024 activations. In step *j*
+of a block every lane takes its *j*-th nonzero weight and its 4-bit position, selects that activation
+from the current 16-activation block and multiplies, so a block takes exactly N cycles and every lane
+does one MAC each cycle. The mask is read once per run and the V vectors follow back to back from a
+saved copy of it.
+
+The sustained workload is weight-stationary. Each tile keeps its weight set while activation vectors,
+multicast to all four tiles, stream through the two activation banks. A vector costs 64 input beats
+and gives each tile N x popcount(mask) cycles of work, so the lanes stay busy once that product is
+above about 70. The lane utilization on that workload must be at least 90%.
+
+Tile
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - link
+     - command input register and response output register at the pins, two-entry skid buffers with
+       registered ready
+   * - decoder
+     - command decode, bank scoreboard, dispatch to the loader, the skip controller and the drain
+   * - loader
+     - writes payload beats into the weight, position and activation banks
+   * - skip controller
+     - reads the run's block mask, finds the next nonzero block each cycle and addresses the
+       activation, weight and position banks
+   * - lanes
+     - 16 lanes, each a 16:1 INT8 selector, a signed 8 x 8 multiplier and a 32-bit accumulator
+   * - writeback
+     - takes the lane sums at the end of each vector and writes them into the accumulator bank while
+       the next vector runs
+   * - drain
+     - reads accumulator words onto the response link
+   * - ring node
+     - one stage of the register ring, tile registers, synchronizers to and from the core clock
+
+The skip loop is one cycle. The remaining-mask register feeds a 64-bit next-set-bit search (a prefix
+OR) whose 6-bit result, beside the 2-bit slot, drives the activation SRAM address pins and clears that
+bit in the register. No adder sits in the loop, because activation vectors occupy aligned 64-word
+slots. The weight and position address is a counter loaded with the base and advanced on every step.
+Blocks are taken in ascending order and each takes N steps, so the counter equals base + N x prefix(b)
++ j, the address that the interface document defines. An assertion in the RTL checks the counter
+against that sum on every step.
+
+Weight, position and activation reads are issued in the same cycle. Activation read to multiplier
+operand is two cycles (SRAM output, then the selector into the operand register), within the limit of
+four. Each activation bit drives sixteen selectors, so the activation block register is replicated once
+for each group of four lanes. The multiplier and the accumulator adder each have a pipeline stage of
+their own.
+
+Every SRAM sits behind a wrapper (``sram_256x128``, ``sram_256x64``) that holds the read data while the
+chip enable is low. The SRAMs are the kit's ``fakeram_256x128`` and ``fakeram_256x64``, single-port,
+16.72 x 84 um and 16.72 x 42 um, with all pins on M4 on one long edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Word
+   * - weight bank 0 and 1
+     - ``fakeram_256x128``
+     - 16 INT8 weights, lane *i* in byte *i*
+   * - position bank 0 and 1
+     - ``fakeram_256x64``
+     - 16 4-bit positions for the weight word at the same address, or a run's 64-bit block mask
+   * - activation bank 0 and 1
+     - ``fakeram_256x128``
+     - one block of 16 INT8 activations
+   * - accumulator bank 0 and 1
+     - ``fakeram_256x128``
+     - four INT32 sums
+
+Spine
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - stream input
+     - AXI4-Stream input registers at the north edge
+   * - command sequencer
+     - header decode and issue register, at the die centre between the four tile corners
+   * - multicast
+     - one command branch per tile from the issue register, each stage a two-entry skid buffer
+   * - result collector
+     - one response branch per tile, ordering, AXI4-Stream output registers at the north edge
+   * - ring head
+     - first and last ring stage, head registers, shadow PLL registers, sticky status bits
+   * - PLL control
+     - drive registers and their apply sequence, lock synchronizer, core reset, test-mode overrides
+
+The issue register is two register stages from every tile's input register, within the limit of four
+cycles from the spine's issue register to any tile's input register.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Modes
+   * - ``clk_core``
+     - PLL output pin ``u_pll/clk_out``; tile port ``clk``
+     - 1.0 ns
+     - ``func``
+   * - ``clk_test``
+     - port ``clk_ref`` through the PLL bypass; tile port ``clk``
+     - 10 ns
+     - ``shift``
+   * - ``clk_ring``
+     - port ``ring_clk``; tile port ``ring_clk``
+     - 10 ns, asynchronous to the others
+     - ``func``, ``shift``
+
+Shift holds ``test_mode`` and ``scan_en`` at 1, ``func`` holds both at 0. Setup uncertainty is 30 ps,
+which includes the PLL's 20 ps period jitter, and hold uncertainty is 10 ps. Timing is signed off at
+SS (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% on-chip variation on cells and nets and
+10% on the SRAMs and the PLL.
+
+The AXI4-Stream ports are timed to ``clk_core``, which leaves the engine at ``axis_clk``. The
+``axis_clk`` output is taken from the tree at the point whose arrival equals the mean arrival at the
+AXI4-Stream registers, at SS and at FF, so the input and output delays count from the same edge that
+the global buffer sees.
+
+Floorplan
+---------
+
+Sizes in this section are derived from the first synthesis and are replaced by the layout's figures
+once it is built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Value
+   * - tile macros
+     - 6 x 1,404.5 + 2 x 702.2 um2
+     - 9,831 um2
+   * - tile standard cells
+     - cells from synthesis x average area, plus 15% for scan, tree and repair
+     - 3,900 um2 (estimate)
+   * - tile core
+     - (macros + cells) / 0.53 at 1.3:1, long edge vertical
+     - about 141 x 183 um
+   * - spine
+     - set by its north-south link wiring
+     - about 36 um wide
+   * - south strip
+     - PLL 30 um, keep-out 5 um, rows for the spine's south end
+     - about 42 um high
+   * - channel between the tiles of a pair
+     - no standard-cell rows
+     - at most 12 um
+   * - die
+     - 2 x tile width + spine, 2 x tile height + channel + south strip
+     - about 318 x 420 um
+
+The master tile has all its pins on its west edge. The north-east tile is placed R0, the south-east
+MX, the north-west MY and the south-west R180, so every tile's pins face the spine and the corner of
+each tile that lies at the die centre carries its clock pin. Link pins are grouped on the half of the
+edge nearest the die centre.
+
+Inside the master tile, from the west edge, there is a link strip (link, decoder, ring node, loader,
+drain), the accumulator column (two stacked SRAMs, R0, pins facing the link strip), the weight column
+(MY, pins facing east), the lane array with the skip controller, the activation column (R0, pins facing
+the lanes), a channel, and the position column at the east edge (R0, its two banks stacked, pins facing
+the channel, which holds the position and mask registers). Every SRAM stands upright, because its pins
+are M4 squares on a long edge and M4 runs horizontally. A channel beside a macro is at least 14 um
+wide, since narrower rows get no taps.
+
+The PLL sits at the south-west corner with its pins on M4 on its east edge. Its 5 um keep-out holds no
+cells and no routing below M8, except the PLL's own signal nets, which leave its east pins on M4.
+``clk_ref`` enters at the south-west corner. The AXI4-Stream, ring and ``axis_`` pins sit on the north
+edge at the spine. ``rst_n``, ``test_mode``, ``scan_en`` and the scan chains sit on the south edge at
+the spine.
+
+Utilization is standard cells (with taps, without fill and decap) plus macros, over the core area, in
+the routed database. The tile routes signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry power.
+
+Clock structure
+---------------
+
+A trunk from the PLL's east pin runs along the south strip to the spine and up the spine to the die
+centre, where four short matched branches reach the tile clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Budget at SS
+   * - PLL output to every tile clock pin (trunk and branch)
+     - 220 ps
+   * - tile clock pin to every tile sink
+     - 330 ps
+   * - reserve
+     - 50 ps
+   * - PLL output to every flop and SRAM
+     - 600 ps
+
+Clock buffers are LVT, and clock wires are estimated with the RC of M5 and M6, which they use. The
+spine's sinks are balanced not to the tile pins but to the tiles' own sinks (pin arrival plus the tile's
+insertion from its timing views, at SS and FF), because the links between spine and tile registers are
+the widest paths that cross the hierarchy. Skew over all sinks, flat, is at most 100 ps. Hold across
+tile boundaries is checked flat at FF with OCV.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside the block
+     - Derivation
+   * - ``s_axis_*``, ``m_axis_*``
+     - ``clk_core``
+     - 450 ps input and output
+     - the requirements' figure
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``clk_ring``
+     - 4.0 ns input and output
+     - the requirements' figure
+   * - tile ``cmd_*``, ``rsp_*``
+     - ``clk_core``
+     - 500 ps input and output
+     - spine link register clock-to-output (about 70 ps at SS), up to 60 um of wire with one buffer
+       (about 60 ps) and setup at the far register, with about 300 ps to spare on each side
+   * - tile ``ring_in_*``, ``ring_out_*``
+     - ``clk_ring``
+     - 4.0 ns input and output
+     - as the engine's ring ports
+
+Every budget counts from the mean clock arrival at the block's registers, so the tile's own insertion
+delay is not charged to the paths that cross the boundary.
+
+Power
+-----
+
+The tile has M1 rails and M5 and M6 straps, with its supply pins on M6. The top adds M7 straps over
+the tiles and the spine and an M8 and M9 mesh fed from the chip's bumps, which sign-off takes as
+sources. Each bump is modelled by source points across its pad, not one point, since a single point
+overstates the drop in thin M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Share
+   * - static IR drop per rail, total
+     - 2%
+   * - inside the tile
+     - 0.5%
+   * - top grid
+     - 1.5%
+   * - PLL supply pins, top grid alone
+     - 1.0%
+
+The SRAMs draw 4 mW (256x128) and 2 mW (256x64), 28 mW for the eight SRAMs of a tile, and the PLL
+3 mW. At the top each tile is a load at its M6 supply pins with its own power from the sustained
+workload.

@@ -1,0 +1,42 @@
+include = "signoff/engine.limits.toml"
+design = "designs/engine.json"
+patience = 3
+
+[files]
+synth = "build/engine/synth.v"
+def = "build/engine/final.def"
+gds = "build/engine/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/engine_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "pll"
+lef = "views/pll/pll.lef"
+lib = { slow = "views/pll/pll_ss.lib", typical = "views/pll/pll_tt.lib", fast = "views/pll/pll_ff.lib" }
+model = ["sim/models/pll_model_ctrl.sv", "sim/models/pll.sv"]
+
+[[macro]]
+name = "tile"
+lef = "build/tile/views/tile.lef"
+gds = "build/tile/final.gds"
+lib = { slow = "build/tile/views/tile_ss.lib", typical = "build/tile/views/tile_tt.lib", fast = "build/tile/views/tile_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains stitched after placement"
