@@ -35,6 +35,36 @@ lef = "build/tile/views/tile.lef"
 gds = "build/tile/final.gds"
 lib = { slow = "build/tile/views/tile_ss.lib", typical = "build/tile/views/tile_tt.lib", fast = "build/tile/views/tile_ff.lib" }
 
+[[timing.analog_port]]
+name = ["clk_ref"]
+reason = "the PLL reference goes straight from its port to the PLL's own input, and is a clock only in shift mode"
+
+[[timing.port]]
+name = "ring_in_ready"
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "axis_rst_n"
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

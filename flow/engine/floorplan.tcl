@@ -151,8 +151,9 @@ foreach level {1 2 3 5 6 7} {
   }
 }
 
+# each gap spans the pin's track and one track either side, so the router can reach the pin on M4 alone
 set m4 [$tech findLayer M4]
-set m4_clearance [expr {[dbu [$m4 getWidth]] / 2.0 + [dbu [$m4 getSpacing]]}]
+set m4_clearance [expr {[dbu [$m4 getPitch]] + [dbu [$m4 getWidth]] / 2.0 + [dbu [$m4 getSpacing]]}]
 set gaps {}
 foreach term [[$pll getMaster] getMTerms] {
   if {[$term getSigType] in {POWER GROUND}} {
@@ -212,29 +213,6 @@ foreach start $row_starts {
   }
 }
 puts "rows: $index"
-
-# pins
-# the stream and ring ports face the global buffer on the north edge, the test and reset ports the south edge, both at the spine
-set spine_pins_x0 [expr {$west_edge + $row_halo}]
-set spine_pins_x1 [expr {$east_column - $row_halo}]
-set north_ports {}
-set south_ports {}
-foreach port [$block getBTerms] {
-  set name [$port getName]
-  if {[$port getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[string match {[sm]_axis_*} $name] || [string match axis_* $name] || [string match ring_* $name]} {
-    lappend north_ports $name
-  } elseif {$name ne "clk_ref"} {
-    lappend south_ports $name
-  }
-}
-set_io_pin_constraint -pin_names $north_ports -region top:$spine_pins_x0-$spine_pins_x1
-set_io_pin_constraint -pin_names $south_ports -region bottom:$spine_pins_x0-$spine_pins_x1
-# the reference clock enters at the south-west corner, just east of the keep-out, so its wire to the PLL stays short
-set_io_pin_constraint -pin_names clk_ref -region bottom:[expr {$keep_x1 + 0.5}]-[expr {$keep_x1 + 4.0}]
-place_pins -hor_layers M4 -ver_layers {M3 M5}
 
 # taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R

@@ -1,5 +1,32 @@
 source [file join [file dirname [info script]] setup.tcl]
 
+# pins
+# placed once the grid stands, so that no pin lands beside a strap
+# the stream and ring ports face the global buffer on the north edge, the test and reset ports the south edge, both within the spine's rows
+set block [ord::get_db_block]
+set top_row [lindex [lsort -integer -index 1 [lmap row [$block getRows] {list $row [lindex [$row getOrigin] 1]}]] end 0]
+set spine_x0 [ord::dbu_to_microns [[$top_row getBBox] xMin]]
+set spine_x1 [ord::dbu_to_microns [[$top_row getBBox] xMax]]
+set north_ports {}
+set south_ports {}
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  if {[$port getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[string match {[sm]_axis_*} $name] || [string match axis_* $name] || [string match ring_* $name]} {
+    lappend north_ports $name
+  } elseif {$name ne "clk_ref"} {
+    lappend south_ports $name
+  }
+}
+set_io_pin_constraint -pin_names $north_ports -region top:$spine_x0-$spine_x1
+set_io_pin_constraint -pin_names $south_ports -region bottom:$spine_x0-$spine_x1
+# the reference clock enters at the south-west corner, just east of the PLL keep-out, so its wire to the PLL stays short
+set keep_x1 [ord::dbu_to_microns [[[lindex [$block getBlockages] 0] getBBox] xMax]]
+set_io_pin_constraint -pin_names clk_ref -region bottom:[expr {$keep_x1 + 0.5}]-[expr {$keep_x1 + 4.0}]
+place_pins -hor_layers M4 -ver_layers {M3 M5}
+
 # the PLL reference has no clock in the functional mode, and it must reach the PLL pin without a buffer
 set_dont_touch [get_nets clk_ref]
 

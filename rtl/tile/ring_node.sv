@@ -161,6 +161,7 @@ module ring_node (
   end
 
   assign ring_out_data = out_data_q;
-  assign ring_out_valid = out_valid_q;
+  // no byte is offered while the ring domain is in reset
+  assign ring_out_valid = out_valid_q & ring_rst_n;
 
 endmodule

@@ -30,6 +30,8 @@ module tile #(
 );
 
   logic         core_rst_n;
+  logic         unit_rst_n;
+  logic         port_rst_n;
   logic         ring_sync_rst_n;
   logic [1:0]   tile_id_q;
 
@@ -148,13 +150,22 @@ module tile #(
     .rst_sync_n (ring_sync_rst_n)
   );
 
+  // the units reset from a registered copy, so the reset pin drives only the synchronizer and the port gates
+  always_ff @(posedge clk) begin
+    unit_rst_n <= core_rst_n;
+  end
+
+  // ports stay closed until the units have left reset
+  assign port_rst_n = core_rst_n & unit_rst_n;
+
   always_ff @(posedge clk) begin
     tile_id_q <= tile_id;
   end
 
   tile_link u_link (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (unit_rst_n),
+    .port_rst_n     (port_rst_n),
     .cmd_data       (cmd_data),
     .cmd_valid      (cmd_valid),
     .cmd_last       (cmd_last),
@@ -176,7 +187,7 @@ module tile #(
 
   tile_decoder u_decoder (
     .clk                    (clk),
-    .rst_n                  (core_rst_n),
+    .rst_n                  (unit_rst_n),
     .tile_id                (tile_id_q),
     .beat_valid             (beat_valid),
     .beat_data              (beat_data),
@@ -221,7 +232,7 @@ module tile #(
 
   tile_loader u_loader (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (unit_rst_n),
     .scan_en            (scan_en),
     .load_start         (load_start),
     .load_kind          (load_kind),
@@ -245,7 +256,7 @@ module tile #(
 
   skip_controller u_skip (
     .clk                     (clk),
-    .rst_n                   (core_rst_n),
+    .rst_n                   (unit_rst_n),
     .run_start               (run_start),
     .run_wp_bank             (run_wp_bank),
     .run_base                (run_base),
@@ -289,7 +300,7 @@ module tile #(
     .LANES (LANES)
   ) u_lanes (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (unit_rst_n),
     .scan_en              (scan_en),
     .step_valid           (step_valid),
     .step_first           (step_first),
@@ -311,7 +322,7 @@ module tile #(
     .LANES (LANES)
   ) u_writeback (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (unit_rst_n),
     .scan_en             (scan_en),
     .vector_start        (vector_start),
     .vector_address      (vector_address),
@@ -334,7 +345,7 @@ module tile #(
 
   tile_drain u_drain (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (unit_rst_n),
     .drain_start         (drain_start),
     .drain_bank          (drain_bank),
     .drain_address       (drain_address),
@@ -361,7 +372,7 @@ module tile #(
 
   tile_memory u_memory (
     .clk                         (clk),
-    .rst_n                       (core_rst_n),
+    .rst_n                       (unit_rst_n),
     .loader_weight_write         (loader_weight_write),
     .loader_weight_address       (loader_weight_address),
     .loader_weight_wdata         (loader_weight_wdata),
@@ -399,7 +410,7 @@ module tile #(
 
   ring_node u_ring (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (unit_rst_n),
     .ring_clk           (ring_clk),
     .ring_rst_n         (ring_sync_rst_n),
     .tile_id            (tile_id),
@@ -410,7 +421,7 @@ module tile #(
     .run_rejected_event (run_rejected),
     .bad_command_event  (bad_command),
     .busy               (busy),
-    .core_reset         (~core_rst_n)
+    .core_reset         (~port_rst_n)
   );
 
   // scan chains are stitched in the layout

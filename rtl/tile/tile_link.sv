@@ -1,6 +1,7 @@
 module tile_link (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
 
   input  logic [127:0] cmd_data,
   input  logic         cmd_valid,
@@ -55,8 +56,8 @@ module tile_link (
   );
 
   // no transfer is offered or taken while the core domain is in reset
-  assign cmd_ready = command_ready & rst_n;
-  assign rsp_valid = output_valid & rst_n;
+  assign cmd_ready = command_ready & port_rst_n;
+  assign rsp_valid = output_valid & port_rst_n;
   assign rsp_last = output_data[128] & rsp_valid;
   assign rsp_data = output_data[127:0];
   assign response_empty = ~output_valid;
