@@ -19,3 +19,14 @@ ci-early-tile: $(BUILD)/tile/3_global_place.def
 
 ci-early-engine: $(BUILD)/engine/4_place.def
 	$(SIGNOFF) run signoff/engine.toml --early $< --out $(SIGNOFF_OUT)/engine_early -j $(THREADS)
+
+# pictures for the documents
+# the spine's cells are drawn only from about 5 pixels a micron
+TILE_IMAGE_WIDTH ?= 800
+ENGINE_IMAGE_WIDTH ?= 1600
+
+.PHONY: doc-images
+doc-images: $(BUILD)/tile/tile_placed.png $(BUILD)/engine/engine_placed.png
+	@mkdir -p doc/images
+	cp $(BUILD)/tile/tile_placed.png doc/images/tile_placed.png
+	cp $(BUILD)/engine/engine_placed.png doc/images/engine_placed.png

@@ -83,7 +83,7 @@ $(ENGINE)/4_place.def: $(ENGINE)/4_place.odb
 # the router cannot draw, so the open viewer renders the placed DEF
 $(ENGINE)/engine_placed.png: $(ENGINE)/4_place.def flow/engine/image.tcl
 	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" TILE_LEF=$(ENGINE_TILE_VIEWS)/tile.lef PLL_LEF=$(ENGINE_PLL_VIEWS)/pll.lef \
-	  IMAGE_DEF=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=$(ENGINE_IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash -threads $(THREADS) -log $(ENGINE)/image.log flow/engine/image.tcl > /dev/null 2>&1
 
 engine-clean:

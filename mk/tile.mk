@@ -117,7 +117,7 @@ $(TILE_DIR)/views_floorplan.done: $(TILE_DIR)/2_floorplan.odb flow/tile/views.tc
 
 # picture
 $(TILE_DIR)/tile_placed.png: $(TILE_DIR)/4_place.odb flow/tile/image.tcl
-	@TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SRAM_LEFS="$(SRAM_LEFS)" INPUT_DEF=$(TILE_DIR)/4_place.def IMAGE=$@ \
+	@TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SRAM_LEFS="$(SRAM_LEFS)" INPUT_DEF=$(TILE_DIR)/4_place.def IMAGE=$@ IMAGE_WIDTH=$(TILE_IMAGE_WIDTH) \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS) flow/tile/image.tcl > $(TILE_LOGS)/image.log 2>&1
 
 # equivalence

@@ -1,0 +1,125 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan,
+working concrete cases through it. A second reading of the plan against the requirements added cases
+14 to 19. Each row gives the failing case, its severity, the fix now in the plan or the reason for none,
+and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - PLL divider and bypass registers in the ring domain: a ring reset or write during a run changed
+       the PLL inputs with the core running, and scan left scan data in them
+     - high
+     - shadow registers in the ring head, drive registers reset by ``rst_n`` alone, apply sequence that
+       holds the core in reset, ``test_mode`` forces bypass
+     - engine bench runs ``apply`` (a new divider resets the core, relocks and traffic resumes with SRAM contents kept) and ``reset_ring`` (a ring reset alone in mid-traffic leaves ``DRIVE`` and the results unchanged)
+   * - 2
+     - N = 16 with a full mask needs 1,024 weight words in a 256-word bank and the address wrapped; a
+       full set left no word for the mask; an activation base above 192 wrapped
+     - high
+     - stored set at most 256 words with the mask outside it, aligned 64-block activation slots, the
+       decoder rejects a run out of range and sets a sticky bit
+     - tile bench run ``limits`` (largest legal sets at N = 1, 4 and 16, a run one word over the limit rejected and ``run_rejected`` read over the ring, every other reject rule); model tests
+   * - 3
+     - core reset or lock loss in mid-packet: the next payload beat was decoded as a header, and a cut
+       drain ended without ``tlast`` unseen by the host
+     - high
+     - ``axis_rst_n`` beside ``axis_clk``, sticky ``lock_lost``, the specification states that a cut
+       packet is lost and a cut output packet has no ``tlast``
+     - engine bench run ``reset_core`` (both streams cut, a packet in the first cycle with ``s_axis_tready`` high)
+   * - 4
+     - with synchronous resets ``s_axis_tready`` stayed high for an edge after ``rst_n`` fell
+     - high
+     - every handshake output gated by the asynchronously falling synchronizer output
+     - port assertions in every run of both benches (no handshake while a reset pin is asserted); runs ``reset_core`` and ``reset_ring`` of both benches
+   * - 5
+     - spine sinks balanced to the tile clock pins arrive a tile insertion early: about 300 ps of flat
+       skew and 150 ps of hold shortfall on the links at FF
+     - high
+     - trunk and branch 220 ps, tile 330 ps, reserve 50 ps; spine sinks balanced to the tiles' sinks
+     - not run yet: the flat clock report (insertion and skew over every flop and SRAM) and flat hold at FF across the tile boundaries need the routed levels
+   * - 6
+     - reloading weights for each run left the lanes at most 12.5% busy
+     - high
+     - weight-stationary workload with multicast activation vectors through the ping-pong banks
+     - engine bench run ``workload`` (``FIGURE lane_busy_pct`` 97.8 on the RTL)
+   * - 7
+     - a drain could read accumulator words before the writeback wrote them, and a run could overwrite
+       words that a stalled drain had not yet read
+     - high
+     - scoreboard over the accumulator banks in both directions, old sums read during the vector
+     - tile bench run ``directed`` (run then drain of one bank, a drain held by ``rsp_ready`` then a run into its bank, back-to-back accumulating runs)
+   * - 8
+     - the mask read at every job boundary idled the lanes for two cycles per vector
+     - medium
+     - a run covers V vectors and reads the mask once
+     - tile bench run ``overhead`` (V = 4 takes exactly 3 x L cycles more than V = 1, fixed overhead 15 cycles)
+   * - 9
+     - a prefix-sum table for the weight address added a second one-cycle path
+     - medium
+     - the weight and position address is a counter, checked against the prefix sum
+     - assertion in the skip controller on every step of every bench run, and the model, which checks the counter against the prefix sum
+   * - 10
+     - position banks rotated 90 degrees put M4 pins parallel to the M4 tracks
+     - medium
+     - every SRAM upright, position column at the east edge facing a channel
+     - floorplan check in CI (macro orientation and pin side of every SRAM)
+   * - 11
+     - lockstep multicast lost beats when one tile dropped ready mid-payload
+     - high
+     - two-entry skid buffers with registered ready, each branch delivers on its own
+     - engine bench run ``stall`` (multicast load with one tile held by a long run, random ``m_axis_tready``)
+   * - 12
+     - skip loop with a base adder and hold buffers on the address net missed by about 150 ps
+     - medium
+     - aligned slots remove the adder, LVT for the loop, hold padding off the loop net
+     - placed timing of the skip loop at SS, +71 ps (run record "Tile placement"); routed timing not run yet
+   * - 13
+     - a fence with an empty tile mask had no source for its completion beat
+     - low
+     - the collector answers it alone
+     - engine bench run ``directed``
+   * - 14
+     - vectors shorter than the writeback, or a writeback waiting for a stalled drain, let the next
+       vector's sums replace a copy not yet written; an empty mask gave no last step to trigger the
+       writeback
+     - high
+     - a registered flag outside the skip loop stretches a vector until the writeback can take its sums, so a vector takes at least 12 cycles (replace) or 16 (accumulate); an empty mask takes one idle step a vector that triggers the writeback
+     - tile bench runs ``directed`` (N = 1, one block, V = 4, replace and accumulate; empty mask; a drain held by back-pressure ahead of a run into its bank) and ``overhead`` (stretched lengths)
+   * - 15
+     - the top's IR-drop check had no load for the four tiles
+     - high
+     - each tile is a load at the engine level with the power of its own sign-off run, which is sign-off's default for a hardened block, beside the PLL's 3 mW
+     - not run yet: the engine's ir check and the PLL pin check of the first whole sign-off run
+   * - 16
+     - AXI4-Stream delays counted from ``clk_core`` while the global buffer is clocked by ``axis_clk``,
+       whose tap point nothing constrained
+     - high
+     - ``axis_clk`` is defined as a generated clock at its port and taken from the tree where its arrival equals the mean arrival at the AXI4-Stream registers at SS and FF
+     - functional part: engine bench run ``reset_core`` (``axis_clk`` runs and ``axis_rst_n`` follows the core reset); the arrival check needs the engine's clock tree and is not run yet
+   * - 17
+     - a lock pulse shorter than a ring cycle reset the core unrecorded, and could reset the spine but
+       miss a tile
+     - high
+     - a fall of ``lock`` clears one core-run flip-flop asynchronously, which drives every core reset and sets ``lock_lost``, and is set again only after synchronized lock and the settling count
+     - engine bench run ``lock`` (a 4 ns pulse between ring edges resets every tile and sets ``lock_lost``; a long loss in mid-packet)
+   * - 18
+     - the ring head dropped the start of a frame sent just after ring reset and took a later byte as a
+       header
+     - high
+     - ``ring_in_ready`` output, low during ring reset and 4 cycles after, and a byte is taken only with valid and ready high
+     - engine bench run ``reset_ring`` (a frame offered at once after the release is taken in the first cycle with ``ring_in_ready`` high)
+   * - 19
+     - with bypass applied and the PLL unlocked, the apply sequence waited for ``lock`` for ever
+     - high
+     - with the bypass drive bit at 1 the apply sequence skips the wait for ``lock`` and a fall of ``lock`` is ignored
+     - engine bench runs ``bypass_start`` (a PLL that never locks, then a bypass apply starts the core at 10 ns) and ``apply``

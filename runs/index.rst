@@ -1,0 +1,89 @@
+Runs
+====
+
+Each row is one run of the flow at the stage it reached, at the SS corner with 5% derates and 30 ps
+setup uncertainty. Slack before the clock tree is taken with ideal clocks and placement parasitics.
+Overflow and DRC are given once global and detailed routing have run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Utilization
+   * - :doc:`first_synthesis`
+     - 8223372
+     - tile
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 20,285
+     -
+   * - :doc:`first_synthesis`
+     - 8223372
+     - engine
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 16,453
+     -
+   * - :doc:`tile_placement`
+     - 3ede2b9
+     - tile
+     - placement
+     - 0 (worst +49)
+     - 0
+     - +12
+     - not run
+     - not run
+     - 22,288
+     - 52.3%
+   * - :doc:`engine_reset_path`
+     - 3ede2b9
+     - engine
+     - placement
+     - -74
+     - -287
+     - +54
+     - not run
+     - not run
+     - 18,423
+     - 81.3%
+   * - :doc:`engine_reset_path`
+     - 0e4980b
+     - tile
+     - placement
+     - 0 (worst +43)
+     - 0
+     - +9
+     - not run
+     - not run
+     - 22,380
+     - 52.2%
+   * - :doc:`engine_reset_path`
+     - 0e4980b
+     - engine
+     - placement
+     - 0 (worst +91)
+     - 0
+     - +54
+     - not run
+     - not run
+     - 23,155 with taps
+     - 81.4%
+
+Engine utilization counts the four tiles and the PLL as macros; its rows alone are 14% full.
