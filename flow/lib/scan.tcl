@@ -75,6 +75,11 @@ proc clock_port {inst} {
     if {$iterm eq "NULL"} {
       set iterm [$cell findITerm A]
     }
+
+    # the core clock leaves the PLL, whose bypass passes the scan clock from its reference pin
+    if {$iterm eq "NULL" && [[$cell getMaster] isBlock]} {
+      set iterm [$cell findITerm clk_ref]
+    }
     if {$iterm eq "NULL"} {
       error "clock of [$inst getName] passes [$cell getName], which is no buffer or clock gate"
     }
