@@ -159,8 +159,8 @@ the global buffer sees.
 Floorplan
 ---------
 
-Sizes in this section are derived from the first synthesis and are replaced by the layout's figures
-once it is built.
+The sizes below are derived from the first synthesis and the placed databases (runs "First synthesis"
+and "Tile placement").
 
 .. list-table::
    :header-rows: 1
@@ -172,23 +172,54 @@ once it is built.
      - 6 x 1,404.5 + 2 x 702.2 um2
      - 9,831 um2
    * - tile standard cells
-     - cells from synthesis x average area, plus 15% for scan, tree and repair
-     - 3,900 um2 (estimate)
+     - 20,300 synthesized cells at scan-flop size, plus 6% for repair and clock buffers, plus taps
+     - 3,600 um2
    * - tile core
-     - (macros + cells) / 0.53 at 1.3:1, long edge vertical
-     - about 141 x 183 um
+     - (macros + cells) / 0.53 at 1.3:1, long edge vertical, on the row and site grid
+     - 139.97 x 183.60 um (aspect 1.31)
+   * - tile outline
+     - core plus a 2.16 um margin on each side
+     - 144.29 x 187.92 um
+   * - channel beside the position column
+     - at least 14 um of rows once the 2 um macro halos are taken off
+     - 18.1 um
    * - spine
-     - set by its north-south link wiring
-     - about 36 um wide
+     - about 16,500 cells at 14% row utilization, and the north-south link wiring of 8 x 130 bits
+     - 36.0 um wide
    * - south strip
-     - PLL 30 um, keep-out 5 um, rows for the spine's south end
-     - about 42 um high
+     - PLL 30 um, keep-out 2 x 5 um, row halo 2.16 um
+     - 42.4 um high
    * - channel between the tiles of a pair
-     - no standard-cell rows
-     - at most 12 um
+     - no standard-cell rows, both tiles on the placement and routing grids
+     - 5.4 um (at most 12 um)
    * - die
      - 2 x tile width + spine, 2 x tile height + channel + south strip
-     - about 318 x 420 um
+     - 324.6 x 426.9 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Lower-left corner (um)
+   * - ``u_tile0`` (north-west)
+     - MY
+     - (0.000, 237.600)
+   * - ``u_tile1`` (north-east)
+     - R0
+     - (180.306, 237.600)
+   * - ``u_tile2`` (south-west)
+     - R180
+     - (0.000, 44.280)
+   * - ``u_tile3`` (south-east)
+     - MX
+     - (180.306, 44.280)
+   * - ``u_pll``
+     - R0
+     - (5.022, 6.480)
+
+.. image:: images/tile_placed.png
+   :width: 50%
 
 The master tile has all its pins on its west edge. The north-east tile is placed R0, the south-east
 MX, the north-west MY and the south-west R180, so every tile's pins face the spine and the corner of
@@ -294,3 +325,17 @@ overstates the drop in thin M9.
 The SRAMs draw 4 mW (256x128) and 2 mW (256x64), 28 mW for the eight SRAMs of a tile, and the PLL
 3 mW. At the top each tile is a load at its M6 supply pins with its own power from the sustained
 workload.
+
+PLL views
+---------
+
+The PLL is the clocking team's hard macro, and its views here are written from the figures of the
+requirements: 30 x 30 um, signal pins on M4 on the east edge (between y = 12.0 and 16.3 um, 0.48 um
+apart), VDD and VSS on M8 over the macro, M1 to M7 obstructed, 100 MHz in, 1.0 GHz out, 20 ps of period
+jitter (inside the 30 ps setup uncertainty), 3 mW drawn from the core grid. The Liberty views at SS, TT
+and FF carry the ``clk_ref`` to ``clk_out`` bypass arc, which times the scan clock, and no power,
+because the 3 mW are given to sign-off as a macro load. ``lock`` has no arc, since it is asynchronous,
+and ``bypass`` and ``divider`` have none, since they are static. The arc's delay (218 ps at every
+corner), its slews and the pin capacitances are placeholders of the same order as the kit's SRAM
+views, not characterized figures, and every timing figure that rests on them is an estimate until the
+clocking team's views replace them.
