@@ -14,11 +14,11 @@ ci-function-engine:
 	$(SIGNOFF) run signoff/engine.toml --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/engine_function -j $(THREADS)
 
 # constraints and taps on the placed databases
-ci-early-tile: $(BUILD)/tile/3_global_place.def
-	$(SIGNOFF) run signoff/tile.toml --early $< --out $(SIGNOFF_OUT)/tile_early -j $(THREADS)
+ci-early-tile: tile-global-place
+	$(SIGNOFF) run signoff/tile.toml --early $(BUILD)/tile/3_global_place.def --out $(SIGNOFF_OUT)/tile_early -j $(THREADS)
 
-ci-early-engine: $(BUILD)/engine/4_place.def
-	$(SIGNOFF) run signoff/engine.toml --early $< --out $(SIGNOFF_OUT)/engine_early -j $(THREADS)
+ci-early-engine: engine-def
+	$(SIGNOFF) run signoff/engine.toml --early $(BUILD)/engine/4_place.def --out $(SIGNOFF_OUT)/engine_early -j $(THREADS)
 
 # pictures for the documents
 # the spine's cells are drawn only from about 5 pixels a micron
