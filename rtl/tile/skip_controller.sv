@@ -62,7 +62,9 @@ module skip_controller (
   logic        accumulator_bank_q;
   logic        accumulate_q;
   logic [7:0]  base_q;
-  logic [7:0]  mask_address_q;
+  logic [8:0]  room_q;
+  logic [7:0]  mask_offset_q;
+  logic        mask_above_q;
   logic [4:0]  n_q;
   logic [3:0]  final_j_q;
   logic        single_step_q;
@@ -92,7 +94,6 @@ module skip_controller (
   logic [5:0]  block_index;
   logic [63:0] remaining_cleared;
   logic [63:0] mask_word;
-  logic [11:0] end_address;
   logic [3:0]  slot_end;
   logic        static_reject;
   logic        range_reject;
@@ -135,11 +136,10 @@ module skip_controller (
 
   assign mask_word = wp_bank_q ? position_rdata1 : position_rdata0;
 
-  // run check
-  assign end_address = {4'd0, base_q} + {1'b0, total_q};
+  // run check, limits taken from the header at dispatch
   assign slot_end = {2'd0, slot_q} + {1'b0, vectors_q};
   assign static_reject = (n_q == 5'd0) | (n_q > 5'd16) | (vectors_q == 3'd0) | (slot_end > 4'd4);
-  assign range_reject = (end_address > 12'd256) | ((mask_address_q >= base_q) & ({4'd0, mask_address_q} < end_address));
+  assign range_reject = (total_q > {2'd0, room_q}) | (mask_above_q & ({3'd0, mask_offset_q} < total_q));
   assign reject = static_reject | range_reject;
 
   // skip loop
@@ -221,15 +221,17 @@ module skip_controller (
     end
   end
 
-  // descriptor
+  // descriptor, taken on every idle cycle to keep the dispatch off the enables
   always_ff @(posedge clk) begin
-    if (state_q == IDLE && run_start) begin
+    if (state_q == IDLE) begin
       wp_bank_q <= run_wp_bank;
       activation_bank_q <= run_activation_bank;
       accumulator_bank_q <= run_accumulator_bank;
       accumulate_q <= run_accumulate;
       base_q <= run_base;
-      mask_address_q <= run_mask_address;
+      room_q <= 9'd256 - {1'b0, run_base};
+      mask_offset_q <= run_mask_address - run_base;
+      mask_above_q <= (run_mask_address >= run_base);
       n_q <= run_n;
       final_j_q <= 4'(run_n - 5'd1);
       single_step_q <= (run_n == 5'd1);
@@ -271,7 +273,7 @@ module skip_controller (
       empty_q <= 1'b0;
       first_step_q <= 1'b0;
       last_vector_q <= 1'b0;
-    end else if (state_q == PRODUCT) begin
+    end else if (state_q == CHECK) begin
       j_q <= 4'd0;
       last_j_q <= single_step_q;
       blocks_left_q <= popcount_q;
@@ -301,14 +303,14 @@ module skip_controller (
 
   // addresses and remaining mask
   always_ff @(posedge clk) begin
-    if (state_q == IDLE && run_start) begin
+    if (state_q == IDLE) begin
       slot_q <= run_first_slot;
       vectors_q <= run_vectors;
       vector_address_q <= run_accumulator_base;
       counter_q <= run_mask_address;
     end else if (state_q == MASK_CAPTURE) begin
       counter_q <= base_q;
-    end else if (state_q == PRODUCT) begin
+    end else if (state_q == CHECK) begin
       remaining_q <= mask_q;
     end else if (issue) begin
       if (last_step) begin

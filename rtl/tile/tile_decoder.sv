@@ -77,6 +77,10 @@ module tile_decoder (
   logic [7:0]  accumulator_stride_q;
   logic        accumulate_q;
   logic [15:0] tag_q;
+  logic [5:0]  loader_busy_q;
+  logic [5:0]  run_busy_q;
+  logic [1:0]  run_accumulator_busy_q;
+  logic [1:0]  drain_accumulator_busy_q;
 
   logic        is_load;
   logic        is_run;
@@ -113,7 +117,21 @@ module tile_decoder (
     end
   end
 
-  // scoreboard
+  // scoreboard, bank bits one cycle late, which is safe because no header is decoded in the cycle after a dispatch
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      loader_busy_q <= 6'd0;
+      run_busy_q <= 6'd0;
+      run_accumulator_busy_q <= 2'd0;
+      drain_accumulator_busy_q <= 2'd0;
+    end else begin
+      loader_busy_q <= loader_busy;
+      run_busy_q <= run_busy;
+      run_accumulator_busy_q <= run_accumulator_busy;
+      drain_accumulator_busy_q <= drain_accumulator_busy;
+    end
+  end
+
   assign is_load = (opcode_q == OPCODE_LOAD) & (kind_q != 2'd3);
   assign is_run = (opcode_q == OPCODE_RUN);
   assign is_drain = (opcode_q == OPCODE_DRAIN);
@@ -121,9 +139,9 @@ module tile_decoder (
   assign illegal = ~(is_load | is_run | is_drain | is_fence);
 
   assign load_bank_select = 6'b000001 << {kind_q, bank_high_q};
-  assign load_ready = ~|(load_bank_select & run_busy);
-  assign run_ready = ~run_active & ~loader_busy[{2'd0, bank_q}] & ~loader_busy[{2'd1, bank_q}] & ~loader_busy[{2'd2, activation_bank_q}] & ~drain_accumulator_busy[accumulator_bank_q];
-  assign drain_ready = ~drain_active & ~run_accumulator_busy[bank_q];
+  assign load_ready = ~|(load_bank_select & run_busy_q);
+  assign run_ready = ~run_active & ~loader_busy_q[{2'd0, bank_q}] & ~loader_busy_q[{2'd1, bank_q}] & ~loader_busy_q[{2'd2, activation_bank_q}] & ~drain_accumulator_busy_q[accumulator_bank_q];
+  assign drain_ready = ~drain_active & ~run_accumulator_busy_q[bank_q];
   assign units_idle = ~loader_active & ~run_active & ~writeback_pending & ~drain_active;
   assign fence_ready = units_idle & response_ready;
 
@@ -162,13 +180,13 @@ module tile_decoder (
 
   assign beat_ready = (mode_q != COMMAND);
 
-  assign load_start = dispatch & is_load & ~header_last_q;
+  assign load_start = (mode_q == COMMAND) & is_load & load_ready & ~header_last_q;
   assign load_beat = (mode_q == LOAD) & beat_valid;
   assign load_kind = kind_q;
   assign load_bank = bank_high_q;
   assign load_address = address_q;
 
-  assign run_start = dispatch & is_run;
+  assign run_start = (mode_q == COMMAND) & is_run & run_ready;
   assign run_wp_bank = bank_q;
   assign run_base = address_q;
   assign run_mask_address = second_address_q;
@@ -181,7 +199,7 @@ module tile_decoder (
   assign run_accumulator_stride = accumulator_stride_q;
   assign run_accumulate = accumulate_q;
 
-  assign drain_start = dispatch & is_drain;
+  assign drain_start = (mode_q == COMMAND) & is_drain & drain_ready;
   assign drain_bank = bank_q;
   assign drain_address = address_q;
   assign drain_count = second_address_q;
@@ -190,7 +208,7 @@ module tile_decoder (
   assign fence_valid = (mode_q == COMMAND) & is_fence & units_idle;
   assign fence_data = {tag_q, 106'd0, tile_id, 4'd4};
 
-  assign bad_command = dispatch & illegal;
+  assign bad_command = (mode_q == COMMAND) & illegal;
   assign busy = (mode_q != IDLE) | ~units_idle;
 
 endmodule

@@ -94,7 +94,7 @@ module tile_drain (
   end
 
   always_ff @(posedge clk) begin
-    if (state_q == IDLE && drain_start) begin
+    if (state_q == IDLE) begin
       bank_q <= drain_bank;
       address_q <= drain_address;
       count_q <= drain_count;

@@ -67,7 +67,7 @@ module tile_loader (
   end
 
   always_ff @(posedge clk) begin
-    if (load_start) begin
+    if (!active_q) begin
       kind_q <= load_kind;
       bank_q <= load_bank;
       address_q <= load_address;

@@ -43,11 +43,17 @@ module writeback #(
   logic                read_data_q;
   logic                read_final_q;
   logic                old_ready_q;
+  logic                store_q;
+  logic                store_final_q;
+  logic                store_bank_q;
+  logic [7:0]          store_address_q;
+  logic [127:0]        store_data_q;
   logic [127:0]        hold_q [WORDS];
   logic [127:0]        old_q [WORDS];
 
   logic                read_issue;
   logic                final_write;
+  logic                final_store;
   logic [WORDS*128-1:0] sum_words;
   logic [127:0]        added;
   logic                hold_clk;
@@ -55,6 +61,7 @@ module writeback #(
 
   assign read_issue = read_request_q & ~pending_q;
   assign final_write = writing_q & (write_count_q == FINAL_WORD);
+  assign final_store = store_q & store_final_q;
 
   // vector state
   always_ff @(posedge clk) begin
@@ -66,12 +73,17 @@ module writeback #(
       read_data_q <= 1'b0;
       read_final_q <= 1'b0;
       old_ready_q <= 1'b0;
+      store_q <= 1'b0;
+      store_final_q <= 1'b0;
     end else begin
       if (last_issue) begin
         pending_q <= 1'b1;
-      end else if (final_write) begin
+      end else if (final_store) begin
         pending_q <= 1'b0;
       end
+
+      store_q <= writing_q;
+      store_final_q <= final_write;
 
       if (sums_valid) begin
         writing_q <= 1'b1;
@@ -165,6 +177,15 @@ module writeback #(
     assign added[32 * slice +: 32] = hold_q[0][32 * slice +: 32] + old_q[0][32 * slice +: 32];
   end
 
+  // write data is registered because the adders cannot also drive both banks' pins in one cycle
+  always_ff @(posedge hold_clk) begin
+    if (writing_q) begin
+      store_bank_q <= write_bank_q;
+      store_address_q <= write_address_q;
+      store_data_q <= write_accumulate_q ? added : hold_q[0];
+    end
+  end
+
   // sums arrive only when the previous vector has been written
   always_ff @(posedge clk) begin
     if (rst_n && sums_valid) begin
@@ -172,11 +193,11 @@ module writeback #(
     end
   end
 
-  assign accumulator_bank = writing_q ? write_bank_q : read_bank_q;
-  assign accumulator_ce = writing_q | read_issue;
-  assign accumulator_we = writing_q;
-  assign accumulator_address = writing_q ? write_address_q : read_address_q;
-  assign accumulator_wdata = write_accumulate_q ? added : hold_q[0];
+  assign accumulator_bank = store_q ? store_bank_q : read_bank_q;
+  assign accumulator_ce = store_q | read_issue;
+  assign accumulator_we = store_q;
+  assign accumulator_address = store_q ? store_address_q : read_address_q;
+  assign accumulator_wdata = store_data_q;
 
   assign pending = pending_q;
   assign pending_accumulator = pending_q ? (write_bank_q ? 2'b10 : 2'b01) : 2'b00;
