@@ -6,7 +6,8 @@ import numpy as np
 
 from model import fields
 from model.engine import Engine
-from model.script import (Script, NO_SLOT, RESET_CORE, RESET_RING, LOCK_LOSS, LOCK_PULSE)
+from model.script import (Script, NO_SLOT, RESET_CORE, RESET_RING, LOCK_LOSS, LOCK_PULSE,
+                          TEST_MODE)
 from model.sparse import compress, random_dense, activation_words
 from model.tile import Tile, UnknownRead
 
@@ -176,6 +177,48 @@ def tile_directed(rng):
     script.wait(60)
     script.ring_read(node, TILE_STATUS, tile.status(), 0x3)
     build.fence(tag=0x75)
+    script.sync(20)
+
+    # two fence beats fill the response link, so the drain header waits
+    script.ready(0)
+    build.fence(tag=0x81)
+    build.fence(tag=0x82)
+    build.drain(0, 0, 3, tag=0x83)
+    script.wait(100)
+    script.ready(100)
+    script.sync(20)
+
+    # a run into a drained bank waits until the drain's last word has left the tile
+    build.weight_set(4, 8, bank=0, base=0, mask_address=200)
+    script.sync(20)
+    slots = []
+    for acc_bank in (0, 1):
+        script.ready(0)
+        slots.append(script.mark())
+        build.drain(0, 0, 0, tag=0x90 + acc_bank)
+        build.run(n=4, mask_address=200, vectors=2, acc_bank=acc_bank, acc_base=16, acc_stride=4)
+        build.fence(tag=0x92 + acc_bank)
+        script.mark_end()
+        script.wait(300)
+        script.ready(100)
+        script.sync(20)
+    script.check_span(slots[0], slots[1], 2 * 32, 2 * 32 + 24)
+    build.drain(0, 16, 7, tag=0x94)
+    build.drain(1, 16, 7, tag=0x95)
+    script.sync(20)
+
+    # accumulating runs that start at each distance behind a run into the other bank
+    build.weight_set(1, 1, bank=1, base=100, mask_address=99)
+    build.fill(1, 0, 96, wp_bank=1, base=100, mask_address=99, n=1)
+    script.sync(60)
+    for delay in range(24):
+        build.run(wp_bank=1, base=100, mask_address=99, n=1, vectors=1, acc_bank=0, acc_base=200)
+        script.wait(delay)
+        build.run(wp_bank=1, base=100, mask_address=99, n=1, vectors=1, act_bank=1, acc_bank=1,
+                  acc_base=4 * delay, accumulate=1)
+        script.wait(80)
+    build.drain(1, 0, 95, tag=0xA0)
+    build.drain(0, 200, 3, tag=0xA1)
     script.sync(20)
     return script
 
@@ -397,6 +440,34 @@ def tile_reset_ring(rng):
     script.sync()
     tile_status_check(script, tile)
     script.ring_read(node, 0, TILE_ID)
+
+    # in test mode both resets act straight from the pins
+    script.reset(TEST_MODE, 50, test_mode=1, keep_memories=True)
+    script.ring_read(node, 0, TILE_ID)
+    script.wait(60)
+    script.ring_read(node, TILE_STATUS, 0x0, 0xB)
+    build.vectors(0, 0, 1)
+    build.weight_set(2, 6, bank=1, base=10, mask_address=5)
+    build.run(wp_bank=1, base=10, n=2, mask_address=5, vectors=1, acc_bank=1, acc_base=4)
+    build.drain(1, 4, 3, tag=4)
+    build.fence(tag=5)
+    script.sync()
+
+    # each reset alone while in test mode
+    script.packet([fields.load_header(3, 0, 0, tile_mask=1 << TILE_ID)] + build.junk(1))
+    build.fence(tag=7)
+    script.sync()
+    tile_status_check(script, tile)
+    script.ring_write(node, TILE_CLEAR, 0x1)
+    script.reset(RESET_CORE, 100, keep_memories=True, ring_node=node, ring_address=TILE_STATUS,
+                 ring_expected=0x8, ring_mask=0xB)
+    tile_status_check(script, tile)
+    script.reset(RESET_RING, 150, ring_node=node, ring_address=TILE_CLEAR, ring_expected=0,
+                 ring_mask=0xFF)
+    script.reset(TEST_MODE, 50, test_mode=0, keep_memories=True)
+    script.ring_read(node, 0, TILE_ID)
+    build.drain(1, 4, 3, tag=6)
+    script.sync()
     return script
 
 
@@ -498,6 +569,12 @@ def engine_directed(rng):
     script.ring_read(7, 0, 0x99, sent=0x99)
     script.ring_write(6, 2, 0x42)
 
+    # a third byte passes every node unchanged and writes nothing
+    script.ring_write(0, HEAD_DIVIDER, 12, extra=0x3F)
+    script.ring_read(0, HEAD_DIVIDER, 12, extra=0x81)
+    script.ring_read(2, 0, 1, extra=0x92)
+    script.ring_write(0, HEAD_DIVIDER, 10)
+
     # multicast sets and vectors, per tile runs
     build.vectors(0, 0, 3)
     for tile in range(4):
@@ -554,6 +631,15 @@ def engine_directed(rng):
     script.sync()
     for tile in range(4):
         tile_status_check(script, engine.tiles[tile])
+
+    # fence beats back up into tile 0's response link, so its drain header waits
+    script.ready(0)
+    for tag in range(0x140, 0x148):
+        build.fence(tag=tag, tile_mask=0x1)
+    build.drain(0, 0, 3, tag=0x148, tile_mask=0x1)
+    script.wait(300)
+    script.ready(100)
+    script.sync()
     return script
 
 
@@ -774,6 +860,49 @@ def engine_bypass_start(rng):
     build.run(n=2, mask_address=255, vectors=1)
     build.drain(0, 0, 3, tag=1)
     script.sync()
+
+    # test mode forces the bypass and takes the reset synchronizers out, so the core runs unlocked
+    script.reset(TEST_MODE, 100, test_mode=1)
+    engine.lock_lost = False
+    script.wait(600)
+    script.ring_read(0, HEAD_STATUS, 0x0, 0x17)
+    script.ring_read(0, HEAD_DRIVE, 0x4A)
+    for tile in range(4):
+        script.ring_read(tile + 1, 0, tile)
+    build.vectors(0, 0, 1)
+    build.weight_set(3, 6, bank=1, base=40, mask_address=20)
+    build.run(wp_bank=1, base=40, n=3, mask_address=20, vectors=1, acc_base=32)
+    build.drain(0, 32, 3, tag=2, tile_mask=0x9)
+    build.fence(tag=3)
+    script.sync()
+
+    # each reset alone while in test mode
+    script.packet([0xE] + build.junk(1))
+    build.fence(tag=4)
+    script.sync()
+    script.wait(60)
+    script.ring_read(0, HEAD_STATUS, 0x10, 0x16)
+    script.ring_write(0, HEAD_CLEAR, 0x1)
+    script.reset(RESET_CORE, 200, ring_node=0, ring_address=HEAD_STATUS, ring_expected=0x4,
+                 ring_mask=0x14)
+    script.wait(60)
+    script.ring_read(0, HEAD_STATUS, 0x0, 0x16)
+    script.reset(RESET_RING, 150, ring_node=0, ring_address=HEAD_CLEAR, ring_expected=0,
+                 ring_mask=0xFF)
+
+    # an applied divider reaches the drive register but not the loop's pins
+    script.ring_write(0, HEAD_BYPASS, 1)
+    script.ring_write(0, HEAD_DIVIDER, 8)
+    script.ring_write(0, HEAD_APPLY, 1)
+    script.wait(1000)
+    script.ring_read(0, HEAD_DRIVE, 0x4A)
+    script.ring_read(0, HEAD_STATUS, 0x0, 0x0E)
+
+    # back in function mode the unlocked loop holds the core in reset again
+    script.reset(TEST_MODE, 100, test_mode=0)
+    script.wait(2000)
+    script.ring_read(0, HEAD_STATUS, 0x4, 0x7)
+    script.ring_read(0, HEAD_DRIVE, 10)
     return script
 
 

@@ -20,6 +20,7 @@ RESET_CORE = 1
 RESET_RING = 2
 LOCK_LOSS = 3
 LOCK_PULSE = 4
+TEST_MODE = 5
 
 NO_SLOT = 255
 
@@ -59,20 +60,28 @@ class Script:
     def gap(self, percent):
         self.emit(GAP, percent)
 
-    def ring_write(self, node, address, value):
-        self.emit(RING_WRITE, 0, (frame(1, node, address) << 8) | value)
+    def ring_write(self, node, address, value, extra=None):
+        arg, data = self.extra_byte(extra)
+        self.emit(RING_WRITE, arg, data | (frame(1, node, address) << 8) | value)
 
-    def ring_read(self, node, address, expected, mask=0xFF, sent=0):
-        self.emit(RING_READ, (mask << 8) | expected, (frame(0, node, address) << 8) | sent)
+    def ring_read(self, node, address, expected, mask=0xFF, sent=0, extra=None):
+        arg, data = self.extra_byte(extra)
+        self.emit(RING_READ, arg | (mask << 8) | expected, data | (frame(0, node, address) << 8) | sent)
+
+    @staticmethod
+    def extra_byte(extra):
+        if extra is None:
+            return 0, 0
+        return 1 << 16, extra << 16
 
     def reset(self, kind, hold_ns, wait_responses=None, cut=(), keep_memories=False,
-              ring_node=0, ring_address=0, ring_expected=0, ring_mask=0):
+              ring_node=0, ring_address=0, ring_expected=0, ring_mask=0, test_mode=0):
         for beat in cut:
             self.emit(BEAT, 0, beat & MASK128)
         wait_index = len(self.expected) if wait_responses is None else wait_responses
         data = (len(self.expected) | (wait_index << 16) | (hold_ns << 32)
                 | (frame(0, ring_node, ring_address) << 48) | (ring_expected << 56)
-                | (ring_mask << 64))
+                | (ring_mask << 64) | (test_mode << 72))
         self.emit(RESET, kind, data)
         if kind != RESET_RING:
             self.target.reset(keep_memories)

@@ -22,6 +22,7 @@ package bench_pkg;
   localparam int ResetRing = 2;
   localparam int LockLoss = 3;
   localparam int LockPulse = 4;
+  localparam int TestModeChange = 5;
 
   localparam int NoSlot = 255;
   localparam int Slots = 32;

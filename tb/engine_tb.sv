@@ -10,6 +10,7 @@ module engine_tb;
   logic ring_clk = 1'b0;
   logic rst_n = 1'b1;
   logic ring_rst_n = 1'b1;
+  logic test_mode = 1'b0;
 
   // ports
   logic [127:0] s_axis_tdata = '0;
@@ -49,7 +50,7 @@ module engine_tb;
     .ring_out_valid (ring_out_valid),
     .clk_ref        (clk_ref),
     .rst_n          (rst_n),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_en        (1'b0),
     .scan_in        (14'h0000),
     .scan_out       (scan_out)
@@ -208,6 +209,7 @@ module engine_tb;
   logic [7:0] ring_expected_byte0 [$];
   logic [7:0] ring_expected_byte1 [$];
   logic [7:0] ring_expected_mask [$];
+  int         ring_expected_extra [$];
   int         ring_frames_seen = 0;
 
   int ring_first_byte_waits = 0;
@@ -228,7 +230,7 @@ module engine_tb;
   endtask
 
   task automatic ring_frame(logic [7:0] byte0, logic [7:0] byte1, logic [7:0] expected,
-                            logic [7:0] mask, bit hold_bus = 1'b0);
+                            logic [7:0] mask, bit hold_bus = 1'b0, int extra = -1);
     int seen;
     int waits;
     if (!hold_bus) begin
@@ -240,8 +242,12 @@ module engine_tb;
     ring_expected_byte0.push_back(byte0);
     ring_expected_byte1.push_back(expected);
     ring_expected_mask.push_back(mask);
+    ring_expected_extra.push_back(extra);
     ring_byte(byte0, ring_first_byte_waits);
     ring_byte(byte1, waits);
+    if (extra >= 0) begin
+      ring_byte(8'(extra), waits);
+    end
     ring_in_valid = 1'b0;
     ring_in_data = '0;
     repeat (2) ring_drive_point();
@@ -255,12 +261,22 @@ module engine_tb;
     ring_busy = 1'b0;
   endtask
 
+  task automatic ring_frame_done();
+    void'(ring_expected_byte0.pop_front());
+    void'(ring_expected_byte1.pop_front());
+    void'(ring_expected_mask.pop_front());
+    void'(ring_expected_extra.pop_front());
+    ring_frames_seen++;
+  endtask
+
   initial begin
     logic       previous_valid;
     logic       have_first;
+    logic       want_extra;
     logic [7:0] first;
     previous_valid = 1'b0;
     have_first = 1'b0;
+    want_extra = 1'b0;
     first = '0;
     forever begin
       @(posedge ring_clk);
@@ -268,12 +284,21 @@ module engine_tb;
       if (!ring_rst_n) begin
         previous_valid = 1'b0;
         have_first = 1'b0;
+        want_extra = 1'b0;
         continue;
       end
       if (ring_out_valid === 1'b1) begin
         if (!previous_valid) begin
           first = ring_out_data;
           have_first = 1'b1;
+          want_extra = 1'b0;
+        end else if (want_extra) begin
+          want_extra = 1'b0;
+          if (ring_out_data !== 8'(ring_expected_extra[0])) begin
+            fail($sformatf("ring frame third byte %h, expected %h", ring_out_data,
+                           8'(ring_expected_extra[0])));
+          end
+          ring_frame_done();
         end else if (have_first) begin
           have_first = 1'b0;
           if (ring_expected_byte0.size() == 0) begin
@@ -285,12 +310,17 @@ module engine_tb;
                              ring_expected_byte0[0], ring_expected_byte1[0],
                              ring_expected_mask[0]));
             end
-            void'(ring_expected_byte0.pop_front());
-            void'(ring_expected_byte1.pop_front());
-            void'(ring_expected_mask.pop_front());
-            ring_frames_seen++;
+            if (ring_expected_extra[0] >= 0) begin
+              want_extra = 1'b1;
+            end else begin
+              ring_frame_done();
+            end
           end
         end
+      end else if (want_extra) begin
+        want_extra = 1'b0;
+        fail("ring frame lost its third byte");
+        ring_frame_done();
       end else if (ring_out_valid !== 1'b0) begin
         fail("ring_out_valid unknown");
       end
@@ -314,13 +344,16 @@ module engine_tb;
     ring_expected_byte0.delete();
     ring_expected_byte1.delete();
     ring_expected_mask.delete();
+    ring_expected_extra.delete();
     #(hold);
     ring_drive_point();
     ring_rst_n = 1'b1;
     ring_frame(byte0, 8'h00, expected, mask, 1'b1);
     low_cycles = ring_first_byte_waits;
     $display("ring_in_ready low for %0d ring cycles after the reset", low_cycles);
-    if (low_cycles < 6 || low_cycles > 10) begin
+
+    // test mode takes the head's two synchronizer stages out of the count
+    if (low_cycles < (test_mode ? 4 : 6) || low_cycles > (test_mode ? 8 : 10)) begin
       fail($sformatf("ring_in_ready rose %0d ring cycles after ring_rst_n", low_cycles));
     end
   endtask
@@ -409,6 +442,14 @@ module engine_tb;
     if (axis_rst_n !== 1'b0) begin
       fail($sformatf("axis_rst_n still high after reset kind %0d", kind));
     end
+
+    // a beat stays offered over the first core edge in reset, which must not take it
+    if (kind == ResetCore) begin
+      s_axis_tvalid = 1'b1;
+      s_axis_tlast = 1'b0;
+      core_drive_point();
+      s_axis_tvalid = 1'b0;
+    end
     fork
       #(hold);
       if (ring_mask != 8'h00) begin
@@ -427,6 +468,25 @@ module engine_tb;
 
     // axis_rst_n rises just after an axis_clk edge, so the next sample falls mid cycle
     wait (axis_rst_n === 1'b1);
+  endtask
+
+  // both resets are held across every change of test_mode
+  task automatic test_mode_change(bit value, realtime hold);
+    wait (!ring_busy);
+    ring_busy = 1'b1;
+    ring_drive_point();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    s_axis_tvalid = 1'b0;
+    #(hold);
+    test_mode = value;
+    #(hold);
+    ring_drive_point();
+    ring_rst_n = 1'b1;
+    @(posedge clk_ref);
+    #(ref_period / 4.0);
+    rst_n = 1'b1;
+    ring_busy = 1'b0;
   endtask
 
   task automatic check_period(int period_ps);
@@ -524,11 +584,13 @@ module engine_tb;
           repeat (int'(arg[31:16])) core_drive_point();
         end
         OpRingWrite: begin
-          ring_frame(data[15:8], data[7:0], data[7:0], 8'hff);
+          ring_frame(data[15:8], data[7:0], data[7:0], 8'hff, 1'b0,
+                     arg[16] ? int'(data[23:16]) : -1);
           aligned = 1'b0;
         end
         OpRingRead: begin
-          ring_frame(data[15:8], data[7:0], arg[7:0], arg[15:8]);
+          ring_frame(data[15:8], data[7:0], arg[7:0], arg[15:8], 1'b0,
+                     arg[16] ? int'(data[23:16]) : -1);
           aligned = 1'b0;
         end
         OpReset: begin
@@ -540,6 +602,10 @@ module engine_tb;
               automatic logic [7:0] mask = data[71:64];
               ring_reset(hold, byte0, expected, mask);
             join_none
+          end else if (arg[3:0] == 4'(TestModeChange)) begin
+            test_mode_change(data[72], real'(data[47:32]) * 1ns);
+            after_reset = 1'b1;
+            aligned = 1'b0;
           end else begin
             core_reset(int'(arg[3:0]), data);
             after_reset = 1'b1;
@@ -591,6 +657,16 @@ module engine_tb;
     fail($sformatf("watchdog after %0d us, %0d responses", timeout_us, received));
     $display("BENCH FAIL");
     $finish;
+  end
+
+  // design assertions wait until the core has come out of its first reset, because a random start
+  // leaves their reset guards unknown until then
+  initial begin
+    $assertoff;
+    wait (rst_n === 1'b0);
+    wait (axis_rst_n === 1'b0);
+    wait (axis_rst_n === 1'b1);
+    $asserton;
   end
 
   // main sequence

@@ -10,6 +10,7 @@ module tile_tb;
   logic ring_clk = 1'b0;
   logic rst_n = 1'b1;
   logic ring_rst_n = 1'b1;
+  logic test_mode = 1'b0;
 
   // ports
   logic [127:0] cmd_data = '0;
@@ -44,7 +45,7 @@ module tile_tb;
     .ring_out_data  (ring_out_data),
     .ring_out_valid (ring_out_valid),
     .tile_id        (TileId),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_en        (1'b0),
     .scan_in        (3'b000),
     .scan_out       (scan_out)
@@ -326,6 +327,11 @@ module tile_tb;
     core_drive_point();
     rst_n = 1'b0;
     core_in_reset = 1'b1;
+
+    // a beat stays offered over the first edge in reset, which must not take it
+    cmd_valid = 1'b1;
+    cmd_last = 1'b0;
+    core_drive_point();
     cmd_valid = 1'b0;
     received = resume;
     fork
@@ -345,6 +351,27 @@ module tile_tb;
     end
     core_drive_point();
     rst_n = 1'b1;
+  endtask
+
+  // both resets are held across every change of test_mode
+  task automatic test_mode_change(bit value, realtime hold);
+    wait (!ring_busy);
+    ring_busy = 1'b1;
+    ring_drive_point();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    cmd_valid = 1'b0;
+    #(hold);
+    test_mode = value;
+    #(hold);
+    ring_drive_point();
+    ring_rst_n = 1'b1;
+    repeat (2) ring_drive_point();
+    core_drive_point();
+    rst_n = 1'b1;
+    core_in_reset = 1'b0;
+    ring_busy = 1'b0;
   endtask
 
   function automatic int signed_field(logic [31:0] value);
@@ -430,6 +457,10 @@ module tile_tb;
               automatic logic [7:0] mask = data[71:64];
               ring_reset(hold, byte0, expected, mask);
             join_none
+          end else if (arg[3:0] == 4'(TestModeChange)) begin
+            test_mode_change(data[72], real'(data[47:32]) * 1ns);
+            after_reset = 1'b1;
+            aligned = 1'b0;
           end else begin
             core_reset(data);
             after_reset = 1'b1;
@@ -473,6 +504,16 @@ module tile_tb;
     fail($sformatf("watchdog after %0d us, %0d responses", timeout_us, received));
     $display("BENCH FAIL");
     $finish;
+  end
+
+  // design assertions wait until the core has come out of its first reset, because a random start
+  // leaves their reset guards unknown until then
+  initial begin
+    $assertoff;
+    wait (rst_n === 1'b0);
+    wait (rst_n === 1'b1);
+    repeat (2) @(posedge clk);
+    $asserton;
   end
 
   // main sequence
