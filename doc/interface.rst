@@ -185,7 +185,8 @@ of the header that a command does not use must be 0 and are ignored. Fields comm
      - returned in the response of a drain or fence
 
 The spine drops a packet with an illegal opcode up to its ``tlast`` and sets the ring head's
-``bad_command`` bit. Every other packet goes, header and payload, to each tile that ``tile_mask`` names.
+``bad_command`` bit. A tile that receives an illegal opcode on its own command port (which the spine
+never sends) drops it the same way and sets its own ``bad_command`` bit. Every other packet goes, header and payload, to each tile that ``tile_mask`` names.
 A packet with an empty mask is consumed and dropped, except a fence, which the result collector answers
 alone.
 
@@ -329,7 +330,8 @@ tile starts its commands in order. A command starts when its unit (loader, skip 
 free and no earlier command that has not finished uses any of its banks. Banks are counted separately:
 weight 0 and 1, position 0 and 1, activation 0 and 1, accumulator 0 and 1. A run uses its weight,
 position and activation banks until its last step is issued, and its accumulator bank until its last
-sum is written. A drain uses its accumulator bank until its last word has left the tile. A load uses its
+sum is written, except towards a later run: runs into one accumulator bank are kept in order by the
+single writeback, so a run does not wait for an earlier run's writes. A drain uses its accumulator bank until its last word has left the tile. A load uses its
 bank until its last beat is written.
 
 The outcomes where requests meet:
@@ -360,7 +362,9 @@ The outcomes where requests meet:
 
 Each vector's 16 sums are written as four accumulator words while the next vector runs. Vectors issue
 back to back when each takes at least 12 cycles (N x popcount(mask) at least 12) in a replacing run, and
-at least 16 in an accumulating run. A shorter vector is stretched to that length, so no sum is lost. A
+at least 16 in an accumulating run. A shorter vector is stretched to exactly that length, measured from the previous vector's last
+step, so no sum is lost. The first accumulating vector after an idle tile may take up to 6 cycles more
+while its old sums are read. A
 run of V vectors of L cycles each, at or above those lengths, occupies the lanes for V x L cycles plus a
 fixed overhead of at most 16 cycles for the mask read, the check and the pipeline fill.
 
@@ -405,6 +409,7 @@ passes every byte on, so bytes past the second of a frame pass unchanged and are
      - write data; for a read the addressed node replaces it with the register's value
 
 A write to a read-only or undefined address changes nothing; a read of an undefined address returns 0.
+The addressed node passes the data byte of a write on unchanged.
 A frame addressed to node 5 to 7 passes unchanged.
 
 Tile registers:
@@ -490,15 +495,19 @@ A write to ``DIVIDER`` or ``BYPASS`` changes nothing until an apply. The apply s
 domain into reset, waits 4 ring cycles, copies the shadow registers to the drive registers, waits 8
 ring cycles, then waits for the synchronized ``lock``, waits 32 ring cycles more, and releases the core
 reset. With the bypass drive bit at 1 the wait for ``lock`` is skipped. ``apply_busy`` is high
-throughout. A write to ``APPLY`` during an apply is ignored. The drive registers are reset by ``rst_n``
+throughout. A write to ``APPLY`` during an apply is ignored, so an apply that waits for a ``lock`` that never
+comes is ended only by ``rst_n``. The start after ``rst_n`` and the recovery after a loss of lock are
+not applies, and take an ``APPLY`` write. A ring reset during an apply cancels the copy if it has not
+yet been made; the sequence still runs to the release of the core reset. The drive registers are reset by ``rst_n``
 alone, to divider 10 and bypass 0, and the sequence from "wait 8 ring cycles" runs after every release
 of ``rst_n``, so the core leaves reset only once the PLL is locked.
 
 With the bypass drive bit at 0, a fall of ``lock`` clears the core-run flip-flop asynchronously. That one
 flip-flop drives the reset of the spine and of all four tiles, so a lock pulse of any width resets the
 whole core domain, and the core stays in reset until the synchronized ``lock`` is high again and the
-32-cycle count has run. Such a loss outside an apply sets ``lock_lost``. With the bypass drive bit at 1
-``lock`` is ignored.
+32-cycle count has run. A loss while the core is running sets ``lock_lost``. With bypass high at the PLL
+(the drive bit, or ``test_mode``) ``lock`` is ignored. ``DRIVE`` reads the values at the PLL pins,
+including the ``test_mode`` override.
 
 Resets
 ------
