@@ -1,0 +1,192 @@
+CHECKS := $(BUILD)/checks
+SIGNOFF ?= signoff
+SIGNOFF_RUNS := $(BUILD)/signoff
+SIGNOFF_TILE := $(SIGNOFF_RUNS)/tile
+SIGNOFF_ENGINE := $(SIGNOFF_RUNS)/engine
+PYTHON ?= python3
+
+# routed views of both levels
+# sign-off writes each level's final netlist and parasitics, the flows write the final layouts
+CHECK_TILE_NETLIST ?= $(SIGNOFF_TILE)/layout/final.v
+CHECK_ENGINE_NETLIST ?= $(SIGNOFF_ENGINE)/layout/final.v
+CHECK_TILE_DEF ?= $(BUILD)/tile/final.def
+CHECK_ENGINE_DEF ?= $(BUILD)/engine/final.def
+CHECK_TILE_LEF ?= $(BUILD)/tile/views/tile.lef
+CHECK_PARASITICS_TILE ?= $(SIGNOFF_TILE)/parasitics
+CHECK_PARASITICS_ENGINE ?= $(SIGNOFF_ENGINE)/parasitics
+CHECK_IR_TILE ?= $(SIGNOFF_TILE)/ir
+CHECK_IR_ENGINE ?= $(SIGNOFF_ENGINE)/ir
+PLL_LEF := views/pll/pll.lef
+
+# drop is taken at the typical corner, as sign-off computes it
+SUPPLY_VOLTS := 0.70
+
+check_lefs = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)"
+engine_lefs = $(check_lefs) MACRO_LEFS="$(CHECK_TILE_LEF) $(PLL_LEF)"
+
+# run a layout script and show its report, which must end in a pass
+# $(call run_check,script,report,environment)
+run_check = mkdir -p $(dir $(2)) && rm -f $(2) && \
+  { $(3) REPORT=$(2) $(PNR) $(PNR_FLAGS) -log $(2:.rpt=.log) $(1) > /dev/null 2>&1; status=$$?; \
+    if [ -s $(2) ]; then cat $(2); else echo "no report from $(1), see $(2:.rpt=.log)"; fi; \
+    [ $$status -eq 0 ] && tail -1 $(2) | grep -q ' PASS'; }
+
+# a check that must fail on its bad input
+# $(call expect_fail,command,verdict)
+expect_fail = { $(1); status=$$?; } | tee $(CHECKS)/fault.out; \
+  if grep -q '$(2)' $(CHECKS)/fault.out; then echo "failed on its bad input, as it must"; else echo "did not fail on its bad input"; false; fi
+
+.PHONY: checks checks-faults signoff check-parasitics-tile check-parasitics-engine check-scan-tile check-scan-engine check-flat-timing check-tile-outline check-channels \
+  check-slvt check-pll-ir check-pll-keepout check-scan-fault check-flat-timing-fault check-tile-outline-fault \
+  check-channels-fault check-slvt-fault check-pll-keepout-fault check-pll-ir-fault
+
+checks: check-scan-tile check-scan-engine check-flat-timing check-tile-outline check-channels check-slvt check-pll-ir check-pll-keepout
+
+checks-faults: check-scan-fault check-flat-timing-fault check-tile-outline-fault check-channels-fault check-slvt-fault check-pll-keepout-fault check-pll-ir-fault
+
+# scan shift
+# cell models come from the kit's Liberty
+SCAN_MODELS := sim/models/icg_cell.sv sim/models/fakeram_256x128.sv sim/models/fakeram_256x64.sv
+TILE_SCAN_CLOCKS := clk clk ring_clk
+ENGINE_SCAN_CLOCKS := $(foreach tile,0 1 2 3,clk_ref clk_ref ring_clk) clk_ref ring_clk
+
+$(CHECKS)/cells.v: $(LIBS_TT)
+	@mkdir -p $(@D)
+	yosys -q -p "$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@" > $(CHECKS)/cells.log 2>&1 || { tail $(CHECKS)/cells.log; false; }
+
+scan_shift = $(PYTHON) scripts/scan_shift.py --cells $(CHECKS)/cells.v
+
+check-scan-tile: $(CHECKS)/cells.v
+	$(scan_shift) --top tile --netlist $(CHECK_TILE_NETLIST) --clocks $(TILE_SCAN_CLOCKS) \
+	  --models $(SCAN_MODELS) --out $(CHECKS)/scan/tile
+
+check-scan-engine: $(CHECKS)/cells.v
+	$(scan_shift) --top engine --blocks tile --netlist $(CHECK_ENGINE_NETLIST) $(CHECK_TILE_NETLIST) --clocks $(ENGINE_SCAN_CLOCKS) \
+	  --models $(SCAN_MODELS) sim/models/pll_model_ctrl.sv sim/models/pll.sv --out $(CHECKS)/scan/engine
+
+# two flops of chain 0 trade scan inputs in a copy of the tile's netlist
+check-scan-fault: $(CHECKS)/cells.v
+	@$(call expect_fail,$(scan_shift) --fault --top tile --netlist $(CHECK_TILE_NETLIST) --clocks $(TILE_SCAN_CLOCKS) \
+	  --models $(SCAN_MODELS) --out $(CHECKS)/scan/tile_fault,^SCAN FAIL)
+
+# own extraction
+# for flat timing before a level's sign-off run has written its parasitics
+check-parasitics-tile:
+	@mkdir -p $(CHECKS)/parasitics
+	$(check_lefs) MACRO_LEFS="$(SRAM_LEFS)" DEF=$(CHECK_TILE_DEF) RULES=$(EXTRACTION_RULES) OUT=$(CHECKS)/parasitics/tile CORNERS="SS FF" \
+	  $(PNR) $(PNR_FLAGS) -log $(CHECKS)/parasitics/tile.log scripts/extract_parasitics.tcl > /dev/null 2>&1
+
+check-parasitics-engine:
+	@mkdir -p $(CHECKS)/parasitics
+	$(engine_lefs) DEF=$(CHECK_ENGINE_DEF) RULES=$(EXTRACTION_RULES) OUT=$(CHECKS)/parasitics/engine CORNERS="SS FF" \
+	  $(PNR) $(PNR_FLAGS) -log $(CHECKS)/parasitics/engine.log scripts/extract_parasitics.tcl > /dev/null 2>&1
+
+# flat timing
+# each mode and corner in a session of its own, so that generated clocks take one corner's latency
+FLAT := $(CHECKS)/flat_timing
+FLAT_SESSIONS := func_ss func_ff shift_ss shift_ff
+FLAT_FIGURES := $(FLAT_SESSIONS:%=$(FLAT)/%.figures)
+FAULT_FIGURES := $(FLAT_SESSIONS:%=$(FLAT)_fault/%.figures)
+upper = $(subst s,S,$(subst f,F,$(1)))
+lower = $(subst S,s,$(subst F,f,$(1)))
+flat_mode = $(word 1,$(subst _, ,$(notdir $(basename $@))))
+flat_corner = $(call upper,$(word 2,$(subst _, ,$(notdir $(basename $@)))))
+
+$(FLAT_FIGURES): FLAT_CONSTRAINTS := constraints
+$(FAULT_FIGURES): FLAT_CONSTRAINTS := $(FLAT)_fault/constraints
+$(FAULT_FIGURES): $(FLAT)_fault/constraints/engine_func.sdc $(FLAT)_fault/constraints/engine_shift.sdc
+
+# a session that stops leaves its figures incomplete, which the summary refuses
+$(FLAT_FIGURES) $(FAULT_FIGURES): FORCE
+	@echo "flat timing $(flat_mode) $(flat_corner)"
+	@mkdir -p $(@D) && rm -f $@
+	@MODE=$(flat_mode) CORNER=$(flat_corner) LIBS="$(LIBS_$(flat_corner))" MACRO_LIBS="$(SRAM_LIBS) views/pll/pll_$(call lower,$(flat_corner)).lib" \
+	  TILE_NETLIST=$(CHECK_TILE_NETLIST) ENGINE_NETLIST=$(CHECK_ENGINE_NETLIST) \
+	  TILE_SPEF=$(CHECK_PARASITICS_TILE)/$(flat_corner).spef ENGINE_SPEF=$(CHECK_PARASITICS_ENGINE)/$(flat_corner).spef \
+	  SDC=$(FLAT_CONSTRAINTS)/engine_$(flat_mode).sdc FIGURES=$@ REPORT=$(basename $@) \
+	  $(PNR) $(PNR_FLAGS) -log $(basename $@).log scripts/flat_timing.tcl > /dev/null 2>&1 \
+	  || echo "$(flat_mode) $(flat_corner) stopped, see $(basename $@).log"
+
+check-flat-timing: $(FLAT_FIGURES)
+	$(PYTHON) scripts/flat_summary.py --dir $(FLAT)
+
+# a copy of the constraints with a 300 ps core period and 700 ps of source latency, which setup and insertion must refuse
+$(FLAT)_fault/constraints/engine_func.sdc: constraints/engine_func.sdc
+	@mkdir -p $(@D)
+	sed -e 's/-period 1000 /-period 300 /' $< > $@
+	echo 'set_clock_latency -source 700 [get_clocks clk_core]' >> $@
+
+$(FLAT)_fault/constraints/engine_shift.sdc: constraints/engine_shift.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+check-flat-timing-fault: $(FAULT_FIGURES)
+	@$(call expect_fail,$(PYTHON) scripts/flat_summary.py --dir $(FLAT)_fault,^CLOCK INSERTION FAIL)
+
+# tile utilization and outline
+check-tile-outline:
+	@$(call run_check,scripts/tile_outline.tcl,$(CHECKS)/tile_outline.rpt,$(check_lefs) MACRO_LEFS="$(SRAM_LEFS)" DEF=$(CHECK_TILE_DEF))
+
+# a copy of the tile's layout on a square outline
+check-tile-outline-fault:
+	@mkdir -p $(CHECKS)/faults
+	sed -e 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) [0-9]* ) ;/DIEAREA ( 0 0 ) ( \1 \1 ) ;/' $(CHECK_TILE_DEF) > $(CHECKS)/faults/tile_square.def
+	@$(call expect_fail,$(call run_check,scripts/tile_outline.tcl,$(CHECKS)/faults/tile_outline.rpt,$(check_lefs) MACRO_LEFS="$(SRAM_LEFS)" DEF=$(CHECKS)/faults/tile_square.def),^TILE OUTLINE FAIL)
+
+# channels between the tiles of a pair
+check-channels:
+	@$(call run_check,scripts/engine_channels.tcl,$(CHECKS)/channels.rpt,$(engine_lefs) DEF=$(CHECK_ENGINE_DEF))
+
+# a copy of the engine's layout with the north-east tile 10 um further north
+check-channels-fault:
+	@mkdir -p $(CHECKS)/faults
+	perl -pe 's/^(\s*- u_tile1 tile \+ \w+ \( )(\d+) (\d+)/$$1.$$2." ".($$3 + 10000)/e' $(CHECK_ENGINE_DEF) > $(CHECKS)/faults/engine_channel.def
+	@$(call expect_fail,$(call run_check,scripts/engine_channels.tcl,$(CHECKS)/faults/channels.rpt,$(engine_lefs) DEF=$(CHECKS)/faults/engine_channel.def),^CHANNELS FAIL)
+
+# slvt share
+check-slvt:
+	$(PYTHON) scripts/slvt_share.py --top engine --block tile --netlist $(CHECK_ENGINE_NETLIST) $(CHECK_TILE_NETLIST)
+
+# a copy of the tile's netlist with every RVT cell taken as SLVT
+check-slvt-fault:
+	@mkdir -p $(CHECKS)/faults
+	sed -e 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(CHECK_TILE_NETLIST) > $(CHECKS)/faults/tile_slvt.v
+	@$(call expect_fail,$(PYTHON) scripts/slvt_share.py --top engine --block tile --netlist $(CHECK_ENGINE_NETLIST) $(CHECKS)/faults/tile_slvt.v,^SLVT FAIL)
+
+# static drop at the pll
+check-pll-ir:
+	$(PYTHON) scripts/pll_ir.py --engine-ir $(CHECK_IR_ENGINE) --tile-ir $(CHECK_IR_TILE) --volts $(SUPPLY_VOLTS)
+
+# a copy of the engine's drop maps with the pll's supply nodes 2 % of the supply lower
+check-pll-ir-fault:
+	@mkdir -p $(CHECKS)/faults/ir
+	awk -F, -v OFS=, '$$1 == "u_pll" { $$6 = sprintf("%.6f", $$6 - 0.02 * $(SUPPLY_VOLTS)) } { print }' \
+	  $(CHECK_IR_ENGINE)/VDD.voltage.csv > $(CHECKS)/faults/ir/VDD.voltage.csv
+	cp $(CHECK_IR_ENGINE)/VSS.voltage.csv $(CHECKS)/faults/ir/VSS.voltage.csv
+	@$(call expect_fail,$(PYTHON) scripts/pll_ir.py --engine-ir $(CHECKS)/faults/ir --tile-ir $(CHECK_IR_TILE) --volts $(SUPPLY_VOLTS),^PLL IR FAIL)
+
+# pll keep-out
+check-pll-keepout:
+	@$(call run_check,scripts/pll_keepout.tcl,$(CHECKS)/pll_keepout.rpt,$(engine_lefs) DEF=$(CHECK_ENGINE_DEF))
+
+# a copy of the engine's layout with one spine cell moved to 2 um east of the pll, and the pll's lock net taken from M4 to M3
+check-pll-keepout-fault:
+	@mkdir -p $(CHECKS)/faults
+	perl -pe 'if (!$$moved && s/^(\s*- \S+ \w+_ASAP7_75t_\w+ \+ PLACED \( )\d+ \d+/$${1}37000 20000/) { $$moved = 1 }' \
+	  -e 'if (/^\s*- /) { $$lock = /\( u_pll lock \)/ } s/(ROUTED|NEW) M4 /$$1 M3 / if $$lock' \
+	  $(CHECK_ENGINE_DEF) > $(CHECKS)/faults/engine_keepout.def
+	@$(call expect_fail,$(call run_check,scripts/pll_keepout.tcl,$(CHECKS)/faults/pll_keepout.rpt,$(engine_lefs) DEF=$(CHECKS)/faults/engine_keepout.def),^PLL KEEPOUT FAIL)
+
+# whole sign-off
+SIGNOFF_TILE_TARGETS ?= tile tile-eco tile-gds tile-views
+SIGNOFF_ENGINE_TARGETS ?= engine engine-eco engine-gds
+
+# the sign-off runs stand on lines of their own, so that make -n prints them and runs nothing
+signoff:
+	$(MAKE) $(SIGNOFF_TILE_TARGETS)
+	$(MAKE) $(SIGNOFF_ENGINE_TARGETS)
+	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/signoff.failed
+	$(SIGNOFF) run signoff/tile.toml --out $(SIGNOFF_TILE) -j $(THREADS) || echo "sign-off of the tile" >> $(CHECKS)/signoff.failed
+	$(SIGNOFF) run signoff/engine.toml --out $(SIGNOFF_ENGINE) -j $(THREADS) || echo "sign-off of the engine" >> $(CHECKS)/signoff.failed
+	$(MAKE) -k checks || echo "own checks" >> $(CHECKS)/signoff.failed
+	@if [ -s $(CHECKS)/signoff.failed ]; then echo "failed:"; cat $(CHECKS)/signoff.failed; false; fi
