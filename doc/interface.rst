@@ -531,7 +531,9 @@ takes or offers a transfer while the logic behind it is in reset.
      - clears the ring stages, the tile and ring head registers (shadow divider 10, bypass 0, the
        ``CLEAR`` bits, ``lock_lost``) and the apply sequence's state between applies; the core domain,
        the drive registers and the PLL inputs are not affected; a frame cut by it is lost;
-       ``ring_in_ready`` stays low until 4 ring cycles after the head's synchronizer releases
+       ``ring_in_ready`` stays low until 4 ring cycles after the head's synchronizer releases; a tile's
+       ring stage leaves reset on the third ``ring_clk`` edge after the release (two synchronizer
+       stages and a registered reset), so a byte may reach it from the fourth edge on
    * - ``lock`` falls (bypass drive bit 0)
      - as ``rst_n`` for the core domain, without touching the drive registers
    * - apply

@@ -264,8 +264,8 @@ module tile_tb;
     ring_drive_point();
     ring_rst_n = 1'b1;
 
-    // the first byte meets the first edge after the node's two synchronizer stages
-    repeat (2) ring_drive_point();
+    // the first byte meets the first edge after the two synchronizer stages and the registered reset
+    repeat (3) ring_drive_point();
     ring_frame(byte0, 8'h00, expected, mask, 1'b1);
   endtask
 

@@ -3,6 +3,7 @@ module ring_node (
   input  logic       rst_n,
   input  logic       ring_clk,
   input  logic       ring_rst_n,
+  input  logic       ring_port_rst_n,
   input  logic [1:0] tile_id,
 
   input  logic [7:0] ring_in_data,
@@ -162,6 +163,6 @@ module ring_node (
 
   assign ring_out_data = out_data_q;
   // no byte is offered while the ring domain is in reset
-  assign ring_out_valid = out_valid_q & ring_rst_n;
+  assign ring_out_valid = out_valid_q & ring_port_rst_n;
 
 endmodule

@@ -33,6 +33,8 @@ module tile #(
   logic         unit_rst_n;
   logic         port_rst_n;
   logic         ring_sync_rst_n;
+  logic         ring_unit_rst_n;
+  logic         ring_port_rst_n;
   logic [1:0]   tile_id_q;
 
   logic         beat_valid;
@@ -157,6 +159,13 @@ module tile #(
 
   // ports stay closed until the units have left reset
   assign port_rst_n = core_rst_n & unit_rst_n;
+
+  // the ring node resets the same way, so the synchronizer output feeds one flip-flop and the port gate
+  always_ff @(posedge ring_clk) begin
+    ring_unit_rst_n <= ring_sync_rst_n;
+  end
+
+  assign ring_port_rst_n = ring_sync_rst_n & ring_unit_rst_n;
 
   always_ff @(posedge clk) begin
     tile_id_q <= tile_id;
@@ -412,7 +421,8 @@ module tile #(
     .clk                (clk),
     .rst_n              (unit_rst_n),
     .ring_clk           (ring_clk),
-    .ring_rst_n         (ring_sync_rst_n),
+    .ring_rst_n         (ring_unit_rst_n),
+    .ring_port_rst_n    (ring_port_rst_n),
     .tile_id            (tile_id),
     .ring_in_data       (ring_in_data),
     .ring_in_valid      (ring_in_valid),
