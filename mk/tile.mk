@@ -15,18 +15,21 @@ TILE_NAMED_PATHS := \
 tile_env = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SRAM_LEFS="$(SRAM_LEFS)" SRAM_LIBS="$(SRAM_LIBS)" \
   RC_FILE=$(RC_FILE) PNR_DONT_USE="$(PNR_DONT_USE)" STAGE_DIR=$(TILE_DIR) SDC=$(TILE_SDC)
 
-.PHONY: tile tile-ci tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-report tile-views \
+.PHONY: tile tile-ci tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-route tile-eco tile-gds tile-report tile-views \
   tile-views-floorplan tile-image tile-shift-constraints tile-equiv tile-equiv-global tile-equiv-placed tile-check \
   tile-check-global
 all: tile
 ci: tile-ci
-tile: tile-report tile-views tile-image tile-shift-constraints tile-equiv tile-equiv-placed tile-check
+tile: tile-report tile-gds tile-views tile-image tile-shift-constraints tile-equiv tile-equiv-placed tile-check
 tile-ci: tile-global-place tile-shift-constraints tile-equiv tile-equiv-global tile-check-global
 tile-synth: $(TILE_DIR)/synth.v
 tile-floorplan: $(TILE_DIR)/2_floorplan.odb
 tile-global-place: $(TILE_DIR)/3_global_place.odb
 tile-place: $(TILE_DIR)/4_place.odb
 tile-cts: $(TILE_DIR)/5_cts.odb
+tile-route: $(TILE_DIR)/6_route.odb
+tile-eco: $(TILE_DIR)/final.odb
+tile-gds: $(TILE_DIR)/final.gds
 tile-report: $(TILE_DIR)/reports/wns.rpt
 tile-views: $(TILE_DIR)/views.done
 tile-views-floorplan: $(TILE_DIR)/views_floorplan.done
@@ -72,14 +75,48 @@ $(TILE_DIR)/4_place.odb: $(TILE_DIR)/place.sum
 	@$(tile_env) LIBS="$(LIBS_SS)" INPUT_DB=$(TILE_DIR)/3_global_place.odb $(call run_pnr,flow/tile/place.tcl,$(TILE_LOGS)/4_place.log)
 
 # clock tree
-$(TILE_DIR)/cts.sum: stamp_settings = $(LIBS_SS) $(PNR_DONT_USE)
-$(TILE_DIR)/cts.sum: $(TILE_DIR)/4_place.odb $(TILE_SDC) $(TILE_FLOW) flow/tile/cts.tcl FORCE
+# from here on every stage times and repairs the slow and fast corners together
+tile_corners = CORNERS="slow fast" LIBS_SLOW="$(LIBS_SS)" LIBS_FAST="$(LIBS_FF)"
+
+$(TILE_DIR)/cts.sum: stamp_settings = $(LIBS_SS) $(LIBS_FF) $(PNR_DONT_USE)
+$(TILE_DIR)/cts.sum: $(TILE_DIR)/4_place.odb $(TILE_SDC) $(TILE_FLOW) flow/lib/clock.tcl flow/tile/cts.tcl FORCE
 	$(write_stamp)
 
 $(TILE_DIR)/5_cts.odb: $(TILE_DIR)/cts.sum
-	@$(tile_env) LIBS="$(LIBS_SS)" INPUT_DB=$(TILE_DIR)/4_place.odb REPORT_DIR=$(TILE_DIR)/reports \
+	@$(tile_env) $(tile_corners) INPUT_DB=$(TILE_DIR)/4_place.odb REPORT_DIR=$(TILE_DIR)/reports \
 	  $(call run_pnr,flow/tile/cts.tcl,$(TILE_LOGS)/5_cts.log)
-	@cat $(TILE_DIR)/reports/cts_slack.rpt
+	@cat $(TILE_DIR)/reports/cts_port_offsets.rpt
+
+# routing
+$(TILE_DIR)/route.sum: stamp_settings = $(LIBS_SS) $(LIBS_FF) $(PNR_DONT_USE) $(EXTRACTION_RULES)
+$(TILE_DIR)/route.sum: $(TILE_DIR)/5_cts.odb $(TILE_SDC) $(TILE_FLOW) flow/lib/clock.tcl flow/tile/route.tcl FORCE
+	$(write_stamp)
+
+$(TILE_DIR)/6_route.odb: $(TILE_DIR)/route.sum
+	@$(tile_env) $(tile_corners) CLOCK_TREE_BUILT=1 INPUT_DB=$(TILE_DIR)/5_cts.odb REPORT_DIR=$(TILE_DIR)/reports EXTRACTION_RULES=$(EXTRACTION_RULES) \
+	  $(call run_pnr,flow/tile/route.tcl,$(TILE_LOGS)/6_route.log)
+	@cat $(TILE_DIR)/reports/route_summary.rpt
+
+# eco and final layout
+# the eco stage always runs after routing, and writes the final database even when it finds nothing to mend
+$(TILE_DIR)/eco.sum: stamp_settings = $(LIBS_SS) $(LIBS_FF) $(PNR_DONT_USE) $(EXTRACTION_RULES)
+$(TILE_DIR)/eco.sum: $(TILE_DIR)/6_route.odb $(TILE_SDC) $(TILE_FLOW) flow/lib/clock.tcl flow/tile/eco.tcl FORCE
+	$(write_stamp)
+
+$(TILE_DIR)/final.odb: $(TILE_DIR)/eco.sum
+	@$(tile_env) $(tile_corners) CLOCK_TREE_BUILT=1 INPUT_DB=$(TILE_DIR)/6_route.odb REPORT_DIR=$(TILE_DIR)/reports EXTRACTION_RULES=$(EXTRACTION_RULES) \
+	  $(call run_pnr,flow/tile/eco.tcl,$(TILE_LOGS)/7_eco.log)
+	@cat $(TILE_DIR)/reports/eco_summary.rpt
+
+# stream
+# the cells stay instances of the kit's layouts, and the srams are black boxes
+TILE_GDS_CELLS := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+$(TILE_DIR)/final.gds: $(TILE_DIR)/final.odb flow/lib/stream_gds.py
+	@klayout -zz -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd design=tile -rd def_file=$(TILE_DIR)/final.def \
+	  -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" -rd gds_files="$(TILE_GDS_CELLS)" -rd allow_empty='fakeram_.*' \
+	  -rd output=$@ -r flow/lib/stream_gds.py > $(TILE_LOGS)/stream.log 2>&1 || { tail -20 $(TILE_LOGS)/stream.log; false; }
+	@tail -3 $(TILE_LOGS)/stream.log
 
 # shift mode constraints on the placed netlist
 $(TILE_DIR)/shift_constraints.rpt: $(TILE_DIR)/3_global_place.odb constraints/tile_shift.sdc flow/tile/check_mode.tcl
@@ -94,12 +131,13 @@ $(TILE_DIR)/reports/wns.rpt: $(TILE_DIR)/4_place.odb flow/tile/report.tcl
 
 # views
 # each corner in its own session, from the constraints without port drivers
-# the floorplan's views come first, and the placed ones replace them
-TILE_VIEW_STAGE ?= 4_place
+# the floorplan's views come first, so the engine can start, and the routed ones replace them
+TILE_VIEW_STAGE ?= final
 tile_view = $(tile_env) LIBS="$(LIBS_$(1))" CORNER=$(shell echo $(1) | tr A-Z a-z) INPUT_DB=$(2) VIEW_DIR=$(TILE_VIEWS) SDC_PORT_DRIVERS=0 \
-  $(if $(filter 5_cts,$(notdir $(basename $(2)))),CLOCK_TREE_BUILT=1)
+  $(if $(filter 5_cts 6_route 7_eco final,$(notdir $(basename $(2)))),CLOCK_TREE_BUILT=1) \
+  $(if $(filter 6_route 7_eco final,$(notdir $(basename $(2)))),EXTRACTION_RULES=$(EXTRACTION_RULES))
 
-$(TILE_DIR)/views.sum: stamp_settings = $(TILE_VIEW_STAGE) $(LIBS_SS) $(LIBS_TT) $(LIBS_FF)
+$(TILE_DIR)/views.sum: stamp_settings = $(TILE_VIEW_STAGE) $(LIBS_SS) $(LIBS_TT) $(LIBS_FF) $(EXTRACTION_RULES)
 $(TILE_DIR)/views.sum: $(TILE_DIR)/$(TILE_VIEW_STAGE).odb $(TILE_SDC) $(TILE_FLOW) flow/tile/views.tcl FORCE
 	$(write_stamp)
 

@@ -59,3 +59,42 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains stitched after placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.bad_command_q", "u_ring.busy_q", "u_ring.run_rejected_q"]
+reason = "status bits of the core domain, each read by the ring node through a two-stage synchroniser of its own"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.clear_q"]
+reason = "clear requests written from the ring, each taken into the core domain through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stage2_q", "unit_rst_n", "rst_n"]
+to = ["u_ring.u_status_reset.stage1_q"]
+reason = "the core reset state, which the ring node reports, crosses through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through the tile's two-stage reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "the ring reset is asserted asynchronously and released through the ring's two-stage reset synchroniser"
+
+[[crossing]]
+scheme = "static"
+from = ["tile_id"]
+to = ["u_ring.id_q"]
+reason = "tile_id is tied at the top and never changes while the ring reads it"
+
+[[coverage.exclude]]
+module = "skip_controller"
+text = ["default: begin"]
+reason = "the state register holds only the six named states from reset on, so the other two codes are never reached"

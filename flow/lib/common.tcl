@@ -11,8 +11,20 @@ proc load_libraries {libs} {
   foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(SRAM_LEFS)] {
     read_lef $lef
   }
-  foreach lib $libs {
-    read_liberty $lib
+  if {![info exists ::env(CORNERS)]} {
+    foreach lib $libs {
+      read_liberty $lib
+    }
+    return
+  }
+
+  # one scene a corner
+  # the srams have a typical view only, which every corner reads
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    foreach lib [concat $::env(LIBS_[string toupper $corner]) $::env(SRAM_LIBS)] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -56,6 +68,28 @@ proc read_sdc_strict {path} {
   if {$status} {
     error "constraints $path: $message"
   }
+}
+
+# constraints of the session
+# behind a built tree the port budgets count from the registers' mean clock arrival, so they are read
+# again whenever the wires change their picture
+proc read_constraints {} {
+  if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    set ::clock_tree_built 1
+  }
+  read_sdc_strict $::env(SDC)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+# extracted parasitics
+# the extraction reaches the timer through a spef file, and the constraints follow the new arrivals
+proc load_extracted_parasitics {spef} {
+  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+  write_spef $spef
+  read_spef $spef
+  read_constraints
 }
 
 # unconstrained endpoints
@@ -142,4 +176,32 @@ proc check_supplies {nets args} {
   foreach net $nets {
     check_power_grid -net $net {*}$args
   }
+}
+
+# markers in a router or congestion report
+proc count_markers {path} {
+  if {![file exists $path]} {
+    return 0
+  }
+  set channel [open $path]
+  set count [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+  return $count
+}
+
+# utilization
+# standard cells with taps, without fill and decap, plus macros, over the core
+proc design_utilization {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
+    set used [expr {$used + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  return [expr {100.0 * $used / $core_area}]
 }

@@ -151,7 +151,8 @@ proc stitch_scan_chains {chains band buffer} {
         }
       }
     }
-    buffer_output $block "scan_out_buffer_[llength $part]_$out_port" $previous $port_net $buffer [[lindex $part end] getLocation]
+    # no brackets in the name, which parasitics files would read as a bus index
+    buffer_output $block "[string map {[ _ ] {}} $out_port]_buffer" $previous $port_net $buffer [[lindex $part end] getLocation]
     puts "scan chain $in_port to $out_port: [llength $part] flops on $clock"
   }
   global_connect

@@ -2,7 +2,11 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/lib/common.tcl
 source $flow_dir/lib/scan.tcl
 
-load_libraries [concat $::env(LIBS) $::env(SRAM_LIBS)]
+if {[info exists ::env(CORNERS)]} {
+  load_libraries {}
+} else {
+  load_libraries [concat $::env(LIBS) $::env(SRAM_LIBS)]
+}
 if {[info exists ::env(INPUT_DB)]} {
   read_db $::env(INPUT_DB)
 } else {
@@ -10,15 +14,7 @@ if {[info exists ::env(INPUT_DB)]} {
   link_design tile
 }
 
-# constraints
-# behind a built tree the port budgets count from the registers' mean clock arrival
-if {[info exists ::env(CLOCK_TREE_BUILT)]} {
-  set ::clock_tree_built 1
-}
-read_sdc_strict $::env(SDC)
-if {[info exists ::env(CLOCK_TREE_BUILT)]} {
-  set_propagated_clock [all_clocks]
-}
+read_constraints
 
 # parasitics
 source $::env(RC_FILE)

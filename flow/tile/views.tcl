@@ -2,7 +2,9 @@ source [file join [file dirname [info script]] setup.tcl]
 
 set views $::env(VIEW_DIR)
 file mkdir $views
-if {[llength [[ord::get_db_block] getRows]] && [info exists ::env(PLACED)]} {
+if {[info exists ::env(EXTRACTION_RULES)]} {
+  load_extracted_parasitics $views/tile_$::env(CORNER).spef
+} elseif {[llength [[ord::get_db_block] getRows]] && [info exists ::env(PLACED)]} {
   estimate_parasitics -placement
 }
 
