@@ -85,5 +85,49 @@ Overflow and DRC are given once global and detailed routing have run.
      - not run
      - 23,155 with taps
      - 81.4%
+   * - :doc:`tile_clock_tree`
+     - ddfcf47
+     - tile
+     - clock tree
+     - 0 (worst +44)
+     - 0
+     - +10
+     - not run
+     - not run
+     - 24,525
+     -
+   * - :doc:`tile_signoff` (run 1)
+     - ddfcf47
+     - tile
+     - sign-off
+     - 0 (worst +21)
+     - 0
+     - +9 (FF)
+     - 0
+     - 0
+     -
+     - 53.7%
+   * - :doc:`tile_signoff` (run 2)
+     - ddfcf47
+     - tile
+     - sign-off
+     - 0 (worst +61)
+     - 0
+     - +11 (FF)
+     - 0 (4 gcells over adjusted capacity)
+     - 0
+     - 26,349
+     - 53.6%
+   * - :doc:`tile_signoff` (third layout)
+     - ddfcf47
+     - tile
+     - sign-off, timing, layout, decks and logic
+     - 0 (worst +59)
+     - 0
+     - +10 (FF)
+     - 0 (2 gcells over adjusted capacity)
+     - 0
+     - 25,516
+     - 53.3%
 
 Engine utilization counts the four tiles and the PLL as macros; its rows alone are 14% full.

@@ -1,0 +1,59 @@
+Tile sign-off
+=============
+
+The tile was rebuilt from commit cca4265 onwards (the ring node's registered reset) through the
+clock tree, routing, the ECO stage, GDS and views, and the whole sign-off run was made on it with
+``--record``. The run gave SIGNOFF PASS. It is the run of commit ddfcf47 with the figures in
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  gatesim      16 of 16 items passed
+   PASS  mutants      2 of 2 items passed
+   N/A   antenna      the kit has no antenna rules
+   SIGNOFF PASS tile: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, func, SS
+     - +59.3 ps
+   * - hold slack, func, SS
+     - +24.1 ps
+   * - setup slack, func, FF
+     - +250.6 ps
+   * - hold slack, func, FF
+     - +7.9 ps
+   * - setup slack, shift, SS
+     - +5.66 ns
+   * - clock latency (mean) and skew
+     - 250 ps, 20 ps
+   * - port register offset from the mean
+     - 7.9 ps (limit 30 ps)
+   * - clock slew at TT
+     - 27 ps (limit 60 ps)
+   * - placed cells, synthesized cells
+     - 26,070, 21,317
+   * - utilization
+     - 53.5%
+   * - power on the workload, TT
+     - 60.1 mW, of which 50.7 mW in the SRAMs
+   * - static IR drop
+     - 0.23% (limit 0.5%)
+   * - router and DRC violations
+     - 0, 0
+   * - line and branch coverage, mutants caught
+     - 100%, 100%, 30 of 30 and 20 of 20
+
+Paths that touch the SRAMs are estimates, because the SRAM timing views are typical only. The hold
+slack at FF, 7.9 ps, is inside the 10 ps that the flow keeps as a margin, and flat timing across the
+tile boundary may read up to 6 ps worse.
