@@ -55,6 +55,11 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks {clk_core clk_ring}]
 # a chain input has no hold requirement while scan_en is low
 set_false_path -hold -from [get_ports {scan_in[*]}]
+# each chain output follows its last flip-flop in this mode too, so it gets a port delay against that flip-flop's clock
+set core_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[3] scan_out[4] scan_out[6] scan_out[7] scan_out[9] scan_out[10] scan_out[12]}]
+set ring_chain_outputs [get_ports {scan_out[2] scan_out[5] scan_out[8] scan_out[11] scan_out[13]}]
+set_output_delay {*}$core -max 0 $core_chain_outputs
+set_output_delay {*}$ring -max 0 $ring_chain_outputs
 # the chain outputs carry no functional data, so they are held to one shift period
 set_max_delay 10000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 # nothing samples a chain output while scan_en is low

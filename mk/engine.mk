@@ -19,13 +19,19 @@ ifeq ($(ENGINE_TILE_VIEWS),$(BUILD)/tile/views)
 $(addprefix $(ENGINE_TILE_VIEWS)/,tile.lef tile_ss.lib): $(BUILD)/tile/views.done
 endif
 
-.PHONY: engine engine-synth engine-floorplan engine-pdn engine-place engine-def engine-image engine-clean
+.PHONY: engine engine-synth engine-floorplan engine-pdn engine-place engine-cts engine-grt engine-route engine-eco engine-gds \
+  engine-def engine-image engine-clean
 all: engine
-engine: engine-place engine-image
+engine: engine-gds engine-image
 engine-synth: $(ENGINE)/synth.v
 engine-floorplan: $(ENGINE)/2_floorplan.odb
 engine-pdn: $(ENGINE)/3_pdn.odb
 engine-place: $(ENGINE)/4_place.odb
+engine-cts: $(ENGINE)/5_cts.odb
+engine-grt: $(ENGINE)/6_grt.odb
+engine-route: $(ENGINE)/7_route.odb
+engine-eco: $(ENGINE)/final.odb
+engine-gds: $(ENGINE)/final.gds
 engine-def: $(ENGINE)/4_place.def
 engine-image: $(ENGINE)/engine_placed.png
 
@@ -39,7 +45,8 @@ $(ENGINE)/synth.v: $(ENGINE)/synth.stamp
 	$(call run_synthesis,engine,$(ENGINE_SOURCES),$(ENGINE_SDC),$(ENGINE),$(ENGINE_MACRO_LIBS),tile pll)
 
 # layout stages
-ENGINE_STAGES := $(ENGINE)/2_floorplan.odb $(ENGINE)/3_pdn.odb $(ENGINE)/4_place.odb
+ENGINE_STAGES := $(ENGINE)/2_floorplan.odb $(ENGINE)/3_pdn.odb $(ENGINE)/4_place.odb \
+  $(ENGINE)/5_cts.odb $(ENGINE)/6_grt.odb $(ENGINE)/7_route.odb $(ENGINE)/final.odb
 $(ENGINE_STAGES): export TECH_LEF := $(TECH_LEF)
 $(ENGINE_STAGES): export CELL_LEFS := $(CELL_LEFS)
 $(ENGINE_STAGES): export SRAM_LEFS :=
@@ -51,6 +58,18 @@ $(ENGINE_STAGES): export SDC := $(ENGINE_SDC)
 $(ENGINE_STAGES): export RC_FILE := $(RC_FILE)
 $(ENGINE_STAGES): export PNR_DONT_USE := $(PNR_DONT_USE)
 $(ENGINE_STAGES): export STAGE_DIR := $(ENGINE)
+
+# from the clock tree on, both corners and the built tree
+ENGINE_MACRO_LIBS_FF := $(ENGINE_TILE_VIEWS)/tile_ff.lib $(ENGINE_PLL_VIEWS)/pll_ff.lib
+ENGINE_TREE_STAGES := $(wordlist 4,7,$(ENGINE_STAGES))
+# private, so that the placement stages built on the way keep their ideal clocks and one corner
+$(ENGINE_TREE_STAGES): private export LIBS_FF := $(LIBS_FF)
+$(ENGINE_TREE_STAGES): private export MACRO_LIBS_FF := $(ENGINE_MACRO_LIBS_FF)
+$(ENGINE_TREE_STAGES): private export TILE_LIB_SS := $(ENGINE_TILE_VIEWS)/tile_ss.lib
+$(ENGINE_TREE_STAGES): private export TILE_LIB_FF := $(ENGINE_TILE_VIEWS)/tile_ff.lib
+$(ENGINE_TREE_STAGES): private export EXTRACTION_RULES := $(EXTRACTION_RULES)
+$(ENGINE_TREE_STAGES): private export SHIFT_SDC := constraints/engine_shift.sdc
+$(wordlist 5,7,$(ENGINE_STAGES)): private export CLOCK_TREE_BUILT := 1
 
 $(ENGINE)/floorplan.stamp: stamp_settings = $(ENGINE_SCAN_EXEMPT)
 $(ENGINE)/floorplan.stamp: $(ENGINE)/synth.v flow/engine/floorplan.tcl $(ENGINE_FLOW) $(ENGINE_MACRO_LEFS) $(ENGINE_MACRO_LIBS) $(ENGINE_SDC) FORCE
@@ -68,12 +87,59 @@ $(ENGINE)/3_pdn.odb: private export INPUT_DB := $(ENGINE)/2_floorplan.odb
 $(ENGINE)/3_pdn.odb: $(ENGINE)/pdn.stamp
 	$(call run_pnr,flow/engine/pdn.tcl,$(ENGINE)/3_pdn.log)
 
+$(ENGINE)/place.stamp: stamp_settings = $(ENGINE_SCAN_EXEMPT)
 $(ENGINE)/place.stamp: $(ENGINE)/3_pdn.odb flow/engine/place.tcl $(ENGINE_FLOW) FORCE
 	$(write_stamp)
 
 $(ENGINE)/4_place.odb: private export INPUT_DB := $(ENGINE)/3_pdn.odb
+$(ENGINE)/4_place.odb: private export SCAN_EXEMPT := $(ENGINE_SCAN_EXEMPT)
 $(ENGINE)/4_place.odb: $(ENGINE)/place.stamp
 	$(call run_pnr,flow/engine/place.tcl,$(ENGINE)/4_place.log)
+
+$(ENGINE)/cts.stamp: $(ENGINE)/4_place.odb flow/engine/cts.tcl $(ENGINE_FLOW) $(ENGINE_MACRO_LIBS_FF) constraints/engine_shift.sdc FORCE
+	$(write_stamp)
+
+$(ENGINE)/5_cts.odb: private export INPUT_DB := $(ENGINE)/4_place.odb
+$(ENGINE)/5_cts.odb: $(ENGINE)/cts.stamp
+	$(call run_pnr,flow/engine/cts.tcl,$(ENGINE)/5_cts.log)
+	@cat $(ENGINE)/5_cts.clock.rpt
+
+$(ENGINE)/grt.stamp: $(ENGINE)/5_cts.odb flow/engine/grt.tcl $(ENGINE_FLOW) FORCE
+	$(write_stamp)
+
+$(ENGINE)/6_grt.odb: private export INPUT_DB := $(ENGINE)/5_cts.odb
+$(ENGINE)/6_grt.odb: $(ENGINE)/grt.stamp
+	$(call run_pnr,flow/engine/grt.tcl,$(ENGINE)/6_grt.log)
+
+$(ENGINE)/route.stamp: $(ENGINE)/6_grt.odb flow/engine/route.tcl $(ENGINE_FLOW) FORCE
+	$(write_stamp)
+
+$(ENGINE)/7_route.odb: private export INPUT_DB := $(ENGINE)/6_grt.odb
+$(ENGINE)/7_route.odb: $(ENGINE)/route.stamp
+	$(call run_pnr,flow/engine/route.tcl,$(ENGINE)/7_route.log)
+
+# eco
+# the last repairs on the routed database, rerun whenever the route or this script changes
+$(ENGINE)/eco.stamp: $(ENGINE)/7_route.odb flow/engine/eco.tcl $(ENGINE_FLOW) FORCE
+	$(write_stamp)
+
+$(ENGINE)/final.odb: private export INPUT_DB := $(ENGINE)/7_route.odb
+$(ENGINE)/final.odb: $(ENGINE)/eco.stamp
+	$(call run_pnr,flow/engine/eco.tcl,$(ENGINE)/8_eco.log)
+
+$(ENGINE)/final.def: $(ENGINE)/final.odb
+	@test -s $@
+
+# gds
+# the open layout viewer streams the final DEF with the kit's layer map and puts the cells' and the tile's layouts in as instances
+ENGINE_TILE_GDS ?= $(BUILD)/tile/final.gds
+ENGINE_CELL_GDS := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+$(ENGINE)/final.gds: $(ENGINE)/final.def flow/engine/stream.py $(ENGINE_TILE_GDS) $(ENGINE_TILE_VIEWS)/tile.lef
+	klayout -zz -rd def_file=$< -rd gds_out=$@ -rd technology=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd "lefs=$(TECH_LEF) $(CELL_LEFS) $(ENGINE_TILE_VIEWS)/tile.lef $(ENGINE_PLL_VIEWS)/pll.lef" \
+	  -rd "layouts=$(ENGINE_CELL_GDS) $(ENGINE_TILE_GDS)" -rd black_boxes=pll \
+	  -r flow/engine/stream.py > $(ENGINE)/stream.log 2>&1 || { tail -5 $(ENGINE)/stream.log; rm -f $@; false; }
+	@tail -1 $(ENGINE)/stream.log
 
 # placed layout for the early sign-off run
 $(ENGINE)/4_place.def: $(ENGINE)/4_place.odb

@@ -14,9 +14,11 @@ add_pdn_stripe -grid engine -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid engine -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid engine -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.5
 add_pdn_stripe -grid engine -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 1.5
-add_pdn_stripe -grid engine -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid engine -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid engine -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+# the tiles' M6 supply pins carry their current only to the next M7 strap, so the M7 straps stand 5.4 um apart
+add_pdn_stripe -grid engine -layer M7 -width 0.544 -spacing 0.192 -pitch 5.4 -offset 2.7
+# M8 and M9 are 0.4 ohm a square, so their straps stand close and near the 2 um width limit to keep the drop from the bumps low
+add_pdn_stripe -grid engine -layer M8 -width 1.8 -spacing 1.4 -pitch 6.4 -offset 5.4
+add_pdn_stripe -grid engine -layer M9 -width 1.8 -spacing 1.4 -pitch 6.4 -offset 5.4
 add_pdn_connect -grid engine -layers {M1 M2}
 add_pdn_connect -grid engine -layers {M2 M5}
 add_pdn_connect -grid engine -layers {M5 M6}

@@ -33,9 +33,71 @@ set_dont_touch [get_nets clk_ref]
 # global placement
 global_placement -timing_driven -density 0.6
 
-# ports and electrical repair
+# output buffers
+# buffered ahead of the chains, so that the axis_clk port hangs off its own buffer and the core flops trace their clock to clk_ref
 estimate_parasitics -placement
-buffer_ports
+buffer_ports -outputs
+
+# scan chains
+# the spine's core flops shift on clk_ref through the PLL bypass and its ring flops on ring_clk, one chain each, stitched by location
+stitch_scan_chains {{scan_in[12] scan_out[12] clk_ref 1.0} {scan_in[13] scan_out[13] ring_clk 1.0}} 20 BUFx2_ASAP7_75t_R
+
+# cells left without loads
+# the constant drivers of the two chain outputs lose their ports to the chains
+proc unloaded {inst} {
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    incr outputs
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} {
+      return 0
+    }
+  }
+  return [expr {$outputs > 0}]
+}
+set removed -1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [$master getType] ne "CORE" || ![unloaded $inst]} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+  if {$removed} {
+    puts "removed $removed cells without loads"
+  }
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# a synchronizer stage must feed its next stage alone, so no chain may end on one
+foreach port {scan_out[12] scan_out[13]} {
+  set last [net_driver [[$block findBTerm $port] getNet]]
+  while {$last ne "NULL" && [string match BUF* [[$last getMaster] getName]]} {
+    set last [net_driver [[$last findITerm A] getNet]]
+  }
+  if {$last eq "NULL" || [$last findITerm SI] eq "NULL" || [is_exempt [$last getName] $::env(SCAN_EXEMPT)]} {
+    error "chain $port ends on [expr {$last eq {NULL} ? {no flop} : [$last getName]}], which is no scan flop"
+  }
+  puts "chain $port ends on [$last getName]"
+}
+
+# input buffers and electrical repair
+estimate_parasitics -placement
+buffer_ports -inputs
 repair_design {*}$repair_design_options
 
 # legal placement
