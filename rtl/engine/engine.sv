@@ -32,6 +32,15 @@ module engine (
   logic         core_rst_sync_n;
   logic         ring_rst_sync_n;
   logic         pll_rst_sync_n;
+  logic         core_unit_rst_n;
+  logic         core_port_rst_n;
+  logic         ring_unit_rst_n;
+  logic         ring_port_rst_n;
+  logic         stream_ready;
+  logic         output_valid;
+  logic         output_last;
+  logic         head_ready;
+  logic         head_valid;
 
   logic         lock_synced;
   logic         lock_loss;
@@ -105,13 +114,31 @@ module engine (
     .rst_sync_n (pll_rst_sync_n)
   );
 
-  assign axis_rst_n = core_rst_sync_n;
+  // the units reset from registered copies, so each synchronizer output feeds one flip-flop and the port gates
+  always_ff @(posedge clk_core) begin
+    core_unit_rst_n <= core_rst_sync_n;
+  end
+
+  always_ff @(posedge ring_clk) begin
+    ring_unit_rst_n <= ring_rst_sync_n;
+  end
+
+  // ports close with the reset and open once the units have left it
+  assign core_port_rst_n = core_rst_sync_n & core_unit_rst_n;
+  assign ring_port_rst_n = ring_rst_sync_n & ring_unit_rst_n;
+
+  assign axis_rst_n = core_port_rst_n;
+  assign s_axis_tready = stream_ready & core_port_rst_n;
+  assign m_axis_tvalid = output_valid & core_port_rst_n;
+  assign m_axis_tlast = output_last & core_port_rst_n;
+  assign ring_in_ready = head_ready & ring_port_rst_n;
+  assign ring_out_valid = head_valid & ring_port_rst_n;
 
   pll_control u_pll_control (
     .ring_clk        (ring_clk),
     .rst_n           (rst_n),
     .rst_sync_n      (pll_rst_sync_n),
-    .ring_rst_sync_n (ring_rst_sync_n),
+    .ring_rst_sync_n (ring_unit_rst_n),
     .test_mode       (test_mode),
     .lock            (lock),
     .apply_request   (apply_request),
@@ -128,21 +155,21 @@ module engine (
   // status and clear crossings
   sync_bit u_bad_command_sync (
     .clk   (ring_clk),
-    .rst_n (ring_rst_sync_n),
+    .rst_n (ring_unit_rst_n),
     .d     (bad_command_core),
     .q     (bad_command_ring)
   );
 
   sync_bit u_core_reset_status_sync (
     .clk   (ring_clk),
-    .rst_n (ring_rst_sync_n),
+    .rst_n (ring_unit_rst_n),
     .d     (~core_rst_sync_n),
     .q     (core_reset_ring)
   );
 
   sync_bit u_clear_bad_sync (
     .clk   (clk_core),
-    .rst_n (core_rst_sync_n),
+    .rst_n (core_unit_rst_n),
     .d     (clear_bad_ring),
     .q     (clear_bad_core)
   );
@@ -150,16 +177,16 @@ module engine (
   // ring head
   ring_head u_ring_head (
     .ring_clk          (ring_clk),
-    .ring_rst_n        (ring_rst_sync_n),
+    .ring_rst_n        (ring_unit_rst_n),
     .ring_in_data      (ring_in_data),
     .ring_in_valid     (ring_in_valid),
-    .ring_in_ready     (ring_in_ready),
+    .ring_in_ready     (head_ready),
     .first_data        (ring_data[0]),
     .first_valid       (ring_valid[0]),
     .last_data         (ring_data[4]),
     .last_valid        (ring_valid[4]),
     .ring_out_data     (ring_out_data),
-    .ring_out_valid    (ring_out_valid),
+    .ring_out_valid    (head_valid),
     .lock_synced       (lock_synced),
     .lock_loss         (lock_loss),
     .core_reset        (core_reset_ring),
@@ -176,11 +203,11 @@ module engine (
   // command path
   stream_input u_stream_input (
     .clk           (clk_core),
-    .rst_n         (core_rst_sync_n),
+    .rst_n         (core_unit_rst_n),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tlast  (s_axis_tlast),
-    .s_axis_tready (s_axis_tready),
+    .s_axis_tready (stream_ready),
     .beat_valid    (beat_valid),
     .beat_ready    (beat_ready),
     .beat_data     (beat_data),
@@ -189,7 +216,7 @@ module engine (
 
   command_sequencer u_command_sequencer (
     .clk               (clk_core),
-    .rst_n             (core_rst_sync_n),
+    .rst_n             (core_unit_rst_n),
     .beat_valid        (beat_valid),
     .beat_ready        (beat_ready),
     .beat_data         (beat_data),
@@ -209,7 +236,7 @@ module engine (
     .DEPTH (8)
   ) u_order_fifo (
     .clk       (clk_core),
-    .rst_n     (core_rst_sync_n),
+    .rst_n     (core_unit_rst_n),
     .push      (order_push),
     .push_data (order_data),
     .full      (order_full),
@@ -221,7 +248,7 @@ module engine (
   // response path
   result_collector u_result_collector (
     .clk            (clk_core),
-    .rst_n          (core_rst_sync_n),
+    .rst_n          (core_unit_rst_n),
     .response_valid (response_valid),
     .response_ready (response_ready),
     .response_data  (response_data),
@@ -229,8 +256,8 @@ module engine (
     .order_head     (order_head),
     .order_pop      (order_pop),
     .m_axis_tdata   (m_axis_tdata),
-    .m_axis_tvalid  (m_axis_tvalid),
-    .m_axis_tlast   (m_axis_tlast),
+    .m_axis_tvalid  (output_valid),
+    .m_axis_tlast   (output_last),
     .m_axis_tready  (m_axis_tready)
   );
 
@@ -240,7 +267,7 @@ module engine (
       .WIDTH (129)
     ) u_command_branch (
       .clk       (clk_core),
-      .rst_n     (core_rst_sync_n),
+      .rst_n     (core_unit_rst_n),
       .in_valid  (branch_valid[tile_index]),
       .in_ready  (branch_ready[tile_index]),
       .in_data   (branch_data),
@@ -253,7 +280,7 @@ module engine (
       .WIDTH (129)
     ) u_response_branch (
       .clk       (clk_core),
-      .rst_n     (core_rst_sync_n),
+      .rst_n     (core_unit_rst_n),
       .in_valid  (rsp_valid[tile_index]),
       .in_ready  (rsp_ready[tile_index]),
       .in_data   (rsp_beat[tile_index]),
