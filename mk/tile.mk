@@ -129,6 +129,13 @@ $(TILE_DIR)/reports/wns.rpt: $(TILE_DIR)/4_place.odb flow/tile/report.tcl
 	  $(call run_pnr,flow/tile/report.tcl,$(TILE_LOGS)/report.log)
 	@cat $(TILE_DIR)/reports/wns.rpt $(TILE_DIR)/reports/area.rpt
 
+# the same reports on the final layout, with its extracted parasitics and propagated clocks
+tile-report-final: $(TILE_DIR)/reports_final/wns.rpt
+$(TILE_DIR)/reports_final/wns.rpt: $(TILE_DIR)/final.odb flow/tile/report.tcl
+	@$(tile_env) LIBS="$(LIBS_SS)" INPUT_DB=$< SPEF=$(TILE_DIR)/final.spef CLOCK_TREE_BUILT=1 REPORT_DIR=$(TILE_DIR)/reports_final NAMED_PATHS='$(TILE_NAMED_PATHS)' \
+	  $(call run_pnr,flow/tile/report.tcl,$(TILE_LOGS)/report_final.log)
+	@cat $(TILE_DIR)/reports_final/wns.rpt
+
 # views
 # each corner in its own session, from the constraints without port drivers
 # the floorplan's views come first, so the engine can start, and the routed ones replace them

@@ -57,3 +57,33 @@ clock tree, routing, the ECO stage, GDS and views, and the whole sign-off run wa
 Paths that touch the SRAMs are estimates, because the SRAM timing views are typical only. The hold
 slack at FF, 7.9 ps, is inside the 10 ps that the flow keeps as a margin, and flat timing across the
 tile boundary may read up to 6 ps worse.
+
+The named paths on the final layout, at SS with extracted parasitics and propagated clocks
+(``make tile-report-final``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Launch clock (ps)
+     - Capture clock (ps)
+     - Arrival (ps)
+     - Slack (ps)
+   * - skip loop, ``u_skip.remaining_q`` to activation SRAM ``addr_in``
+     - 276.3
+     - 236.8
+     - 1012.1
+     - +171.0
+   * - activation SRAM read to ``u_lanes.block_q``
+     - 282.3
+     - 227.0
+     - 799.7
+     - +356.4
+   * - ``u_lanes.block_q`` through the selector to the lane operand
+     - 268.1
+     - 228.6
+     - 803.3
+     - +395.1
+
+The SRAM clock pins are reached about 40 ps before the flip-flops that drive their addresses, which
+the skip loop absorbs with room to spare.

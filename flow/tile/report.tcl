@@ -3,7 +3,13 @@ source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
 set reports $::env(REPORT_DIR)
 file mkdir $reports
-estimate_parasitics -placement
+# routed layouts bring their extracted parasitics, placed ones are estimated
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+  read_constraints
+} else {
+  estimate_parasitics -placement
+}
 
 # timing
 report_wns -digits 1 > $reports/wns.rpt
