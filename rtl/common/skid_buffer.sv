@@ -35,18 +35,19 @@ module skid_buffer #(
   end
 
   // data registers
+  // the data enables come from registers alone, so the incoming valid drives only the two flags
   always_ff @(posedge clk) begin
     if (main_free) begin
       if (skid_valid_q) begin
         main_data_q <= skid_data_q;
-      end else if (accept) begin
+      end else begin
         main_data_q <= in_data;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!main_free && accept) begin
+    if (!skid_valid_q) begin
       skid_data_q <= in_data;
     end
   end
