@@ -53,8 +53,7 @@ inverters in pairs and the spacing was swept on the placed design:
      - 192.3
 
 Fewer and longer stages were faster down to six cells, and little was gained below that. The flow
-now uses six ``INVx11`` cells with at most 70 um between them. The M5 and M6 wires between them stay
-short enough that the slew at each inverter input is under 10 ps at FF.
+now uses six ``INVx11`` cells with at most 70 um between them.
 
 .. list-table::
    :header-rows: 1
@@ -78,3 +77,42 @@ short enough that the slew at each inverter input is under 10 ps at FF.
 The buffer trunk was measured against the tile's placed views, whose clock pin carried the unbuffered
 clock net of the whole tile (1.06 pF), so its pin arrivals are left out. Both trunks were measured on
 placement estimates with M5 and M6 resistance. The routed figures are in the sign-off run record.
+
+Routed figures
+--------------
+
+On the final database with extracted wires, midway between early and late arrival unless marked:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - PLL output to the tile clock pins
+     - 152.0 to 152.3 ps (late 169.4)
+     - 113.8 to 114.2 ps (late 127.4)
+   * - tile insertion, from the tile's views
+     - 220.1 to 261.0 ps
+     - 136.6 to 158.8 ps
+   * - spine flip-flops
+     - 390.0 to 412.5 ps, mean 398.9
+     - 251.5 to 271.0 ps, mean 258.7
+   * - tile flip-flops and SRAMs (pin plus insertion)
+     - 372.3 to 413.2 ps, mean 392.7
+     - 250.6 to 272.8 ps, mean 261.7
+   * - skew over all flip-flops and SRAMs
+     - 40.9 ps
+     - 22.2 ps
+   * - insertion, late
+     - 449.3 ps
+     - 295.3 ps
+   * - ``axis_clk`` against the mean of the 520 stream registers
+     - -23.3 ps
+     - -9.2 ps
+
+The spine is balanced to the tiles' mean insertion by four ``BUFx4`` cells ahead of its root, chosen
+by the flow for the smallest error at SS and FF together. ``axis_clk`` is tapped from the tree net and
+port buffer size that came closest at both corners on placement estimates (-16.9 ps and -3.6 ps), and
+the routed wires moved it 6 ps earlier. The tile figures rest on the tile's own timing views, so the
+flat figures are estimates until flat timing reads both levels' parasitics.

@@ -11,11 +11,11 @@ Supply bumps
 ------------
 
 The M9 mesh is fed from bump-like sources given to sign-off. Each rail has 16 um pads on a 43.2 um
-grid, twice the M9 strap pitch, with the VDD and VSS grids staggered by 21.6 um in both directions, so
-the nearest pad of the other rail lies 28 um away. VDD has 80 pads centred on its straps at x = 8.6 +
-43.2 i um, and VSS 63 pads on its straps at x = 27.0 + 43.2 i um. One VDD pad lies over the PLL. Each
-pad feeds its strap at three points, at its centre and 6 um either side, because a single point
-overstates the drop in thin M9.
+grid, with the VDD and VSS grids staggered by 21.6 um in both directions, so the nearest pad of the
+other rail lies 28 um away. VDD has 80 pads centred at x = 8.6 + 43.2 i um and y = 21.6 + 43.2 j um, and
+VSS 63 pads at x = 27.0 + 43.2 i um and y = 43.2 + 43.2 j um. One VDD pad lies over the PLL. Each pad
+feeds every M9 strap of its rail under it at three points, its centre row and 6 um either side,
+because a single point overstates the drop in thin M9.
 
 First run
 ---------
@@ -66,3 +66,94 @@ a registered copy of each synchronized reset, as the tile already has, and this 
      - 26,665
    * - utilization (tiles and PLL as macros)
      - 81.6%
+
+Supply drop
+-----------
+
+Run on the layout of the first run, with the names mended, the drop check failed on both rails:
+
+.. code-block:: text
+
+   FAIL  ir           fail drop/VDD: 3.929 % (at most 1.5), 27.5 mV at u_tile0 (72.576, 329.757)
+                      fail drop/VSS: 3.2366 % (at most 1.5), 22.7 mV at u_tile1 (253.746, 329.373)
+
+Sign-off takes M7 to M9 at 0.4 ohm a square. The M8 and M9 straps were 1.6 um wide on a 21.6 um pitch,
+so a 16 um pad met one strap of its rail, and M9 segments carried up to 10 mA. The straps are now
+1.8 um wide, under the 2 um width limit, on a 6.4 um pitch, so each pad meets two or three of its
+rail's straps. That halved the drop. The rest sat in the tiles' M6 supply pins, which carry the
+tile's current to the next M7 strap, and the M7 straps now stand 5.4 um apart instead of 10.8 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD drop
+     - VSS drop
+     - PLL supply pins (VDD, VSS)
+   * - M8 and M9 1.6 um on 21.6 um, M7 on 10.8 um
+     - 3.93% (27.5 mV)
+     - 3.24% (22.7 mV)
+     - not read
+   * - M8 and M9 1.8 um on 6.4 um, M7 on 10.8 um
+     - 1.97% (13.8 mV)
+     - 1.69% (11.8 mV)
+     - not read
+   * - M8 and M9 1.8 um on 6.4 um, M7 on 5.4 um
+     - 1.29% (9.0 mV)
+     - 1.17% (8.2 mV)
+     - 0.19%, 0.30%
+
+The power was 251.4 mW in every row, of which each tile counts with the 60.1 mW of its own run and the
+PLL with 3 mW. The worst point is at a tile, and the PLL's pins read 1.3 mV and 2.1 mV.
+
+Second run
+----------
+
+The second whole run, on the denser grid and with eight jobs, took 29 minutes:
+
+.. code-block:: text
+
+   FAIL  crossings    9 of 10 items passed
+         fail unlisted/func: 7157 crossings with no [[crossing]] entry: ring_rst_n (asynchronous) to
+         u_tile3.ring_in_valid (clk_ring), rst_n (asynchronous) to u_core_reset_status_sync.stage1_q (clk_ring), ...
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   ERROR record       runs/signoff.csv has no row for engine: run once with --record, and commit it
+   SIGNOFF FAIL engine (not signed off): 28 passed; failed: crossings, record
+
+Every check that reads the layout passed, DRC with 393,823 markers in the rules that stock blocks
+break too, on 284 of the die's 1,419 windows. The crossings stay open on the reset selects described
+above, and the record waits for the committed layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - Second run
+   * - setup slack, worst mode and corner
+     - +18.9 ps
+     - +2.3 ps (func, SS)
+   * - hold slack, worst mode and corner
+     - +13.7 ps
+     - +16.9 ps (FF)
+   * - static drop, VDD and VSS
+     - not run
+     - 1.29% and 1.17%
+   * - power on the workload
+     - not run
+     - 251.4 mW
+   * - router violations
+     - 0
+     - 0
+   * - cells (taps, no fill or decap)
+     - 26,665
+     - 27,204
+   * - utilization (tiles and PLL as macros)
+     - 81.6%
+     - 81.6%
+
+The setup slack of +2.3 ps sits on the functional mode at SS. In that run the ECO stage started a
+round when its own extraction read under 5 ps at either side and aimed at twice that, and after its
+round it read +11.6 ps, so the flow's extraction ran about 9 ps more optimistic than sign-off's at that
+path.

@@ -9,15 +9,25 @@ proc worst {side} {
   return $slack
 }
 
+# extracted wires
+# the extraction reaches the timer only through a parasitics file, and the port budgets follow the new arrivals
+proc load_routed_parasitics {spef} {
+  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+  write_spef $spef
+  read_spef $spef
+  read_modes
+  set_propagated_clock [all_clocks]
+}
+
 # violations on extracted wires
-extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION_RULES)
+load_routed_parasitics $prefix.before.spef
 set setup_before [worst max]
 set hold_before [worst min]
 set out [open $prefix.rpt w]
 puts $out [format "routed: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
-# sign-off extracts afresh and reads a few ps apart from this extraction, so a round starts below that margin
-set margin 5.0
+# sign-off extracts afresh and read an input port path 13 ps below this extraction, so a round starts below that margin
+set margin 15.0
 if {$setup_before >= $margin && $hold_before >= $margin} {
   # nothing to mend, so the routed database goes on unchanged and keeps its patches
   puts $out "no slack under $margin ps, the routed database is final"
@@ -47,6 +57,6 @@ write_db $stage_dir/final.odb
 write_def $stage_dir/final.def
 write_verilog $stage_dir/final.v
 
-extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION_RULES)
+load_routed_parasitics $prefix.after.spef
 puts $out [format "after the round: setup %.1f ps, hold %.1f ps" [worst max] [worst min]]
 close $out
