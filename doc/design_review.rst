@@ -46,7 +46,7 @@ and the test or run that covers it.
        skew and 150 ps of hold shortfall on the links at FF
      - high
      - trunk and branch 220 ps, tile 330 ps, reserve 50 ps; spine sinks balanced to the tiles' sinks
-     - not run yet: the flat clock report (insertion and skew over every flop and SRAM) and flat hold at FF across the tile boundaries need the routed levels
+     - flat timing of both routed levels (``make check-flat-timing``): insertion and skew over every flop and SRAM from the PLL output, and hold at FF with OCV across the tile boundaries (run record "Engine routing and sign-off")
    * - 6
      - reloading weights for each run left the lanes at most 12.5% busy
      - high
@@ -82,7 +82,7 @@ and the test or run that covers it.
      - skip loop with a base adder and hold buffers on the address net missed by about 150 ps
      - medium
      - aligned slots remove the adder, LVT for the loop, hold padding off the loop net
-     - placed timing of the skip loop at SS, +71 ps (run record "Tile placement"); routed timing not run yet
+     - routed timing of the skip loop at SS with extracted parasitics and propagated clocks, +171 ps (run record "Tile sign-off")
    * - 13
      - a fence with an empty tile mask had no source for its completion beat
      - low
@@ -99,13 +99,13 @@ and the test or run that covers it.
      - the top's IR-drop check had no load for the four tiles
      - high
      - each tile is a load at the engine level with the power of its own sign-off run, which is sign-off's default for a hardened block, beside the PLL's 3 mW
-     - not run yet: the engine's ir check and the PLL pin check of the first whole sign-off run
+     - the engine's ir check, which loads each tile with its own run's 60.1 mW (251.4 mW in all), and the PLL pin check ``make check-pll-ir``
    * - 16
      - AXI4-Stream delays counted from ``clk_core`` while the global buffer is clocked by ``axis_clk``,
        whose tap point nothing constrained
      - high
      - ``axis_clk`` is defined as a generated clock at its port and taken from the tree where its arrival equals the mean arrival at the AXI4-Stream registers at SS and FF
-     - functional part: engine bench run ``reset_core`` (``axis_clk`` runs and ``axis_rst_n`` follows the core reset); the arrival check needs the engine's clock tree and is not run yet
+     - engine bench run ``reset_core`` (``axis_clk`` runs and ``axis_rst_n`` follows the core reset); the routed clock tree report, ``axis_clk`` within 23.3 ps (SS) and 9.2 ps (FF) of the mean arrival at the 520 stream registers (run record "Engine clock trunk")
    * - 17
      - a lock pulse shorter than a ring cycle reset the core unrecorded, and could reset the spine but
        miss a tile

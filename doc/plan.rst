@@ -326,6 +326,25 @@ The SRAMs draw 4 mW (256x128) and 2 mW (256x64), 28 mW for the eight SRAMs of a 
 3 mW. At the top each tile is a load at its M6 supply pins with its own power from the sustained
 workload.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Layer and size
+   * - tile rails
+     - M1 and M2, every row
+   * - tile straps
+     - M5 vertical, 4.32 um apart (the drop at 5.4 um was 0.54%), and M6 horizontal, which also carries
+       the tile's supply pins
+   * - top straps
+     - M7 over the tiles and the spine, 5.4 um apart
+   * - top mesh
+     - M8 and M9 straps 1.8 um wide on a 6.4 um pitch
+   * - bumps
+     - 16 um pads on a 43.2 um grid for each rail, VDD and VSS staggered by 21.6 um in both directions;
+       each pad feeds every M9 strap of its rail under it at three points, its centre row and 6 um
+       either side
+
 PLL views
 ---------
 

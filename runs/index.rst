@@ -129,5 +129,71 @@ Overflow and DRC are given once global and detailed routing have run.
      - 0
      - 25,516
      - 53.3%
+   * - :doc:`engine_clock_tree`
+     - 0e78902
+     - engine
+     - clock tree, buffer trunk
+     - 0 (worst +73)
+     - 0
+     - +20
+     - not run
+     - not run
+     - 
+     - 81.4%
+   * - :doc:`engine_clock_tree`
+     - 0e78902
+     - engine
+     - clock tree, inverter trunk
+     - 0 (worst +3)
+     - 0
+     - +20
+     - not run
+     - not run
+     - 
+     - 81.5%
+   * - :doc:`engine_shift_hold`
+     - 0e78902
+     - engine
+     - routed, functional repair alone
+     - 0 (worst +108)
+     - 0
+     - +16
+     - 0
+     - 0
+     - 
+     - 81.6%
+   * - :doc:`engine_signoff`
+     - 0e78902
+     - engine
+     - sign-off run 1
+     - 0 (worst +19)
+     - 0
+     - +14
+     - 0
+     - 0
+     - 26,665
+     - 81.6%
+   * - :doc:`engine_signoff`
+     - 0e78902
+     - engine
+     - sign-off run 2
+     - 0 (worst +2)
+     - 0
+     - +17
+     - 0
+     - 0
+     - 27,297
+     - 81.6%
+   * - :doc:`engine_signoff`
+     - 0e78902
+     - engine
+     - sign-off, registered spine resets, after the ECO
+     - -0.9
+     - -1.1
+     - +33
+     - 0
+     - 0
+     - 
+     - 81.6%
 
 Engine utilization counts the four tiles and the PLL as macros; its rows alone are 14% full.
