@@ -358,3 +358,11 @@ and ``bypass`` and ``divider`` have none, since they are static. The arc's delay
 corner), its slews and the pin capacitances are placeholders of the same order as the kit's SRAM
 views, not characterized figures, and every timing figure that rests on them is an estimate until the
 clocking team's views replace them.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 733b776, after the last changes that the sign-off reports called for: the
+registered reset copies in the tile and the spine, and the skid buffers' data enables. A later RTL
+change needs a reason from a report, a review or a failing test, named in its commit. From the freeze
+on, CI runs coverage beside the bench and the mutants.

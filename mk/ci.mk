@@ -1,6 +1,6 @@
 SIGNOFF ?= signoff
 SIGNOFF_OUT := $(BUILD)/signoff
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci-function-tile ci-function-engine ci-early-tile ci-early-engine
 

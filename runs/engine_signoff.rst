@@ -157,3 +157,65 @@ The setup slack of +2.3 ps sits on the functional mode at SS. In that run the EC
 round when its own extraction read under 5 ps at either side and aimed at twice that, and after its
 round it read +11.6 ps, so the flow's extraction ran about 9 ps more optimistic than sign-off's at that
 path.
+
+Registered resets and the skid buffer enables
+---------------------------------------------
+
+The second run's crossing failure was mended in the RTL: each reset synchronizer of the spine now
+feeds one register, which resets the units, and the port gates. The handshake outputs of the tiles,
+which fall with the shared reset, and the core reset state into the ring were then listed with their
+reasons, and crossings passed, 13 of 13 items.
+
+The layout of that RTL failed setup at SS by 0.9 ps after the ECO, from ``s_axis_tvalid`` into the
+stream input buffer. Its cause was structural: the incoming valid set the enables of both 129-bit data
+registers of the skid buffer, so a port with a 450 ps budget drove 258 enables. The ECO had also timed
+the routed engine without its wires, since the extraction reaches the timer only through a parasitics
+file. Both were mended: the data registers load on register-driven enables alone (commit 733b776), and
+the ECO writes and reads back its extraction. The routed engine then read +50.2 ps of setup before the
+ECO and +49.3 ps after it, with hold mended from -4.8 to +8.3 ps.
+
+.. code-block:: text
+
+   PASS  crossings    13 of 13 items passed
+   PASS  slack        45 of 45 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second run
+     - Third run (commit 0e78902)
+   * - setup slack, func, SS
+     - +2.3 ps
+     - +41.8 ps
+   * - hold slack, worst (shift, FF)
+     - +16.9 ps
+     - +12.5 ps
+   * - static drop, VDD
+     - 1.29%
+     - 1.30%
+   * - power on the workload
+     - 251.4 mW
+     - 252.8 mW
+   * - mean clock arrival at the port registers, func, SS
+     - not kept
+     - 370 ps (port registers within 13.7 ps of it)
+   * - mutants caught
+     - not run
+     - 28 of 30 and 19 of 20
+
+Three mutants survive at this level. Survivor 9 (``core_rst_n`` stuck at 1 in a tile's port gate) is
+caught by the tile's own bench, since at the engine the spine's link resets fall with the tile's and
+no transfer can happen. Survivor 14 (``~we`` stuck at 1 in an SRAM wrapper's read flag) and survivor
+98 (the reset of the writeback's read request lost) change no output under any input that the bench
+found: the held word is read only while its bank is stalled, and every unit reset lasts at least two
+edges. The proof that sign-off attempts did not decide them, so they stay counted as survivors.
+
+The clock latency of 683 ps that sign-off reports at this level is the shift mode's, from ``clk_ref``
+through the PLL's 218 ps bypass arc, which no insertion target covers. In the functional mode flat timing over both levels gives 395 to 440 ps from
+the PLL output to every flop and SRAM and 44.6 ps of skew at SS. Flat hold at FF misses by 4.0 ps on
+the ring inputs (``signoff/pending``).

@@ -195,5 +195,41 @@ Overflow and DRC are given once global and detailed routing have run.
      - 0
      - 
      - 81.6%
+   * - :doc:`tile_signoff_pass`
+     - ddfcf47
+     - tile
+     - sign-off, SIGNOFF PASS
+     - 0 (worst +59)
+     - 0
+     - +8 (FF)
+     - 0
+     - 0
+     - 26,070
+     - 53.5%
+   * - :doc:`tile_signoff_pass`
+     - 0e78902
+     - tile
+     - sign-off, SIGNOFF PASS
+     - 0 (worst +51)
+     - 0
+     - +9 (FF)
+     - 0
+     - 0
+     - 24,921
+     - 53.3%
+   * - :doc:`engine_signoff`
+     - 0e78902
+     - engine
+     - sign-off, SIGNOFF PASS
+     - 0 (worst +42)
+     - 0
+     - +12 (shift, FF)
+     - 0
+     - 0
+     - 25,773
+     - 93.1% with macros
 
-Engine utilization counts the four tiles and the PLL as macros; its rows alone are 14% full.
+Engine utilization counts the four tiles and the PLL as macros. The flow's figure (81%) takes the core
+inside the rows' halo, and sign-off's (93%) the core of the final database. Flat timing over both levels
+of commit 0e78902 (``make check-flat-timing``) gives setup +33.8 ps at SS and hold -4.0 ps at FF on the
+ring inputs.

@@ -1,4 +1,18 @@
 name,figure,value
+engine,bench_lane_busy_pct,97.76
+engine,cell_area_um2,3622.93
+engine,core_area_um2,121824
+engine,die_area_um2,138928
+engine,excepted_endpoints,4574
+engine,exceptions,29
+engine,hold_slack_ns,0.01245
+engine,max_delays_ns,11
+engine,period_ns,1
+engine,power_mw,252.789
+engine,setup_slack_ns,0.041785
+engine,synth_cells,15600
+engine,timed_endpoints,21850
+engine,wire_length_um,220660
 tile,bench_lane_busy_pct,98.23
 tile,cell_area_um2,3787.87
 tile,core_area_um2,25777.4
