@@ -219,3 +219,29 @@ The clock latency of 683 ps that sign-off reports at this level is the shift mod
 through the PLL's 218 ps bypass arc, which no insertion target covers. In the functional mode flat timing over both levels gives 395 to 440 ps from
 the PLL output to every flop and SRAM and 44.6 ps of skew at SS. Flat hold at FF misses by 4.0 ps on
 the ring inputs (``signoff/pending``).
+
+Flat hold on the ring inputs
+----------------------------
+
+Flat timing over both levels of commit 0e78902 missed hold at FF in both modes:
+
+.. code-block:: text
+
+   mode   corner  setup WNS   setup TNS  hold WNS   hold TNS
+   func   ff          239.8         0.0      -4.0      -10.0
+   shift  ff         5591.4         0.0      -4.0      -10.0
+
+   ring_in_valid (input port clocked by clk_ring) to u_ring_head.position_q[1]
+   input external delay taken at u_tile3/u_ring.clear_q[0]/CLK    151.6
+   u_ring_head.position_q[1]/CLK                                 218.9
+   slack (VIOLATED)                                                -4.0
+
+The input budget counts from the mean arrival of the ring clock at the block's registers. Flat, that
+mean includes the tiles' ring registers, whose clock arrives about 70 ps ahead of the ring head's, so
+the ring inputs' minimum delay starts 70 ps earlier than in the engine's own run, where these paths
+pass. One attempt was made and undone: a BUFx2 after the input buffer of each of the nine ring inputs,
+inserted in the ECO stage ahead of its repair round. The round's own hold repair, which sees the
+engine alone, then took out the hold buffers that it no longer needed there, and flat hold at FF came
+out at -5.6 ps (TNS -11.8 ps). The lasting fix is to balance the ring head's registers to the tiles'
+ring registers in the engine's ring clock tree, as the core clock's spine sinks already are. It stays
+open in ``signoff/pending``.

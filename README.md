@@ -10,13 +10,13 @@ corner.
 
 ![Placed engine](doc/images/engine_placed.png)
 
-The picture is the placed engine of commit COMMITHASH, made by `make doc-images`, with the tiles drawn as
+The picture is the placed engine of commit 0e78902, made by `make doc-images`, with the tiles drawn as
 their abstracts. The placed tile is in `doc/images/tile_placed.png`.
 
 ## Status
 
 Both levels are routed to GDS. The whole sign-off run gives SIGNOFF PASS for the tile and
-SIGNOFF PASS for the engine, on commit COMMITHASH. The design is not signed off: flat timing across
+SIGNOFF PASS for the engine, on commit 0e78902. The design is not signed off: flat timing across
 both levels misses hold at FF by 4.0 ps on the ring inputs, which `signoff/pending` lists with its
 cause. The PLL views are written from the requirements' figures, and the SRAM and PLL timing views are
 typical only, so every figure on a path that touches them is an estimate. The RTL is frozen at commit
