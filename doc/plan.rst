@@ -162,6 +162,20 @@ Floorplan
 The sizes below are derived from the first synthesis and the placed databases (runs "First synthesis"
 and "Tile placement").
 
+The specification's limits carry the outline that the 53% tile utilization gives as goals on the die
+area: at most 27,200 um2 for the tile, and at most 139,000 um2 for the engine, which is two tile
+outlines in each direction, the spine and the south strip. Sign-off compares each level's die area
+with its goal.
+
+The requirements estimate about 26,000 cells for the tile and about 12,000 for the spine. The
+specification's ``cells`` figure is a ceiling, not a plan: it is set at twice each level's estimate,
+52,000 for the tile and 24,000 for the engine, because synthesis settings alone move the count by
+about half, and sign-off holds the synthesized cells to 1.5 times it. The planned sizes that the
+floorplan uses are the measured ones below, each with its reason: the tile at 20,300 synthesized
+cells, because it is built at the largest lane count (16 lanes) with scan-ready flip-flops and
+registered unit resets, and the spine at about 15,600, above its estimate because every link stage
+toward the tiles is a two-entry skid buffer of 129 bits.
+
 .. list-table::
    :header-rows: 1
 
@@ -175,11 +189,12 @@ and "Tile placement").
      - 20,300 synthesized cells at scan-flop size, plus 6% for repair and clock buffers, plus taps
      - 3,600 um2
    * - tile core
-     - (macros + cells) / 0.53 at 1.3:1, long edge vertical, on the row and site grid
-     - 139.97 x 183.60 um (aspect 1.31)
+     - (macros + cells) / 0.53 at 1.3:1, long edge vertical, on the row and site grid; the flow sizes
+       it from the synthesized cell area, which gave 140.40 x 183.60 um in the layout
+     - 140.40 x 183.60 um (aspect 1.31)
    * - tile outline
      - core plus a 2.16 um margin on each side
-     - 144.29 x 187.92 um
+     - 144.72 x 187.92 um, 27,195.8 um2 (the specification's goal: at most 27,200 um2)
    * - channel beside the position column
      - at least 14 um of rows once the 2 um macro halos are taken off
      - 18.1 um
@@ -191,10 +206,10 @@ and "Tile placement").
      - 42.4 um high
    * - channel between the tiles of a pair
      - no standard-cell rows, both tiles on the placement and routing grids
-     - 5.4 um (at most 12 um)
+     - 8.64 um in the layout (at most 12 um)
    * - die
      - 2 x tile width + spine, 2 x tile height + channel + south strip
-     - 324.6 x 426.9 um
+     - 325.46 x 426.87 um, 138,928 um2 (the specification's goal: at most 139,000 um2)
 
 .. list-table::
    :header-rows: 1

@@ -60,3 +60,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_lane_busy_pct"
 min = 90
+
+[[goal]]
+figure = "die_area_um2"
+max = 139000
