@@ -84,11 +84,20 @@ set_max_delay 10000 -ignore_clock_latency -from [get_pins u_pll/lock] -to [get_c
 set_false_path -hold -from [get_pins u_pll/lock]
 
 # clock crossings
-# ring to core goes through two-stage synchronizers, bounded by one core period
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+# ring to core data reaches only the clear synchronizer, bounded by one core period
+set ring_to_core [get_pins {u_clear_bad_sync.stage1_q*/D}]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ring] -to $ring_to_core
 # the synchronizer first stage has no hold relation to the ring clock
-set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
-# core to ring goes through two-stage synchronizers, bounded by one ring period
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks clk_ring] -to $ring_to_core
+# the core-run flip-flop asserts the core reset asynchronously, at the core reset synchronizer, at each
+# tile's rst_n and, through the tiles' reset synchronizers, at the link registers that sample cmd_ready
+# and rsp_valid, so its paths into the core get one core period
+set core_run [get_pins {u_pll_control.core_run_q*/CLK}]
+set_max_delay 1000 -ignore_clock_latency -from $core_run -to [get_clocks clk_core]
+# the assertion has no hold relation, and the release is timed by the synchronizers
+set_false_path -hold -from $core_run -to [get_clocks clk_core]
+# core to ring reaches only the status synchronizers, bounded by one ring period
+set core_to_ring [get_pins {u_bad_command_sync.stage1_q*/D u_core_reset_status_sync.stage1_q*/D}]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -to $core_to_ring
 # the synchronizer first stage has no hold relation to the core clock
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks clk_core] -to $core_to_ring

@@ -83,11 +83,19 @@ set_max_delay 10000 -ignore_clock_latency -from [get_pins u_pll/lock] -to [get_c
 set_false_path -hold -from [get_pins u_pll/lock]
 
 # clock crossings
-# ring to core goes through two-stage synchronizers, bounded by one test period
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_test]
+# ring to test clock data reaches only the clear synchronizer, bounded by one test period
+set ring_to_test [get_pins {u_clear_bad_sync.stage1_q*/D}]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_ring] -to $ring_to_test
 # the synchronizer first stage has no hold relation to the ring clock
-set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_test]
-# core to ring goes through two-stage synchronizers, bounded by one ring period
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_test] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks clk_ring] -to $ring_to_test
+# the core-run flip-flop still reaches the core reset logic, which test_mode holds off, so its paths
+# keep the bound of the functional mode's reset assertion at one test period
+set core_run [get_pins {u_pll_control.core_run_q*/CLK}]
+set_max_delay 10000 -ignore_clock_latency -from $core_run -to [get_clocks clk_test]
+# the assertion has no hold relation
+set_false_path -hold -from $core_run -to [get_clocks clk_test]
+# test clock to ring reaches only the status synchronizers, bounded by one ring period
+set test_to_ring [get_pins {u_bad_command_sync.stage1_q*/D u_core_reset_status_sync.stage1_q*/D}]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_test] -to $test_to_ring
 # the synchronizer first stage has no hold relation to the test clock
-set_false_path -hold -from [get_clocks clk_test] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks clk_test] -to $test_to_ring

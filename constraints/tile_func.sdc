@@ -69,16 +69,18 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # static tile number
-# tile_id is tied at the top, and is timed from the core side, so its ring register is held by the crossing bound
-set_input_delay {*}$core -max 500 [get_ports {tile_id[*]}]
-set_input_delay {*}$core -min 0 [get_ports {tile_id[*]}]
+# tile_id is tied at the top and read only by the ring node, so it takes the ring input budget
+set_input_delay {*}$ring -max 4000 [get_ports {tile_id[*]}]
+set_input_delay {*}$ring -min 0 [get_ports {tile_id[*]}]
 
 # clock crossings
-# ring to core goes through two-stage synchronizers, bounded by one core period
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+# ring to core reaches only the clear synchronizers, bounded by one core period
+set ring_to_core [get_pins {u_ring.u_clear_*.stage1_q*/D}]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ring] -to $ring_to_core
 # the synchronizer first stage has no hold relation to the ring clock
-set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
-# core to ring goes through two-stage synchronizers, bounded by one ring period
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks clk_ring] -to $ring_to_core
+# core to ring reaches only the status synchronizers, bounded by one ring period
+set core_to_ring [get_pins {u_ring.u_status_*.stage1_q*/D}]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -to $core_to_ring
 # the synchronizer first stage has no hold relation to the core clock
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks clk_core] -to $core_to_ring

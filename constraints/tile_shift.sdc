@@ -70,16 +70,18 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # static tile number
-# tile_id is tied at the top, and is timed from the core side, so its ring register is held by the crossing bound
-set_input_delay {*}$test -max 500 [get_ports {tile_id[*]}]
-set_input_delay {*}$test -min 0 [get_ports {tile_id[*]}]
+# tile_id is tied at the top and read only by the ring node, so it takes the ring input budget
+set_input_delay {*}$ring -max 4000 [get_ports {tile_id[*]}]
+set_input_delay {*}$ring -min 0 [get_ports {tile_id[*]}]
 
 # clock crossings
-# ring to test clock goes through two-stage synchronizers, bounded by one test period
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_test]
+# ring to test clock reaches only the clear synchronizers, bounded by one test period
+set ring_to_test [get_pins {u_ring.u_clear_*.stage1_q*/D}]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_ring] -to $ring_to_test
 # the synchronizer first stage has no hold relation to the ring clock
-set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_test]
-# test clock to ring goes through two-stage synchronizers, bounded by one ring period
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_test] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks clk_ring] -to $ring_to_test
+# test clock to ring reaches only the status synchronizers, bounded by one ring period
+set test_to_ring [get_pins {u_ring.u_status_*.stage1_q*/D}]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_test] -to $test_to_ring
 # the synchronizer first stage has no hold relation to the test clock
-set_false_path -hold -from [get_clocks clk_test] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks clk_test] -to $test_to_ring

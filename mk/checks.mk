@@ -40,9 +40,9 @@ expect_fail = { $(1); status=$$?; } | tee $(CHECKS)/fault.out; \
   check-slvt check-pll-ir check-pll-keepout check-scan-fault check-flat-timing-fault check-tile-outline-fault \
   check-channels-fault check-slvt-fault check-pll-keepout-fault check-pll-ir-fault
 
-checks: check-scan-tile check-scan-engine check-flat-timing check-tile-outline check-channels check-slvt check-pll-ir check-pll-keepout
+checks: check-scan-tile check-scan-engine check-flat-timing check-tile-outline check-channels check-slvt check-pll-ir check-pll-keepout pll-report
 
-checks-faults: check-scan-fault check-flat-timing-fault check-tile-outline-fault check-channels-fault check-slvt-fault check-pll-keepout-fault check-pll-ir-fault
+checks-faults: check-scan-fault check-flat-timing-fault check-tile-outline-fault check-channels-fault check-slvt-fault check-pll-keepout-fault check-pll-ir-fault pll-report-fault
 
 # scan shift
 # cell models come from the kit's Liberty
@@ -103,7 +103,7 @@ $(FLAT_FIGURES) $(FAULT_FIGURES): FORCE
 	@MODE=$(flat_mode) CORNER=$(flat_corner) LIBS="$(LIBS_$(flat_corner))" MACRO_LIBS="$(SRAM_LIBS) views/pll/pll_$(call lower,$(flat_corner)).lib" \
 	  TILE_NETLIST=$(CHECK_TILE_NETLIST) ENGINE_NETLIST=$(CHECK_ENGINE_NETLIST) \
 	  TILE_SPEF=$(CHECK_PARASITICS_TILE)/$(flat_corner).spef ENGINE_SPEF=$(CHECK_PARASITICS_ENGINE)/$(flat_corner).spef \
-	  SDC=$(FLAT_CONSTRAINTS)/engine_$(flat_mode).sdc FIGURES=$@ REPORT=$(basename $@) \
+	  SDC="$(FLAT_CONSTRAINTS)/engine_$(flat_mode).sdc constraints/flat_$(flat_mode).sdc" FIGURES=$@ REPORT=$(basename $@) \
 	  $(PNR) $(PNR_FLAGS) -log $(basename $@).log scripts/flat_timing.tcl > /dev/null 2>&1 \
 	  || echo "$(flat_mode) $(flat_corner) stopped, see $(basename $@).log"
 
@@ -178,6 +178,8 @@ check-pll-keepout-fault:
 	@$(call expect_fail,$(call run_check,scripts/pll_keepout.tcl,$(CHECKS)/faults/pll_keepout.rpt,$(engine_lefs) DEF=$(CHECKS)/faults/engine_keepout.def),^PLL KEEPOUT FAIL)
 
 # whole sign-off
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run
+SIGNOFF_FLAGS ?=
 SIGNOFF_TILE_TARGETS ?= tile tile-eco tile-gds tile-views
 SIGNOFF_ENGINE_TARGETS ?= engine engine-eco engine-gds
 
@@ -186,7 +188,7 @@ signoff:
 	$(MAKE) $(SIGNOFF_TILE_TARGETS)
 	$(MAKE) $(SIGNOFF_ENGINE_TARGETS)
 	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/signoff.failed
-	$(SIGNOFF) run signoff/tile.toml --out $(SIGNOFF_TILE) -j $(THREADS) || echo "sign-off of the tile" >> $(CHECKS)/signoff.failed
-	$(SIGNOFF) run signoff/engine.toml --out $(SIGNOFF_ENGINE) -j $(THREADS) || echo "sign-off of the engine" >> $(CHECKS)/signoff.failed
+	$(SIGNOFF) run signoff/tile.toml --out $(SIGNOFF_TILE) -j $(THREADS) $(SIGNOFF_FLAGS) || echo "sign-off of the tile" >> $(CHECKS)/signoff.failed
+	$(SIGNOFF) run signoff/engine.toml --out $(SIGNOFF_ENGINE) -j $(THREADS) $(SIGNOFF_FLAGS) || echo "sign-off of the engine" >> $(CHECKS)/signoff.failed
 	$(MAKE) -k checks || echo "own checks" >> $(CHECKS)/signoff.failed
 	@if [ -s $(CHECKS)/signoff.failed ]; then echo "failed:"; cat $(CHECKS)/signoff.failed; false; fi

@@ -20,7 +20,7 @@ proc require {path} {
 set libs [concat $::env(LIBS) $::env(MACRO_LIBS)]
 set netlists [list $::env(TILE_NETLIST) $::env(ENGINE_NETLIST)]
 set parasitics [list $::env(TILE_SPEF) $::env(ENGINE_SPEF)]
-foreach path [concat $libs $netlists $parasitics $::env(SDC)] {
+foreach path [concat $libs $netlists $parasitics {*}$::env(SDC)] {
   require $path
 }
 
@@ -43,7 +43,9 @@ figure tile_copies [llength $tiles]
 # constraints
 # the tree is built, so the port budgets count from the mean arrival at the registers
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+foreach sdc $::env(SDC) {
+  read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 
 # parasitics

@@ -42,7 +42,7 @@ output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "tile_id"
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "scan_*"
