@@ -160,8 +160,8 @@ estimate_parasitics -placement
 # at the axis_clk port the forwarded clock itself carries that arrival
 proc arrival {pin scene} {
   with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
-  if {![regexp {\((?:clk_core|axis_clk) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no rising clk_core arrival at [get_full_name $pin] in $scene: $text"
+  if {![regexp {\((?:clk_core|axis_clk|clk_ring) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin] in $scene: $text"
   }
   return [expr {($early + $late) / 2.0}]
 }
@@ -181,19 +181,19 @@ proc spread {pins scene} {
 
 # tile insertion
 # the tile's timing view gives the clock tree delay behind its clk pin as min and max clock tree paths
-proc view_insertion {path} {
+proc view_insertion {path {clock_pin clk}} {
   set channel [open $path]
   set text [read $channel]
   close $channel
-  set start [string first {pin("clk")} $text]
+  set start [string first "pin(\"$clock_pin\")" $text]
   if {$start < 0} {
-    error "$path has no clk pin"
+    error "$path has no $clock_pin pin"
   }
   set times {}
   foreach kind {min max} {
     set at [string first "timing_type : ${kind}_clock_tree_path" $text $start]
     if {$at < 0 || ![regexp {values\("([-0-9.]+)} [string range $text $at end] -> value]} {
-      error "$path has no ${kind}_clock_tree_path on clk"
+      error "$path has no ${kind}_clock_tree_path on $clock_pin"
     }
     lappend times $value
   }
@@ -236,6 +236,52 @@ while {$delays < 40} {
   incr delays
 }
 note [format "spine delay: %d buffers of %s, worst balance error %.1f ps" $delays $delay_cell $best]
+
+# ring balance
+# the tool builds the ring head's registers deeper than the tile ring pins and their short tile trees,
+# so each tile ring pin gets delay cells until the tiles' ring registers meet the ring head's mean arrival
+set ring_tile_pins [lmap iterm $tile_pins {get_pins [[$iterm getInst] getName]/ring_clk}]
+set ring_head_pins {}
+foreach pin [all_registers -clock clk_ring -clock_pins] {
+  if {![string match u_tile* [get_full_name $pin]]} {
+    lappend ring_head_pins $pin
+  }
+}
+array set ring_insertion [list ss [view_insertion $::env(TILE_LIB_SS) ring_clk] ff [view_insertion $::env(TILE_LIB_FF) ring_clk]]
+proc ring_error {scene} {
+  lassign $::ring_insertion($scene) early late
+  set tiles [expr {[mean_arrival $::ring_tile_pins $scene] + ($early + $late) / 2.0}]
+  return [expr {[mean_arrival $::ring_head_pins $scene] - $tiles}]
+}
+proc ring_worst_error {} {
+  return [tcl::mathfunc::max {*}[lmap scene $::scenes {expr {abs([ring_error $scene])}}]]
+}
+set ring_delays 0
+set ring_best [ring_worst_error]
+note [format "ring: %d head registers, head minus tiles %.1f ps at SS and %.1f ps at FF before balance" \
+  [llength $ring_head_pins] [ring_error ss] [ring_error ff]]
+while {$ring_delays < 20} {
+  set added {}
+  foreach iterm $tile_pins {
+    set tile [[$iterm getInst] getName]
+    set ring_iterm [[$iterm getInst] findITerm ring_clk]
+    lassign [pin_xy $ring_iterm] x y
+    set side [expr {$x < $centre_x ? 1 : -1}]
+    lappend added [insert_buffer -buffer_cell $delay_cell -load_pins [list [get_pins $tile/ring_clk]] \
+      -location [list [expr {$x + $side * $branch_inset}] $y] -buffer_name clock_ring_delay_$tile -net_name clock_ring_delay_${tile}_output]
+  }
+  estimate_parasitics -placement
+  set error [ring_worst_error]
+  if {$error >= $ring_best && [llength $added] == 4} {
+    remove_buffers $added
+    estimate_parasitics -placement
+    break
+  }
+  set ring_best $error
+  incr ring_delays
+}
+note [format "ring delay: %d buffers of %s at each tile ring pin, head minus tiles %.1f ps at SS and %.1f ps at FF" \
+  $ring_delays $delay_cell [ring_error ss] [ring_error ff]]
 
 # forwarded clock
 # axis_clk is taken from the tree net whose arrival at the port best matches the mean arrival at the stream registers in both scenes
@@ -304,7 +350,7 @@ note [format "axis_clk: tapped from %s through %s" [$candidate getName] $size]
 
 # tree cells stay as built
 foreach inst [$block getInsts] {
-  if {[string match clock_spine_delay* [$inst getName]]} {
+  if {[string match clock_spine_delay* [$inst getName]] || [string match clock_ring_delay* [$inst getName]]} {
     lappend hand_placed $inst
   }
 }
@@ -329,6 +375,8 @@ proc figures {} {
     note [format "%s: spine sinks %.1f to %.1f ps, mean %.1f, tile sinks mean %.1f" $scene {*}$spine $spine_mean [expr {([lindex $tile 0] + [lindex $tile 1]) / 2.0 + ($early + $late) / 2.0}]]
     note [format "%s: axis_clk %.1f ps against stream registers %.1f, offset %+.1f" $scene $port $stream_mean [expr {$port - $stream_mean}]]
     note [format "%s: flat insertion %.1f ps, flat skew %.1f ps" $scene $last [expr {$last - $first}]]
+    note [format "%s: ring head registers mean %.1f ps, tiles' ring registers %+.1f ps from it" $scene \
+      [mean_arrival $::ring_head_pins $scene] [expr {-[ring_error $scene]}]]
     foreach pin $::tile_clock_pins {
       note [format "%s:   %s %.1f ps" $scene [get_full_name $pin] [arrival $pin $scene]]
     }
