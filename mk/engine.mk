@@ -47,17 +47,17 @@ $(ENGINE)/synth.v: $(ENGINE)/synth.stamp
 # layout stages
 ENGINE_STAGES := $(ENGINE)/2_floorplan.odb $(ENGINE)/3_pdn.odb $(ENGINE)/4_place.odb \
   $(ENGINE)/5_cts.odb $(ENGINE)/6_grt.odb $(ENGINE)/7_route.odb $(ENGINE)/final.odb
-$(ENGINE_STAGES): export TECH_LEF := $(TECH_LEF)
-$(ENGINE_STAGES): export CELL_LEFS := $(CELL_LEFS)
-$(ENGINE_STAGES): export SRAM_LEFS :=
-$(ENGINE_STAGES): export LIBS := $(LIBS_SS)
-$(ENGINE_STAGES): export MACRO_LIBS := $(ENGINE_MACRO_LIBS)
-$(ENGINE_STAGES): export TILE_LEF := $(ENGINE_TILE_VIEWS)/tile.lef
-$(ENGINE_STAGES): export PLL_LEF := $(ENGINE_PLL_VIEWS)/pll.lef
-$(ENGINE_STAGES): export SDC := $(ENGINE_SDC)
-$(ENGINE_STAGES): export RC_FILE := $(RC_FILE)
-$(ENGINE_STAGES): export PNR_DONT_USE := $(PNR_DONT_USE)
-$(ENGINE_STAGES): export STAGE_DIR := $(ENGINE)
+$(ENGINE_STAGES): private export TECH_LEF := $(TECH_LEF)
+$(ENGINE_STAGES): private export CELL_LEFS := $(CELL_LEFS)
+$(ENGINE_STAGES): private export SRAM_LEFS :=
+$(ENGINE_STAGES): private export LIBS := $(LIBS_SS)
+$(ENGINE_STAGES): private export MACRO_LIBS := $(ENGINE_MACRO_LIBS)
+$(ENGINE_STAGES): private export TILE_LEF := $(ENGINE_TILE_VIEWS)/tile.lef
+$(ENGINE_STAGES): private export PLL_LEF := $(ENGINE_PLL_VIEWS)/pll.lef
+$(ENGINE_STAGES): private export SDC := $(ENGINE_SDC)
+$(ENGINE_STAGES): private export RC_FILE := $(RC_FILE)
+$(ENGINE_STAGES): private export PNR_DONT_USE := $(PNR_DONT_USE)
+$(ENGINE_STAGES): private export STAGE_DIR := $(ENGINE)
 
 # from the clock tree on, both corners and the built tree
 ENGINE_MACRO_LIBS_FF := $(ENGINE_TILE_VIEWS)/tile_ff.lib $(ENGINE_PLL_VIEWS)/pll_ff.lib

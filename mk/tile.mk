@@ -148,16 +148,21 @@ $(TILE_DIR)/views.sum: stamp_settings = $(TILE_VIEW_STAGE) $(LIBS_SS) $(LIBS_TT)
 $(TILE_DIR)/views.sum: $(TILE_DIR)/$(TILE_VIEW_STAGE).odb $(TILE_SDC) $(TILE_FLOW) flow/tile/views.tcl FORCE
 	$(write_stamp)
 
-$(TILE_DIR)/views.done: $(TILE_DIR)/views.sum | $(TILE_DIR)/views_floorplan.done
+$(TILE_DIR)/views.done: $(TILE_DIR)/views.sum $(TILE_DIR)/views_floorplan.done
 	@$(call tile_view,SS,$(TILE_DIR)/$(TILE_VIEW_STAGE).odb) PLACED=1 WRITE_LEF=1 $(call run_pnr,flow/tile/views.tcl,$(TILE_LOGS)/views_ss.log)
 	@$(call tile_view,TT,$(TILE_DIR)/$(TILE_VIEW_STAGE).odb) PLACED=1 $(call run_pnr,flow/tile/views.tcl,$(TILE_LOGS)/views_tt.log)
 	@$(call tile_view,FF,$(TILE_DIR)/$(TILE_VIEW_STAGE).odb) PLACED=1 $(call run_pnr,flow/tile/views.tcl,$(TILE_LOGS)/views_ff.log)
 	@touch $@
 
-$(TILE_DIR)/views_floorplan.done: $(TILE_DIR)/2_floorplan.odb flow/tile/views.tcl
-	@$(call tile_view,SS,$<) WRITE_LEF=1 $(call run_pnr,flow/tile/views.tcl,$(TILE_LOGS)/views_floorplan_ss.log)
-	@$(call tile_view,TT,$<) $(call run_pnr,flow/tile/views.tcl,$(TILE_LOGS)/views_floorplan_tt.log)
-	@$(call tile_view,FF,$<) $(call run_pnr,flow/tile/views.tcl,$(TILE_LOGS)/views_floorplan_ff.log)
+$(TILE_DIR)/views_floorplan.sum: stamp_settings = $(LIBS_SS) $(LIBS_TT) $(LIBS_FF)
+$(TILE_DIR)/views_floorplan.sum: $(TILE_DIR)/2_floorplan.odb $(TILE_SDC) flow/tile/views.tcl FORCE
+	$(write_stamp)
+
+# the routed views share their file names, so they are written again after these
+$(TILE_DIR)/views_floorplan.done: $(TILE_DIR)/views_floorplan.sum
+	@$(call tile_view,SS,$(TILE_DIR)/2_floorplan.odb) WRITE_LEF=1 $(call run_pnr,flow/tile/views.tcl,$(TILE_LOGS)/views_floorplan_ss.log)
+	@$(call tile_view,TT,$(TILE_DIR)/2_floorplan.odb) $(call run_pnr,flow/tile/views.tcl,$(TILE_LOGS)/views_floorplan_tt.log)
+	@$(call tile_view,FF,$(TILE_DIR)/2_floorplan.odb) $(call run_pnr,flow/tile/views.tcl,$(TILE_LOGS)/views_floorplan_ff.log)
 	@touch $@
 
 # picture
