@@ -369,10 +369,46 @@ apart), VDD and VSS on M8 over the macro, M1 to M7 obstructed, 100 MHz in, 1.0 G
 jitter (inside the 30 ps setup uncertainty), 3 mW drawn from the core grid. The Liberty views at SS, TT
 and FF carry the ``clk_ref`` to ``clk_out`` bypass arc, which times the scan clock, and no power,
 because the 3 mW are given to sign-off as a macro load. ``lock`` has no arc, since it is asynchronous,
-and ``bypass`` and ``divider`` have none, since they are static. The arc's delay (218 ps at every
-corner), its slews and the pin capacitances are placeholders of the same order as the kit's SRAM
-views, not characterized figures, and every timing figure that rests on them is an estimate until the
-clocking team's views replace them.
+and ``bypass`` and ``divider`` have none, since they are static.
+
+The bypass arc is assumed to scale by corner as a chain of the kit's buffers. At TT it is kept at
+218 ps for a 20 ps input slew and a 5.76 fF load (close to the clock trunk inverter that ``clk_out``
+drives), which is about six and a half RVT BUFx4 stages. A six-stage BUFx4 chain in the kit's RVT
+Liberty, each stage driving 5.76 fF from a 20 ps start, is 1.505 times its TT delay at SS and 0.718
+times at FF, and its output slew is 1.557 and 0.717 times (rise and fall averaged). Each view's
+delay table covers the kit's index ranges (5 to 320 ps, 2.88 to 184.32 fF). It is the 218 ps plus the
+slew and load terms of one BUFx4 at TT, scaled by the corner's delay ratio. The output transition is
+that BUFx4's at TT over load, scaled by the slew ratio, and slews are taken between 10 and 90 %, as
+in the kit. ``clk_ref`` has the input capacitance of a BUFx4, ``bypass`` and ``divider`` that of a
+BUFx2, and ``clk_out`` and ``lock`` the BUFx4's 184.32 fF load limit. The three views are generated
+from these figures by ``scripts/pll_views.py``.
+
+.. list-table:: Bypass arc at 20 ps and 5.76 fF, and input capacitance
+   :header-rows: 1
+
+   * - Corner
+     - Delay (ps)
+     - Output slew (ps)
+     - ``clk_ref`` (fF)
+     - ``bypass``, ``divider`` (fF)
+   * - SS
+     - 328.1
+     - 29.4
+     - 0.511
+     - 0.507
+   * - TT
+     - 218.0
+     - 18.9
+     - 0.539
+     - 0.534
+   * - FF
+     - 156.5
+     - 13.5
+     - 0.582
+     - 0.577
+
+These are estimates, not characterized figures, and every timing figure that rests on them stays an
+estimate until the clocking team's views replace them.
 
 RTL freeze
 ----------
