@@ -208,12 +208,13 @@ ECO and +49.3 ps after it, with hold mended from -4.8 to +8.3 ps.
      - not run
      - 28 of 30 and 19 of 20
 
-Three mutants survive at this level. Survivor 9 (``core_rst_n`` stuck at 1 in a tile's port gate) is
-caught by the tile's own bench, since at the engine the spine's link resets fall with the tile's and
-no transfer can happen. Survivor 14 (``~we`` stuck at 1 in an SRAM wrapper's read flag) and survivor
-98 (the reset of the writeback's read request lost) change no output under any input that the bench
-found: the held word is read only while its bank is stalled, and every unit reset lasts at least two
-edges. The proof that sign-off attempts did not decide them, so they stay counted as survivors.
+Three mutants survive at this level, and the record "Engine mutant survivors" gives the argument for
+each. Survivor 9 (``core_rst_n`` stuck at 1 in a tile's port gate) is caught by the tile's own bench;
+at the engine one beat can still cross the link at the first core edge of the reset, but both sides
+are then reset and no port or SRAM sees it. Survivor 14 (``~we`` stuck at 1 in an SRAM wrapper's read
+flag) shows only in ``m_axis_tdata`` while ``m_axis_tvalid`` is low, and survivor 98 (the reset of the
+writeback's read request lost) changes no output. The proof that sign-off attempts did not decide
+them, so they stay counted as survivors.
 
 The clock latency of 683 ps that sign-off reports at this level is the shift mode's, from ``clk_ref``
 through the PLL's 218 ps bypass arc, which no insertion target covers. In the functional mode flat timing over both levels gives 395 to 440 ps from
