@@ -192,3 +192,19 @@ signoff:
 	$(SIGNOFF) run signoff/engine.toml --out $(SIGNOFF_ENGINE) -j $(THREADS) $(SIGNOFF_FLAGS) || echo "sign-off of the engine" >> $(CHECKS)/signoff.failed
 	$(MAKE) -k checks || echo "own checks" >> $(CHECKS)/signoff.failed
 	@if [ -s $(CHECKS)/signoff.failed ]; then echo "failed:"; cat $(CHECKS)/signoff.failed; false; fi
+
+# stream port timing against axis_clk as it leaves the engine, for the integration notes
+AXIS_REPORT := $(CHECKS)/axis_report
+AXIS_FIGURES := $(AXIS_REPORT)/ss.figures $(AXIS_REPORT)/ff.figures
+axis_corner = $(call upper,$(notdir $(basename $@)))
+
+.PHONY: axis-report
+$(AXIS_FIGURES): FORCE
+	@mkdir -p $(@D) && rm -f $@
+	@CORNER=$(axis_corner) LIBS="$(LIBS_$(axis_corner)) $(SRAM_LIBS) $(dir $(CHECK_TILE_LEF))tile_$(notdir $(basename $@)).lib views/pll/pll_$(notdir $(basename $@)).lib" \
+	  NETLIST=$(CHECK_ENGINE_NETLIST) SPEF=$(CHECK_PARASITICS_ENGINE)/$(axis_corner).spef SDC=constraints/engine_func.sdc FIGURES=$@ \
+	  $(PNR) $(PNR_FLAGS) -log $(basename $@).log scripts/axis_report.tcl > /dev/null 2>&1 || { echo "axis report $(axis_corner) stopped, see $(basename $@).log"; false; }
+	@grep -q '^complete 1$$' $@
+
+axis-report: $(AXIS_FIGURES)
+	@for figures in $^; do echo "== $$figures"; cat $$figures; done
