@@ -70,9 +70,12 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # static tile number
-# tile_id is tied at the top and read only by the ring node, so it takes the ring input budget
-set_input_delay {*}$ring -max 4000 [get_ports {tile_id[*]}]
-set_input_delay {*}$ring -min 0 [get_ports {tile_id[*]}]
+# tile_id is tied at the top and timed from the test clock side
+set_input_delay {*}$test -max 500 [get_ports {tile_id[*]}]
+set_input_delay {*}$test -min 0 [get_ports {tile_id[*]}]
+# the ring node's copy only ever reads a constant, so that crossing is held to one ring period with no hold relation
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {tile_id[*]}] -to [get_pins {u_ring.id_q*/D}]
+set_false_path -hold -from [get_ports {tile_id[*]}] -to [get_pins {u_ring.id_q*/D}]
 
 # clock crossings
 # ring to test clock reaches only the clear synchronizers, bounded by one test period

@@ -42,7 +42,7 @@ output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "tile_id"
-input_ns = [0.0, 4.0]
+input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "scan_*"
@@ -91,7 +91,7 @@ reason = "the ring reset is asserted asynchronously and released through the rin
 [[crossing]]
 scheme = "static"
 from = ["tile_id"]
-to = ["u_ring.id_q"]
+to = ["u_ring.id_q", "tile_id_q"]
 reason = "tile_id is tied at the top and never changes while the ring reads it"
 
 [[coverage.exclude]]
