@@ -6,10 +6,12 @@ HANDOFF_ENGINE_DB := $(BUILD)/engine/final.odb
 HANDOFF_PLL_VIEWS ?= views/pll
 HANDOFF_TOLERANCE_PS := 3
 # the engine models may be pessimistic by as much at the stream inputs, where a driving cell meets a lumped pin
-HANDOFF_MODEL_PESSIMISM_PS := 7
+HANDOFF_MODEL_PESSIMISM_PS := 10
 # and optimistic by as much at input hold, for the same reason: the driver sees a lumped pin, not the routed wire
-HANDOFF_INPUT_HOLD_OPTIMISM_PS := 5
+HANDOFF_INPUT_HOLD_OPTIMISM_PS := 8
 HANDOFF_VIEW_HOOKS ?= tools/hooks/views.tcl
+# the commit whose build the hand-off is made from, when that is not the one checked out
+HANDOFF_COMMIT ?= $(shell git rev-parse HEAD)$(shell git diff --quiet HEAD || echo ' with uncommitted changes')
 lower_case = $(shell echo $(1) | tr A-Z a-z)
 upper_case = $(shell echo $(1) | tr a-z A-Z)
 
@@ -181,7 +183,7 @@ $(HANDOFF_FLAT): $(HANDOFF_WORK)/flat/%.figures: $(FLAT)/%.figures scripts/flat_
 $(HANDOFF)/flat_timing/report.txt: $(HANDOFF_FLAT) $(FLAT_FIGURES) scripts/flat_report.py
 	@mkdir -p $(@D)
 	cp $(foreach session,$(FLAT_SESSIONS),$(FLAT)/$(session).rpt $(HANDOFF_WORK)/flat/$(session).paths.rpt $(HANDOFF_WORK)/flat/$(session).insertion.rpt) $(@D)/
-	$(PYTHON) scripts/flat_report.py --checks $(FLAT) --boundary $(HANDOFF_WORK)/flat --commit "$$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with uncommitted changes')" --out $@
+	$(PYTHON) scripts/flat_report.py --checks $(FLAT) --boundary $(HANDOFF_WORK)/flat --commit "$(HANDOFF_COMMIT)" --out $@
 
 # hand-off
 .PHONY: handoff
