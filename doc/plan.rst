@@ -206,7 +206,7 @@ toward the tiles is a two-entry skid buffer of 129 bits.
      - 42.4 um high
    * - channel between the tiles of a pair
      - no standard-cell rows, both tiles on the placement and routing grids
-     - 8.64 um in the layout (at most 12 um)
+     - 5.4 um in the layout (at most 12 um)
    * - die
      - 2 x tile width + spine, 2 x tile height + channel + south strip
      - 325.46 x 426.87 um, 138,928 um2 (the specification's goal: at most 139,000 um2)

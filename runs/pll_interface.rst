@@ -6,12 +6,11 @@ The PLL is placed fixed at (5.022, 6.480) um in orientation N, in the south-west
 ``clock_trunk_0``, which starts the core clock trunk to the four tile branches. The lock, bypass and
 divider pins connect to the PLL control block, around x = 150 um.
 
-The figures below come from the layouts of commit 0e78902: the engine's final layout, its sign-off
-netlist, parasitics and drop maps, and the tile views from the same build. That layout was built and
-signed off with the earlier PLL views, which gave the bypass arc 218 ps at every corner. The timing
-here reads the views scaled by corner, as the section "PLL views" of the Sparse engine plan gives them.
-Every figure is to be renewed after the final whole run. ``make pll-report`` writes them all into one
-summary, in the order of the tables below, and ends it with ``PLL REPORT PASS`` or ``PLL REPORT FAIL``.
+The figures below come from the whole ``make signoff`` run of commit c5bdaf3 (record "Whole sign-off
+run"), which ran ``make pll-report`` among its own checks: the engine's final layout, its sign-off
+netlist, parasitics and drop maps, and the tile views of the same build, with the PLL views scaled by
+corner as the section "PLL views" of the Sparse engine plan gives them. The report writes every
+figure into one summary and ends it with ``PLL REPORT PASS`` or ``PLL REPORT FAIL``.
 
 Method
 ------
@@ -25,181 +24,67 @@ one ring period less the arrival at the pin, counted from the launch edge. In sh
 bypass, which test mode forces, masks lock at the core-run clear, so that endpoint is timed only in
 functional mode.
 
-Keep-out and supply drop
-------------------------
+Results
+-------
+
+The keep-out check found no cell and no wire below M8 within 5 um of the PLL other than its own ten
+nets on M4. The drop is read from the engine's sign-off drop maps at TT (0.7 V), which hold one node
+for the PLL near its centre, so the figure is the drop at that node rather than at each M8 supply pin.
+In shift mode the test clock enters at the ``clk_ref`` port and passes the bypass arc, whose figures
+carry the view's 10% late derate. The summary of the run:
 
 .. code-block:: text
 
-   keep-out 0.022 1.48 40.022 41.48 um round u_pll
-   546319 wire shapes read, 10 of the PLL's own nets on M4 in the keep-out
-   PLL KEEPOUT PASS: no cell and no shape below M8 within 5.0 um of the PLL but its own nets on M4
+   pll interface, figures in build/checks/pll_report, constraints in constraints
 
-The drop is read from the engine's sign-off drop maps at TT (0.7 V). They hold one node for the PLL,
-near its centre, so the figure is the drop at that node rather than at each M8 supply pin.
+   clock arrival, rising edge (ps)
+                                  func SS   func FF  shift SS  shift FF
+   clk_ref                              -         -      10.5       5.1
+   bypass arc, rise                     -         -     364.9     171.0
+   bypass arc, fall                     -         -     362.5     170.7
+   clk_out                            0.0       0.0     375.4     176.1
+   trunk (clock_trunk_0/A)            1.0       1.2     376.5     177.3
+   u_tile0/clk                      174.8     128.8     550.3     304.9
+   u_tile1/clk                      174.3     128.4     549.8     304.4
+   u_tile2/clk                      175.0     129.0     550.4     305.1
+   u_tile3/clk                      174.3     128.4     549.8     304.5
+   spread over the tiles              0.7       0.7       0.7       0.7
 
-.. list-table::
-   :header-rows: 1
+   lock, max delay from u_pll/lock (ps)
+                                    bound   arrival  required     slack
+   func SS stage1_q                 10000     555.2    9982.5    9427.3
+   func SS core_run_q clear         10000     393.8   10026.2    9632.3
+   func FF stage1_q                 10000     279.5    9996.2    9716.7
+   func FF core_run_q clear         10000     198.1   10011.7    9813.6
+   shift SS stage1_q                10000     555.2    9982.5    9427.3
+   shift FF stage1_q                10000     279.5    9996.2    9716.7
 
-   * - Rail
-     - Voltage (V)
-     - Drop (% of 0.7 V)
-     - Limit (%)
-   * - VDD
-     - 0.698697
-     - 0.186
-     - 1.0
-   * - VSS
-     - 0.002087
-     - 0.298
-     - 1.0
+   drive registers to the PLL pins, functional mode (ps)
+                                  func SS   func FF
+   bypass arrival                  1007.9     550.9
+   divider[5] arrival               946.2     522.6
+   divider[4] arrival              1038.5     554.5
+   divider[3] arrival              1043.1     548.6
+   divider[2] arrival              1023.6     546.0
+   divider[1] arrival               984.6     529.1
+   divider[0] arrival               933.3     505.7
+   ring period                    10000.0   10000.0
+   worst slack                     8956.9    9445.5
 
-Interface timing
-----------------
+   shift paths on clk_test (ps)
+                                 shift SS  shift FF
+   setup slack                     9728.4    9838.5
+   hold slack                        58.9      25.4
 
-Clock arrival is taken on the rising edge. In functional mode the core clock is defined at
-``u_pll/clk_out``, and in shift mode the test clock enters at the ``clk_ref`` port and passes the
-bypass arc, whose figures carry the view's 10% late derate.
+   keep-out 0.022 1.48 40.022 41.48 um round u_pll, 10 of its own nets on M4: pass
+   VDD drop at u_pll: 0.186 % (0.698697 V, worst of 1 nodes, at 20.0 20.6 um on M1)
+   VSS drop at u_pll: 0.298 % (0.002087 V, worst of 1 nodes, at 20.0 23.1 um on M1)
+   supply drop check (limit 1.0 % of 0.7 V): pass
+   PLL REPORT PASS: lock, drive and shift paths meet their bounds at SS and FF, keep-out and supply drop pass
 
-.. list-table:: Clock arrival (ps)
-   :header-rows: 1
-
-   * - Pin
-     - func SS
-     - func FF
-     - shift SS
-     - shift FF
-   * - ``u_pll/clk_ref``
-     -
-     -
-     - 11.1
-     - 5.3
-   * - bypass arc, rise and fall
-     -
-     -
-     - 365.4, 362.9
-     - 171.1, 170.8
-   * - ``u_pll/clk_out``
-     - 0.0
-     - 0.0
-     - 376.4
-     - 176.4
-   * - ``clock_trunk_0/A``
-     - 1.0
-     - 1.2
-     - 377.5
-     - 177.6
-   * - ``u_tile0/clk``
-     - 176.0
-     - 129.7
-     - 552.4
-     - 306.1
-   * - ``u_tile1/clk``
-     - 175.5
-     - 129.3
-     - 552.0
-     - 305.7
-   * - ``u_tile2/clk``
-     - 176.2
-     - 130.0
-     - 552.6
-     - 306.4
-   * - ``u_tile3/clk``
-     - 175.7
-     - 129.5
-     - 552.1
-     - 305.9
-   * - spread over the tiles
-     - 0.6
-     - 0.6
-     - 0.6
-     - 0.6
-
-.. list-table:: Lock, bound 10,000 ps (ps)
-   :header-rows: 1
-
-   * - Endpoint
-     - Mode and corner
-     - Arrival
-     - Required
-     - Slack
-   * - ``u_lock_sync.stage1_q`` D
-     - func SS
-     - 507.7
-     - 9985.1
-     - 9477.4
-   * - ``core_run_q`` clear
-     - func SS
-     - 364.0
-     - 10029.6
-     - 9665.6
-   * - ``u_lock_sync.stage1_q`` D
-     - func FF
-     - 259.4
-     - 9999.9
-     - 9740.5
-   * - ``core_run_q`` clear
-     - func FF
-     - 184.4
-     - 10013.0
-     - 9828.6
-   * - ``u_lock_sync.stage1_q`` D
-     - shift SS
-     - 507.7
-     - 9985.1
-     - 9477.4
-   * - ``u_lock_sync.stage1_q`` D
-     - shift FF
-     - 259.4
-     - 9999.9
-     - 9740.5
-
-.. list-table:: Drive registers to the PLL pins, functional mode (ps)
-   :header-rows: 1
-
-   * - Pin
-     - Arrival, SS
-     - Arrival, FF
-   * - ``bypass``
-     - 1017.0
-     - 555.9
-   * - ``divider[5]``
-     - 1035.0
-     - 543.3
-   * - ``divider[4]``
-     - 1049.9
-     - 554.5
-   * - ``divider[3]``
-     - 940.6
-     - 508.5
-   * - ``divider[2]``
-     - 926.1
-     - 500.8
-   * - ``divider[1]``
-     - 999.9
-     - 527.0
-   * - ``divider[0]``
-     - 988.9
-     - 527.4
-   * - worst slack on the ring clock
-     - 8950.1
-     - 9444.1
-
-.. list-table:: Shift paths on the test clock (ps)
-   :header-rows: 1
-
-   * - Slack
-     - shift SS
-     - shift FF
-   * - setup
-     - 9726.5
-     - 9848.9
-   * - hold
-     - 80.5
-     - 31.4
-
-Lock reaches the control block through eleven buffers (nine to the core-run clear), which account
-for most of its 507.7 ps at SS. Every figure meets its bound. The report was seen to fail on a
-copy of the constraints with the lock bound cut to 10 ps (``make pll-report-fault``):
+Every figure meets its bound, the lock and drive paths with more than 8.9 ns to spare, and the four
+tile clock pins lie within 0.7 ps of each other in both modes. The report was seen to fail on a copy of the constraints with the lock bound cut to
+10 ps (``make pll-report-fault``, on the layouts of 0e78902):
 
 .. code-block:: text
 
@@ -209,6 +94,7 @@ copy of the constraints with the lock bound cut to 10 ps (``make pll-report-faul
 Not checked
 -----------
 
-TT is not timed here. The bypass arc's figures are estimates scaled from the kit's buffers, and the
-layout has not yet been rebuilt or signed off with them, so the shift-mode hold figures at FF in
-particular must be taken again after the final whole run.
+TT is not timed here. The bypass arc, slews and pin capacitances of the PLL views are estimates
+scaled from the kit's buffers, and the supply drop is read at one node of the PLL, not at its pins.
+The drive registers' slack is one ring period less the arrival at the PLL pin, because the views have
+no check on ``bypass`` and ``divider``.
