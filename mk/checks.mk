@@ -169,11 +169,12 @@ check-pll-ir-fault:
 check-pll-keepout:
 	@$(call run_check,scripts/pll_keepout.tcl,$(CHECKS)/pll_keepout.rpt,$(engine_lefs) DEF=$(CHECK_ENGINE_DEF))
 
-# a copy of the engine's layout with one spine cell moved to 2 um east of the pll, and the pll's lock net taken from M4 to M3
+# a copy of the engine's layout with one spine cell moved to 2 um east of the pll, and the plain wires of the pll's lock net
+# taken from M4 to M3; segments that end in a via keep their layer, or the copy would not read
 check-pll-keepout-fault:
 	@mkdir -p $(CHECKS)/faults
 	perl -pe 'if (!$$moved && s/^(\s*- \S+ \w+_ASAP7_75t_\w+ \+ PLACED \( )\d+ \d+/$${1}37000 20000/) { $$moved = 1 }' \
-	  -e 'if (/^\s*- /) { $$lock = /\( u_pll lock \)/ } s/(ROUTED|NEW) M4 /$$1 M3 / if $$lock' \
+	  -e 'if (/^\s*- /) { $$lock = /\( u_pll lock \)/ } s/(ROUTED|NEW) M4 (\( [^()]* \) \( [^()]* \))\s*$$/$$1 M3 $$2\n/ if $$lock' \
 	  $(CHECK_ENGINE_DEF) > $(CHECKS)/faults/engine_keepout.def
 	@$(call expect_fail,$(call run_check,scripts/pll_keepout.tcl,$(CHECKS)/faults/pll_keepout.rpt,$(engine_lefs) DEF=$(CHECKS)/faults/engine_keepout.def),^PLL KEEPOUT FAIL)
 
