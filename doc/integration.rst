@@ -1,0 +1,215 @@
+Integration
+===========
+
+The engine is a hard macro of 325.458 x 426.870 um (138,928 um2) on ASAP7, with its own PLL in the
+south-west corner. The chip places it 256 times from the hand-off that ``make handoff`` writes into
+``build/handoff``. Nothing of the chip may be placed or routed inside the outline below M8, and the
+PLL's surroundings need no work at the chip. The figures below come from the whole sign-off run of
+commit c5bdaf3 (record "Whole sign-off run") unless a row names another run.
+
+Placement
+---------
+
+The origin is the lower-left corner of the outline. The engine may be placed R0, MX, MY or R180. A
+rotation by 90 degrees is not allowed, because the pins sit on the north and south edges and the
+supply straps on M8 and M9 must keep their directions to meet the chip's grid. The abstract blocks M1
+to M7 over the whole outline, so chip wiring crosses the engine on M8 and M9 only, and there only
+where the engine's own straps leave room.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layers
+     - Pins
+     - Position (R0)
+   * - north
+     - M3 and M5, alternating
+     - ``s_axis_*``, ``m_axis_*``, ``axis_clk``, ``axis_rst_n``, ``ring_clk``, ``ring_rst_n``,
+       ``ring_in_*``, ``ring_out_*``
+     - x = 148.4 to 178.6 um, over the spine
+   * - south
+     - M3 and M5
+     - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - x = 146.9 to 178.5 um, over the spine
+   * - south
+     - M5
+     - ``clk_ref``
+     - x = 40.5 um, beside the PLL
+
+PLL
+---
+
+The PLL (30 x 30 um) is placed at (5.022, 6.480) um in R0, with its signal pins on M4 on its east
+edge. ``clk_ref`` enters at the south edge 40.5 um from the west corner and runs straight to the PLL's
+input. A keep-out of 5 um round the PLL holds no cells and no wiring below M8 except the PLL's own
+nets, which leave its east pins on M4. Only the M8 and M9 supply straps cross it. The keep-out lies
+inside the outline, so the chip meets it by keeping off M1 to M7 over the engine, as the abstract
+requires.
+
+The PLL takes 100 MHz at ``clk_ref`` and gives 1.0 GHz with the divider at 10. PLL control runs on
+``ring_clk``, which must run before the core can start. Until PLL control has seen the synchronized
+``lock`` (or the bypass drive bit) and counted 32 ring cycles more, the core domain is held in reset,
+``s_axis_tready`` and ``m_axis_tvalid`` are low and ``axis_rst_n`` is asserted. A fall of ``lock``
+with the bypass drive bit at 0 puts the core back into reset at once.
+
+Power
+-----
+
+VDD and VSS are pins on the M9 straps, 1.8 um wide on a 6.4 um pitch in each rail, running the full
+height of the engine. The M8 straps below run east to west on the same pitch. In R0, VDD lies at
+x = 8.6 + 6.4k um on M9 and at y = 8.6 + 6.4k um on M8, and VSS at 5.4 + 6.4k um (k from 0). The
+chip's supply must land on the M9 straps. Sign-off fed each rail from 16 um bumps on a 43.2 um grid,
+VDD and VSS staggered by 21.6 um, each bump joined to every M9 strap of its rail under it at three
+points (its centre row and 6 um either side).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Static IR drop, TT, sustained workload
+     - Budget
+     - Measured
+   * - tile, from its M6 supply pins
+     - 0.5%
+     - 0.37% VDD, 0.43% VSS
+   * - engine, from the bumps to the tiles' pins and the spine
+     - 1.5%
+     - 1.31% VDD, 1.12% VSS
+   * - at the PLL's supply pins
+     - 1%
+     - 0.19% VDD, 0.30% VSS (``make pll-report``)
+
+The subsystem therefore uses 1.68% on VDD and 1.55% on VSS of the 2% static drop from the bump to a
+cell in a tile, which leaves the rest to the chip's supply above M9. The engine draws 253.3 mW at TT on the sustained
+workload (sign-off's power check).
+
+AXI4-Stream
+-----------
+
+The stream ports are timed to ``axis_clk``, the core clock forwarded from the engine's clock tree.
+``axis_clk`` is taken from the tree at the point whose arrival matches the mean arrival at the stream
+registers, so the chip's global buffer can treat it as the clock of those registers. The figures are
+given against the rising edge of ``axis_clk`` as it leaves the engine. They were taken by ``make
+axis-report`` on the routed engine with the tile views, in the router's timer, whose budget reference
+register differs from sign-off's by a few ps of latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - ``axis_clk`` at the pin, after the PLL output (early to late)
+     - 376.1 to 442.9 ps
+     - 247.8 to 293.1 ps
+   * - offset of ``axis_clk`` from the stream registers' mean arrival, clock stage
+     - -10.1 ps
+     - +3.9 ps
+   * - offset of ``axis_clk`` from the budget reference register, routed
+     - -9.8 ps
+     - +2.4 ps
+   * - input valid, at the latest, after the launching edge
+     - 500.0 ps
+     - 709.7 ps
+   * - input stable, at least, after that edge
+     - -123.7 ps
+     - -60.9 ps
+   * - output changes, at the earliest, after an edge
+     - 155.4 ps
+     - 64.0 ps
+   * - output valid, at the latest, after that edge
+     - 492.4 ps
+     - 231.8 ps
+
+An input meets setup if it is valid at the pin within the first figure after the edge that launches it
+(the next edge captures it), and it must not change before the second figure (a negative figure means
+it may change before the edge). The outputs change within the window of the last two rows after each
+edge. The sign-off budget behind these figures is 450 ps outside the engine in each direction.
+
+Ring
+----
+
+The ring runs on ``ring_clk`` (100 MHz, asynchronous to the core). ``ring_in_data`` and
+``ring_in_valid`` are inputs and ``ring_in_ready``, ``ring_out_data`` and ``ring_out_valid`` are
+outputs, each with a budget of 4.0 ns outside the engine against the mean arrival of ``ring_clk`` at the
+ring registers. That arrival is 315.0 ps (SS) and 208.7 ps (FF) after the ``ring_clk`` pin, in the
+engine sign-off's clock arrival figures. The tiles' ring registers are balanced to the ring head's,
+so the budget holds flat over both levels.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through a two-stage synchronizer
+in each clock domain. At power-up both must be held asserted until ``clk_ref`` and ``ring_clk`` run.
+After ``ring_rst_n`` is released, the ring takes register writes once ``ring_in_ready`` rises (4 ring
+cycles after the ring head's synchronizer releases). After ``rst_n`` is released, PLL control waits 8
+ring cycles, then for ``lock`` and 32 ring cycles more, and only then releases the core reset.
+``axis_rst_n`` then rises on ``axis_clk``. Scan test must hold both resets asserted across every change
+of ``test_mode``.
+
+Scan
+----
+
+``test_mode`` at 1 forces the PLL into bypass with the divider at 10, so ``clk_ref`` clocks the core
+domain, and takes every reset synchronizer out of the path. With ``scan_en`` at 1 each chain shifts
+one bit a cycle of its clock. Chains 3t and 3t + 1 belong to tile t on ``clk_ref``, chain 3t + 2 to
+tile t on ``ring_clk``, chain 12 to the spine's core domain and chain 13 to the spine's ring domain.
+Every flip-flop is on a chain except the synchronizer stages and the core-run flip-flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length (flip-flops)
+   * - 0, 1, 3, 4, 6, 7, 9, 10 (tiles)
+     - ``clk_ref``
+     - 2,559 or 2,558
+   * - 2, 5, 8, 11 (tiles)
+     - ``ring_clk``
+     - 22
+   * - 12 (spine)
+     - ``clk_ref``
+     - 5,025
+   * - 13 (spine)
+     - ``ring_clk``
+     - 60
+
+Hand-off files
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Use
+   * - ``engine/engine.gds``
+     - layout, with the tiles' layouts and the kit's cells as instances and the PLL as a black box
+   * - ``engine/engine.lef``
+     - abstract for placement and routing
+   * - ``engine/engine_ss.lib``, ``engine_tt.lib``, ``engine_ff.lib``
+     - timing models, core clock at ``clk_ref`` with the locked PLL at zero delay
+   * - ``engine/engine.v``, ``engine_SS.spef``, ``engine_TT.spef``, ``engine_FF.spef``
+     - final netlist and parasitics, for flat timing at the chip
+   * - ``engine/engine_MODE_CORNER.sdc``
+     - constraints of the functional and shift modes at each corner, reading without any other file
+   * - ``tile/*``
+     - the tile's layout, abstract, models, netlist, parasitics and constraints
+   * - ``pll/*``
+     - the PLL views that the engine was timed with
+   * - ``flat_timing/report.txt``
+     - flat timing over both levels, both modes at SS and FF, with insertion and skew
+   * - ``readback_sdc.txt``, ``engine/readback_views.txt``
+     - the constraints and models read back against the sign-off runs
+   * - ``README.rst``, ``contents.txt``
+     - what each file is for, and the list of files
+
+A model has no inner clock source, so in the engine's models the core clock enters at ``clk_ref``
+and the locked PLL counts as zero delay. A chip timing run with the models therefore defines the
+1.0 GHz core clock at the engine's ``clk_ref`` pin, and the stream ports and ``axis_clk`` are timed
+against it. Flat timing with the netlist and parasitics keeps the PLL as a view with its bypass arc.
+
+The timing models are within 3 ps of sign-off where they are optimistic, except at input hold, where a
+driving cell on the model's lumped pin reads up to 8 ps optimistic on the stream inputs with the
+longest port wires (6.5 ps measured at ``s_axis_tdata[24]``). The chip should keep 8 ps of hold margin
+at ``s_axis_tdata``, where sign-off leaves 61.5 ps at FF.
