@@ -228,8 +228,74 @@ Overflow and DRC are given once global and detailed routing have run.
      - 0
      - 25,773
      - 93.1% with macros
+   * - :doc:`engine_mutants`
+     - 0e78902
+     - engine
+     - bench, mutant survivors 9, 14 and 98 on hand-mutated copies
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`ring_balance`
+     - 1a27f6b
+     - engine
+     - routed, ring balance and narrowed crossing bounds, flat timing on own extraction
+     - 0 (flat worst +26)
+     - 0
+     - +10 (flat, FF)
+     -
+     -
+     -
+     -
+   * - :doc:`whole_signoff`
+     - c5bdaf3
+     - tile
+     - make signoff from an empty build, SIGNOFF PASS
+     - 0 (worst +51)
+     - 0
+     - +10 (FF)
+     - 0
+     - 0
+     - 25,225
+     - 53.5%
+   * - :doc:`whole_signoff`
+     - c5bdaf3
+     - engine
+     - make signoff from an empty build, SIGNOFF PASS
+     - 0 (worst +40, flat +46)
+     - 0
+     - +29 (shift, FF), flat +10
+     - 0
+     - 0
+     - 26,412
+     - 93.2% with macros
+   * - :doc:`exceptions`
+     - c5bdaf3
+     - both
+     - timing exceptions and the endpoints they cover
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`pll_interface`
+     - c5bdaf3
+     - engine
+     - PLL keep-out, supply drop and interface timing
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Engine utilization counts the four tiles and the PLL as macros. The flow's figure (81%) takes the core
 inside the rows' halo, and sign-off's (93%) the core of the final database. Flat timing over both levels
-of commit 0e78902 (``make check-flat-timing``) gives setup +33.8 ps at SS and hold -4.0 ps at FF on the
-ring inputs.
+of commit 0e78902 (``make check-flat-timing``) gave setup +33.8 ps at SS and hold -4.0 ps at FF on the
+ring inputs, and on the whole run of c5bdaf3 setup +46.2 ps and hold +9.7 ps.

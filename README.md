@@ -8,40 +8,61 @@ control. Commands and results travel on 128-bit AXI4-Stream ports at the north e
 hardened once and placed four times around the spine, and the PLL is a black box at the south-west
 corner.
 
-![Placed engine](doc/images/engine_placed.png)
+![Routed engine](doc/images/engine_routed.png)
 
-The picture is the placed engine of commit 0e78902, made by `make doc-images`, with the tiles drawn as
-their abstracts. The placed tile is in `doc/images/tile_placed.png`.
+The picture is the routed engine from its final GDS, built by the whole `make signoff` run of commit
+c5bdaf3 and drawn by `make doc-images`: the tiles' SRAMs (white columns) and cells, the spine between
+them, the PLL at the south-west corner, and the hand-placed clock trunk, branch and delay cells in
+red. Only the layers up to M5 are drawn. The routed tile is in `doc/images/tile_routed.png`, and the
+placed views beside it.
 
 ## Status
 
-Both levels are routed to GDS. The whole sign-off run gives SIGNOFF PASS for the tile and
-SIGNOFF PASS for the engine, on commit 0e78902. The design is not signed off: flat timing across
-both levels misses hold at FF by 4.0 ps on the ring inputs, which `signoff/pending` lists with its
-cause. The PLL views are written from the requirements' figures, and the SRAM and PLL timing views are
-typical only, so every figure on a path that touches them is an estimate. The RTL is frozen at commit
-733b776; later RTL changes need a reason from a report, a review or a failing test.
+The design is signed off. `make signoff` ran whole from an empty build on commit c5bdaf3 at 10
+threads (record `runs/whole_signoff.rst`, 40 minutes): SIGNOFF PASS for the tile, SIGNOFF PASS for
+the engine, and every own check passing, flat timing over both levels included. The pending list is
+empty. The commits after c5bdaf3 change the hand-off, the project's own checks, the records and the
+documents, and none of the flow's inputs. `make handoff` on that build wrote every hand-off view, and
+its read-backs of the constraints and of the engine's models against sign-off passed. The RTL is
+frozen at commit 733b776.
+
+Open items and estimates:
+
+- The SRAM views are typical only, and the PLL views are written from the requirements' figures
+  with the bypass arc scaled by corner as a buffer chain, so every figure on a path through them is an
+  estimate.
+- Three engine mutants survive (28 of 30 and 19 of 20 caught, above the 85% and 70% bars); none can
+  be told apart at the engine's ports within what the interface defines (`runs/engine_mutants.rst`).
+- The engine's timing models are up to 6.5 ps optimistic at input hold and 7.4 ps pessimistic at
+  input setup on the stream inputs with the longest port wires, against sign-off; the hand-off asks the
+  chip for 8 ps of hold margin there (`doc/integration.rst`).
+- The PLL's supply drop is read at one node of the drop map, not at each supply pin.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | tile +51.0 ps, engine +41.8 ps, flat +33.8 ps | sign-off of each level; `make check-flat-timing` |
-| hold at SS and FF, with OCV | slack >= 0 | tile +9.1 ps (FF), engine +31.4 ps (FF), +12.5 ps in shift, flat -4.0 ps at FF (miss) | as above |
-| scan shift at 100 MHz, shift mode | slack >= 0 | tile +5.66 ns setup, engine +5.28 ns setup | sign-off of each level |
-| insertion delay, PLL output to every flop and SRAM | <= 600 ps | 395 to 440 ps at SS, flat | `make check-flat-timing` |
-| skew over every flop and SRAM | <= 100 ps | 44.6 ps at SS, 40.6 ps at FF, flat | `make check-flat-timing` |
-| PLL output to every tile clock pin | <= 220 ps | 152 ps at SS | runs/engine_clock_tree.rst |
-| tile tree from its clock pin | <= 330 ps | 237 ps mean, 22 ps skew at SS | tile sign-off |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | tile +50.7 ps, engine +39.7 ps, flat +46.2 ps | sign-off of each level; `make check-flat-timing` |
+| hold at SS and FF, with OCV | slack >= 0 | tile +9.7 ps (FF), engine +32.4 ps (FF), +28.6 ps in shift, flat +9.7 ps (FF) | as above |
+| scan shift at 100 MHz, shift mode | slack >= 0 | engine +5.24 ns setup at SS, flat +5.23 ns | as above |
+| insertion delay, PLL output to every flop and SRAM | <= 600 ps | 429 to 472 ps at SS, flat | `make check-flat-timing` |
+| skew over every flop and SRAM | <= 100 ps | 42.7 ps at SS, 28.6 ps at FF, flat | `make check-flat-timing` |
+| PLL output to every tile clock pin | <= 220 ps | 175 ps at SS | `make pll-report` |
 | AXI4-Stream and ring budgets | 450 ps, 4.0 ns | met in both modes at SS and FF | sign-off checks sdc and slack |
-| static IR drop per rail | 2% (tile 0.5%, top 1.5%) | tile 0.44%, top 1.30% VDD and 1.12% VSS, sum 1.68% | sign-off ir; `make check-pll-ir` |
-| IR drop at the PLL supply pins | <= 1% | 0.19% VDD, 0.30% VSS | `make check-pll-ir` |
+| static IR drop per rail | 2% (tile 0.5%, top 1.5%) | tile 0.37% VDD and 0.43% VSS, top 1.31% and 1.12%, sum 1.68% and 1.55% | sign-off ir |
+| IR drop at the PLL supply pins | <= 1% | 0.19% VDD, 0.30% VSS | `make pll-report` |
 | PLL keep-out | 5 um, no cells, no routing below M8 but its own nets | clean | `make check-pll-keepout` |
-| tile utilization and outline | 53%, 1.3:1, long edge on the spine | 53.3%, 1.30:1, west edge | `make check-tile-outline` |
+| tile utilization and outline | 53%, 1.3:1, long edge on the spine | 53.5%, 1.30:1, west edge; 27,195.8 um2 (goal 27,200) | `make check-tile-outline`, sign-off goals |
+| engine outline | goal 139,000 um2 | 138,928 um2 | sign-off goals |
 | channels between tiles | <= 12 um | 5.4 um, no rows | `make check-channels` |
-| SLVT share | <= 35% of cells | 2.0% overall (tile 2.4%, spine 0.5%) | `make check-slvt` |
+| SLVT share | <= 35% of cells | 1.6% over 127,312 cells | `make check-slvt` |
 | scan chains | every chain shifts | 14 chains, 25,641 flops, intact | `make check-scan-tile check-scan-engine` |
 | lane utilization, sustained workload | >= 90% | 97.8% (engine), 98.2% (tile) | bench run `workload` |
-| cells | about 116,000 and 32 SRAMs | 125,457 placed, taps and fill aside (4 x 24,921 and 25,773), 32 SRAMs | `make check-slvt` |
-| coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% lines and branches at both levels; tile 30 of 30 and 20 of 20, engine 28 of 30 and 19 of 20 | sign-off |
+| cells | about 116,000 and 32 SRAMs | 127,312 placed, taps and fill aside (4 x 25,225 and 26,412), 32 SRAMs | `make check-slvt` |
+| coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% lines and branches at both levels; tile 100% and 100%, engine 28 of 30 and 19 of 20 | sign-off |
+| power, sustained workload at TT | | tile 60.3 mW, engine 253.3 mW | sign-off power |
+
+Every figure is from the whole run of commit c5bdaf3. The hand-off (`make handoff`) adds the engine's
+abstract and timing models, stand-alone constraints, the flat timing report and the PLL report, and
+`doc/integration.rst` is the chip team's reference for placing and timing the engine.
 
 Sizes, clocking, grid and budgets are derived in `doc/plan.rst`, ports and registers are specified in
 `doc/interface.rst`, and `doc/design_review.rst` lists the review findings with the test or run that
@@ -52,7 +73,7 @@ figures that sign-off holds the design to (`runs/signoff.csv`).
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the plan (specification, floorplan and clocking), the interface, the design review |
+| `doc/` | the plan (specification, floorplan and clocking), the interface, the design review, the integration notes, pictures |
 | `rtl/` | SystemVerilog: `common/` wrappers, `tile/`, `engine/` (spine, top and the PLL stub) |
 | `model/` | bit-exact reference model and the case generator |
 | `tb/`, `tests/` | self-checking benches, model tests, generated cases, the four-state check |
@@ -73,7 +94,7 @@ command `signoff`, which the project needs for its checks and for CI.
     make ci                 # the test command: model tests, sign-off function checks, flows, early checks
     make tile engine        # both levels to GDS
     make signoff            # every level from a clean build, the sign-off command and the own checks
-    make handoff            # GDS, LEF, Liberty, netlists, SPEF and SDC for integration
+    make handoff            # both levels' views, the engine abstract and models, stand-alone SDC, flat report
     make sim                # both benches in both simulators and the four-state check
 
 `make ci` is what `.ci/run` calls. Builds go to `build/`, which may be a link to a cache folder.
