@@ -175,6 +175,51 @@ Every flip-flop is on a chain except the synchronizer stages and the core-run fl
      - ``ring_clk``
      - 60
 
+Tile budgets
+------------
+
+The tile is placed four times inside the engine and is not placed alone at the chip, but its
+abstract and models are handed over with these budgets, which the engine's flow and the flat check
+hold. Each budget is the time outside the tile against the mean clock arrival at the tile's own
+registers of that clock (``clk`` in the functional mode, ``clk_ref`` through the bypass in shift).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile ports
+     - Clock
+     - Input
+     - Output
+   * - ``cmd_data``, ``cmd_valid``, ``cmd_last``, ``rsp_ready`` in, ``cmd_ready``, ``rsp_data``,
+       ``rsp_valid``, ``rsp_last`` out
+     - ``clk``
+     - 500 ps
+     - 500 ps
+   * - ``scan_in[1:0]``, ``scan_out[1:0]``
+     - ``clk``
+     - 500 ps
+     - 500 ps
+   * - ``ring_in_data``, ``ring_in_valid``, ``scan_in[2]`` in, ``ring_out_data``, ``ring_out_valid``,
+       ``scan_out[2]`` out
+     - ``ring_clk``
+     - 4.0 ns
+     - 4.0 ns
+   * - ``tile_id`` (tied at the engine)
+     - ``clk``
+     - 500 ps, and one ring period to the ring node's copy
+     -
+   * - ``rst_n``
+     - asynchronous
+     - 1.0 ns to the tile's core registers (10 ns in shift)
+     -
+   * - ``ring_rst_n``
+     - asynchronous
+     - 10 ns to the tile's ring registers
+     -
+
+In the shift mode the same budgets hold against the test clock, except that the scan ports take
+4.0 ns.
+
 Hand-off files
 --------------
 
