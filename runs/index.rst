@@ -294,6 +294,17 @@ Overflow and DRC are given once global and detailed routing have run.
      -
      -
      -
+   * - :doc:`release_1.0`
+     - 5067ba6
+     - both
+     - release runs, SIGNOFF PASS, and a clean make signoff of the release commit
+     - 0 (worst +40)
+     - 0
+     - +10 (tile, FF)
+     - 0
+     - 0
+     - 127,312 in all
+     -
 
 Engine utilization counts the four tiles and the PLL as macros. The flow's figure (81%) takes the core
 inside the rows' halo, and sign-off's (93%) the core of the final database. Flat timing over both levels

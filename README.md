@@ -23,8 +23,9 @@ threads (record `runs/whole_signoff.rst`, 40 minutes): SIGNOFF PASS for the tile
 the engine, and every own check passing, flat timing over both levels included. The pending list is
 empty. The commits after c5bdaf3 change the hand-off, the project's own checks, the records and the
 documents, and none of the flow's inputs. `make handoff` on that build wrote every hand-off view, and
-its read-backs of the constraints and of the engine's models against sign-off passed. The RTL is
-frozen at commit 733b776.
+its read-backs of the constraints and of the engine's models against sign-off passed. Release 1.0 stands on commit 5067ba6: `signoff run --release` gave
+SIGNOFF PASS at both levels on that build, and a clean `make signoff` of 5067ba6 rebuilt the same
+layouts and passed again (`runs/release_1.0.rst`). The RTL is frozen at commit 733b776.
 
 Open items and estimates:
 
