@@ -23,9 +23,10 @@ threads (record `runs/whole_signoff.rst`, 40 minutes): SIGNOFF PASS for the tile
 the engine, and every own check passing, flat timing over both levels included. The pending list is
 empty. The commits after c5bdaf3 change the hand-off, the project's own checks, the records and the
 documents, and none of the flow's inputs. `make handoff` on that build wrote every hand-off view, and
-its read-backs of the constraints and of the engine's models against sign-off passed. Release 1.0 stands on commit 5067ba6: `signoff run --release` gave
-SIGNOFF PASS at both levels on that build, and a clean `make signoff` of 5067ba6 rebuilt the same
-layouts and passed again (`runs/release_1.0.rst`). The RTL is frozen at commit 733b776.
+its read-backs of the constraints and of the engine's models against sign-off passed. Release 1.0
+stands on commit 5067ba6: `signoff run --release` gave SIGNOFF PASS at both levels on that build, and
+a clean `make signoff` of 5067ba6 rebuilt the same layouts and passed again (`runs/release_1.0.rst`).
+The RTL is frozen at commit 733b776.
 
 Open items and estimates:
 
@@ -38,6 +39,9 @@ Open items and estimates:
   input setup on the stream inputs with the longest port wires, against sign-off; the hand-off asks the
   chip for 8 ps of hold margin there (`doc/integration.rst`).
 - The PLL's supply drop is read at one node of the drop map, not at each supply pin.
+- Sign-off's design rule deck ran on a sample of windows (57 of 285 in the tile, 284 of 1,419 in the
+  engine), and the kit has no LVS deck, so the GDS's metal was traced to the cells' pins without
+  device extraction.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
