@@ -42,6 +42,11 @@ Open items and estimates:
 - Sign-off's design rule deck ran on a sample of windows (57 of 285 in the tile, 284 of 1,419 in the
   engine), and the kit has no LVS deck, so the GDS's metal was traced to the cells' pins without
   device extraction.
+- The RTL assertions in the skip controller and the writeback are guarded by a registered reset copy
+  that has no reset of its own, so from a random start state they could judge before the first
+  reset; the benches hold assertions off until the first reset ends.
+- The scan stitching's clock trace (`flow/lib/scan.tcl`) stops at the first port on a clock net,
+  output ports included, so the engine buffers its outputs before the chains are stitched.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
