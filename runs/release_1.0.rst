@@ -56,7 +56,9 @@ The sign-off runs say plainly what they left out or estimated. From their notes:
   what the limits state.
 * The design rule deck ran on a sample of windows: 57 of the tile's 285 and 284 of the engine's 1,419.
   Markers in rules that the kit's own cells break (20,646 in the tile, 389,140 in the engine) are not
-  judged.
+  judged. Further draws of the sample on the same build (``signoff run --only drc --seed N``, seeds 1
+  to 4 for the tile and 1 to 3 for the engine, each with its own output folder) all passed; how far
+  the draws overlap was not counted, so part of each die is still unchecked.
 * The kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins and no device
   was extracted. The PLL and, at the tile, the SRAMs are black boxes taken as their LEF pins.
 * The tile's RTL check rests on 20,000 random cycles for 206 of its 16,589 compare points; the rest

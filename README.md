@@ -39,9 +39,10 @@ Open items and estimates:
   input setup on the stream inputs with the longest port wires, against sign-off; the hand-off asks the
   chip for 8 ps of hold margin there (`doc/integration.rst`).
 - The PLL's supply drop is read at one node of the drop map, not at each supply pin.
-- Sign-off's design rule deck ran on a sample of windows (57 of 285 in the tile, 284 of 1,419 in the
-  engine), and the kit has no LVS deck, so the GDS's metal was traced to the cells' pins without
-  device extraction.
+- Sign-off's design rule deck runs on a sample of windows (57 of 285 in the tile, 284 of 1,419 in the
+  engine); four more draws of the tile and three of the engine passed, but part of each die is still
+  unchecked. The kit has no LVS deck, so the GDS's metal was traced to the cells' pins without device
+  extraction.
 - The RTL assertions in the skip controller and the writeback are guarded by a registered reset copy
   that has no reset of its own, so from a random start state they could judge before the first
   reset; the benches hold assertions off until the first reset ends.
