@@ -98,10 +98,63 @@ foreach port {scan_out[12] scan_out[13]} {
 # input buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports -inputs
+
+# stream input buffers at the pins
+# each stream input drives one buffer in the row under its pin, so the chip's driver sees a short wire and one known
+# load, and the long wire to the registers lies inside the engine's arc; the port net and buffer are kept out of repair
+proc pin_buffers {ports master} {
+  set block [ord::get_db_block]
+  set new_master [[ord::get_db] findMaster $master]
+  set rows [$block getRows]
+  set top [lindex [lsort -integer -index 1 [lmap row $rows {list $row [lindex [$row getOrigin] 1]}]] end 0]
+  set row_y [lindex [$top getOrigin] 1]
+  set row_x0 [[$top getBBox] xMin]
+  set row_x1 [[$top getBBox] xMax]
+  set site [[$top getSite] getWidth]
+  set width [$new_master getWidth]
+  set buffers {}
+  foreach name $ports {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+      error "input $name drives [llength $loads] pins, expected its port buffer alone"
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      error "input $name drives [$inst getName], which is no buffer"
+    }
+    $inst swapMaster $new_master
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    if {!$found} {
+      error "input $name has no placed pin"
+    }
+    set x [expr {$pin_x - $width / 2}]
+    set x [expr {max($row_x0, min($row_x1 - $width, $row_x0 + (($x - $row_x0) / $site) * $site))}]
+    $inst setLocation $x $row_y
+    $inst setOrient [$top getOrient]
+    $inst setPlacementStatus PLACED
+    lappend buffers $inst
+  }
+  set_dont_touch [get_nets [lmap name $ports {[[[ord::get_db_block] findBTerm $name] getNet] getName}]]
+  set_dont_touch [get_cells [lmap inst $buffers {$inst getName}]]
+  puts "pin buffers: [llength $buffers] stream inputs buffered by $master under their pins"
+  return $buffers
+}
+set stream_input_ports [lmap bterm [$block getBTerms] {
+  set name [$bterm getName]
+  expr {[$bterm getIoType] eq "INPUT" && ([string match {s_axis_t*} $name] || $name eq "m_axis_tready") ? $name : [continue]}
+}]
+set stream_input_buffers [pin_buffers $stream_input_ports BUFx4_ASAP7_75t_R]
+
 repair_design {*}$repair_design_options
 
 # legal placement
+# the stream input buffers are legalized once next to their pins and then held there
 detailed_placement
+foreach inst $stream_input_buffers {
+  $inst setPlacementStatus FIRM
+}
 
 # setup repair
 estimate_parasitics -placement
