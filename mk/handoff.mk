@@ -5,10 +5,7 @@ HANDOFF_TILE_VIEWS := $(BUILD)/tile/views
 HANDOFF_ENGINE_DB := $(BUILD)/engine/final.odb
 HANDOFF_PLL_VIEWS ?= views/pll
 HANDOFF_TOLERANCE_PS := 3
-# the engine models may be pessimistic by as much at the stream inputs, where a driving cell meets a lumped pin
-HANDOFF_MODEL_PESSIMISM_PS := 10
-# and optimistic by as much at input hold, for the same reason: the driver sees a lumped pin, not the routed wire
-HANDOFF_INPUT_HOLD_OPTIMISM_PS := 8
+HANDOFF_MODEL_PESSIMISM_PS := $(HANDOFF_TOLERANCE_PS)
 HANDOFF_VIEW_HOOKS ?= tools/hooks/views.tcl
 # the commit whose build the hand-off is made from, when that is not the one checked out
 HANDOFF_COMMIT ?= $(shell git rev-parse HEAD)$(shell git diff --quiet HEAD || echo ' with uncommitted changes')
@@ -51,8 +48,14 @@ engine_view = VIEW_HOOKS=$(HANDOFF_VIEW_HOOKS) TECH_LEF=$(TECH_LEF) CELL_LEFS="$
   INPUT_DB=$(HANDOFF_ENGINE_DB) SPEF=$(SIGNOFF_ENGINE)/parasitics/$(1).spef CORNER=$(call lower_case,$(1)) VIEW_DIR=$(HANDOFF_WORK)/engine_views \
   SIGNOFF_FACTS=$(SIGNOFF_ENGINE)/timing/func/$(1)/sta.tsv
 
-$(HANDOFF_WORK)/engine_views.done: $(ENGINE_VIEW_SDC) flow/engine/views.tcl $(ENGINE_FLOW)
+# the views follow the content of the layout and of the sign-off run, which a later run may rewrite in place
+$(HANDOFF_WORK)/engine_views.stamp: $(ENGINE_VIEW_SDC) flow/engine/views.tcl $(ENGINE_FLOW) FORCE
 	$(call require,$(ENGINE_VIEW_INPUTS))
+	@mkdir -p $(@D)
+	@{ md5sum $(filter-out FORCE,$^) $(ENGINE_VIEW_INPUTS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(HANDOFF_WORK)/engine_views.done: $(HANDOFF_WORK)/engine_views.stamp
 	@mkdir -p $(HANDOFF_WORK)/engine_views
 	@rm -f $@
 	@$(call engine_view,SS) WRITE_LEF=1 $(call run_pnr,flow/engine/views.tcl,$(HANDOFF_WORK)/engine_views_ss.log)
@@ -68,7 +71,7 @@ $(HANDOFF)/engine/engine.lef $(HANDOFF)/engine/engine_ss.lib $(HANDOFF)/engine/e
 # each corner's model and the abstract in a fresh session, port by port against the sign-off run's own paths
 $(HANDOFF_WORK)/readback_engine_%.rpt: $(HANDOFF)/engine/engine.lef $(HANDOFF)/engine/engine_%.lib scripts/readback_engine_views.tcl
 	@rm -f $@
-	@CORNER=$(call upper_case,$*) WORK_DIR=$(HANDOFF_WORK)/readback TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) PESSIMISM_PS=$(HANDOFF_MODEL_PESSIMISM_PS) INPUT_HOLD_OPTIMISM_PS=$(HANDOFF_INPUT_HOLD_OPTIMISM_PS) REPORT=$@ LIBS="$(LIBS_$(call upper_case,$*))" \
+	@CORNER=$(call upper_case,$*) WORK_DIR=$(HANDOFF_WORK)/readback TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) PESSIMISM_PS=$(HANDOFF_MODEL_PESSIMISM_PS) REPORT=$@ LIBS="$(LIBS_$(call upper_case,$*))" \
 	  VIEW_LIB=$(HANDOFF)/engine/engine_$*.lib VIEW_LEF=$(HANDOFF)/engine/engine.lef BUDGETS=$(HANDOFF_WORK)/engine_views/engine_$*.budgets \
 	  NETLIST=$(SIGNOFF_ENGINE)/layout/final.v SIGNOFF_FACTS=$(SIGNOFF_ENGINE)/timing/func/$(call upper_case,$*)/sta.tsv \
 	  $(PNR) $(PNR_FLAGS) -log $(@:.rpt=.log) scripts/readback_engine_views.tcl > /dev/null 2>&1; \
@@ -85,7 +88,7 @@ handoff-views-fault: $(HANDOFF)/engine/engine.lef $(HANDOFF)/engine/engine_ss.li
 	perl -pe '$$pin = /"m_axis_tdata\[95\]"/ if /^\s*pin\(/; $$delay = /^\s*cell_/ if /^\s*\w+\(\w+\) *\{/; $$values ||= $$pin && $$delay && /^\s*values\(/; s/(-?\d+(?:\.\d+)?)/$$1 + 20/ge if $$values; $$values = 0 if /\);/' \
 	  $(HANDOFF)/engine/engine_ss.lib > $(HANDOFF_WORK)/faults/engine_ss.lib
 	@! cmp -s $(HANDOFF)/engine/engine_ss.lib $(HANDOFF_WORK)/faults/engine_ss.lib
-	@$(call expect_fail,CORNER=SS WORK_DIR=$(HANDOFF_WORK)/faults TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) PESSIMISM_PS=$(HANDOFF_MODEL_PESSIMISM_PS) INPUT_HOLD_OPTIMISM_PS=$(HANDOFF_INPUT_HOLD_OPTIMISM_PS) REPORT=$(HANDOFF_WORK)/faults/readback_engine_ss.rpt \
+	@$(call expect_fail,CORNER=SS WORK_DIR=$(HANDOFF_WORK)/faults TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) PESSIMISM_PS=$(HANDOFF_MODEL_PESSIMISM_PS) REPORT=$(HANDOFF_WORK)/faults/readback_engine_ss.rpt \
 	  LIBS="$(LIBS_SS)" VIEW_LIB=$(HANDOFF_WORK)/faults/engine_ss.lib VIEW_LEF=$(HANDOFF)/engine/engine.lef BUDGETS=$(HANDOFF_WORK)/engine_views/engine_ss.budgets \
 	  NETLIST=$(SIGNOFF_ENGINE)/layout/final.v SIGNOFF_FACTS=$(SIGNOFF_ENGINE)/timing/func/SS/sta.tsv \
 	  $(PNR) $(PNR_FLAGS) -log $(HANDOFF_WORK)/faults/readback_engine_ss.log scripts/readback_engine_views.tcl > /dev/null 2>&1; \
@@ -227,13 +230,11 @@ model has no inner clock source. The AXI4-Stream ports are timed against that cl
 leaves clk_ref after the arc that the models give.
 
 readback_views.txt compares each port's slack in the models with the sign-off run. A model may be
-at most $(HANDOFF_TOLERANCE_PS) ps optimistic ($(HANDOFF_INPUT_HOLD_OPTIMISM_PS) ps at input hold), and at most $(HANDOFF_MODEL_PESSIMISM_PS) ps pessimistic at the outputs
-and at input setup. A driving cell on a model input sees the pin's whole capacitance at once, where
-at sign-off the routed wire shields part of it, so the stream inputs with the longest port wires
-read a few picoseconds late in the models, pessimistic at setup and optimistic at hold. The chip
-should therefore keep $(HANDOFF_INPUT_HOLD_OPTIMISM_PS) ps of hold margin at s_axis_tdata. Sign-off keeps only each
-endpoint's worst path, so an input's hold figure there can lie above its own worst path, and the
-report says how many ports had a figure.
+at most $(HANDOFF_TOLERANCE_PS) ps optimistic at any port, and at most $(HANDOFF_MODEL_PESSIMISM_PS) ps pessimistic at the outputs and at input
+setup. Each stream input drives one buffer placed in the row under its pin, so the chip's driver sees
+a short wire and one cell's pin, as in the model. Sign-off keeps only each endpoint's worst path, so an
+input's hold figure there can lie above its own worst path, and the report says how many ports had a
+figure.
 
 Tile and PLL
 ------------

@@ -2,7 +2,6 @@ set corner $::env(CORNER)
 set work $::env(WORK_DIR)
 set tolerance $::env(TOLERANCE_PS)
 set pessimism $::env(PESSIMISM_PS)
-set input_hold_optimism $::env(INPUT_HOLD_OPTIMISM_PS)
 set report [open $::env(REPORT) w]
 file mkdir $work
 
@@ -205,8 +204,6 @@ close $channel
 # and there the model is held to the optimistic limit alone
 set optimistic {}
 set pessimistic {}
-set residue {}
-set hold_residue {}
 set details [open $work/ports_$corner.tsv w]
 say [format "%-10s %-6s %9s %10s %10s %10s %-18s %10s %s" group check compared "sign-off" model optimistic "" pessimistic ""]
 foreach {group clock budget direction patterns} $groups {
@@ -245,15 +242,10 @@ foreach {group clock budget direction patterns} $groups {
       }
       set label [format "%s %s %+.1f" $side $name $difference]
       set bounded [expr {$direction eq "output" || $side eq "setup"}]
-      set limit [expr {$bounded ? $tolerance : $input_hold_optimism}]
-      if {$difference > $limit} {
+      if {$difference > $tolerance} {
         lappend optimistic $label
-      } elseif {!$bounded && $difference > $tolerance} {
-        lappend hold_residue $label
       } elseif {$bounded && -$difference > $pessimism} {
         lappend pessimistic $label
-      } elseif {$bounded && -$difference > $tolerance} {
-        lappend residue $label
       }
       puts $details [format "%s\t%s\t%s\t%.1f\t%.1f\t%.1f" $group $side $name $reference_slack $model $difference]
       incr count
@@ -293,23 +285,7 @@ if {[llength $bare]} {
 }
 say "other ports with arcs: [expr {[llength $bits] - [llength $compared] - 2}], test_mode and scan_en held by case analysis"
 
-say "limits: optimistic by at most $tolerance ps ($input_hold_optimism ps at input hold), pessimistic by at most $pessimism ps at outputs and at input setup"
-foreach label $hold_residue {
-  say "  input hold $label ps optimistic, from the driving cell on the model's lumped input pin"
-}
-if {[llength $residue]} {
-  set bits {}
-  set largest 0.0
-  foreach label $residue {
-    lassign $label side name difference
-    regexp {^([^\[]+)(?:\[(\d+)\])?$} $name -> base bit
-    dict lappend bits $base $bit
-    set largest [expr {max($largest, -$difference)}]
-  }
-  set names [lmap {base list} $bits {expr {[lindex $list 0] eq "" ? $base : "$base\[[join [lsort -integer -unique $list] { }]\]"}}]
-  say [format "%d figures %.1f to %.1f ps pessimistic, from the driving cell on the model's lumped input pin: %s" \
-    [llength $residue] $tolerance $largest [join $names {, }]]
-}
+say "limits: optimistic by at most $tolerance ps, pessimistic by at most $pessimism ps at outputs and at input setup"
 if {[llength $optimistic] || [llength $pessimistic]} {
   foreach label $optimistic {
     say "  optimistic $label"
