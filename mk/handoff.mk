@@ -169,7 +169,8 @@ handoff-copies:
 	cp -u $(HANDOFF_PLL_VIEWS)/pll.lef $(HANDOFF_PLL_VIEWS)/pll_ss.lib $(HANDOFF_PLL_VIEWS)/pll_tt.lib $(HANDOFF_PLL_VIEWS)/pll_ff.lib $(HANDOFF)/pll/
 
 # flat timing
-# the flat sessions of the checks, and a session of its own for each for the boundary paths and the insertion
+# the flat sessions of the checks, and a session of its own for each for the paths by level and the insertion
+# the sessions take the flat check's constraints too, so that the tiles' synchronizers keep their own bounds
 HANDOFF_FLAT := $(FLAT_SESSIONS:%=$(HANDOFF_WORK)/flat/%.figures)
 
 $(HANDOFF_FLAT): $(HANDOFF_WORK)/flat/%.figures: $(FLAT)/%.figures scripts/flat_report.tcl
@@ -177,13 +178,32 @@ $(HANDOFF_FLAT): $(HANDOFF_WORK)/flat/%.figures: $(FLAT)/%.figures scripts/flat_
 	@MODE=$(flat_mode) CORNER=$(flat_corner) LIBS="$(LIBS_$(flat_corner))" MACRO_LIBS="$(SRAM_LIBS) $(HANDOFF_PLL_VIEWS)/pll_$(call lower,$(flat_corner)).lib" \
 	  TILE_NETLIST=$(CHECK_TILE_NETLIST) ENGINE_NETLIST=$(CHECK_ENGINE_NETLIST) \
 	  TILE_SPEF=$(CHECK_PARASITICS_TILE)/$(flat_corner).spef ENGINE_SPEF=$(CHECK_PARASITICS_ENGINE)/$(flat_corner).spef \
-	  SDC=$(HANDOFF_CONSTRAINTS)/engine_$(flat_mode).sdc REPORT=$(basename $@) \
+	  SDC="$(HANDOFF_CONSTRAINTS)/engine_$(flat_mode).sdc $(HANDOFF_CONSTRAINTS)/flat_$(flat_mode).sdc" REPORT=$(basename $@) \
 	  $(PNR) $(PNR_FLAGS) -log $(basename $@).log scripts/flat_report.tcl > /dev/null 2>&1 || { tail -5 $(basename $@).log; false; }
+
+flat_report = $(PYTHON) scripts/flat_report.py --checks $(FLAT) --boundary $(1) --commit "$(HANDOFF_COMMIT)" --out $(2)
 
 $(HANDOFF)/flat_timing/report.txt: $(HANDOFF_FLAT) $(FLAT_FIGURES) scripts/flat_report.py
 	@mkdir -p $(@D)
 	cp $(foreach session,$(FLAT_SESSIONS),$(FLAT)/$(session).rpt $(HANDOFF_WORK)/flat/$(session).paths.rpt $(HANDOFF_WORK)/flat/$(session).insertion.rpt) $(@D)/
-	$(PYTHON) scripts/flat_report.py --checks $(FLAT) --boundary $(HANDOFF_WORK)/flat --commit "$(HANDOFF_COMMIT)" --out $@
+	$(call flat_report,$(HANDOFF_WORK)/flat,$@)
+
+# copies of the session figures: shift at FF cut off inside the line after its first half, func at FF left out,
+# and spine to tile 2 setup taken out of func at SS
+HANDOFF_FLAT_FAULTS := $(HANDOFF_WORK)/faults/flat
+.PHONY: handoff-flat-fault
+handoff-flat-fault: $(HANDOFF_FLAT) $(FLAT_FIGURES) scripts/flat_report.py
+	@rm -rf $(HANDOFF_FLAT_FAULTS) && mkdir -p $(HANDOFF_FLAT_FAULTS)/truncated $(HANDOFF_FLAT_FAULTS)/missing $(HANDOFF_FLAT_FAULTS)/class $(CHECKS)
+	cp $(HANDOFF_FLAT) $(HANDOFF_FLAT_FAULTS)/truncated/
+	awk -v half=$$(( $$(wc -l < $(HANDOFF_WORK)/flat/shift_ff.figures) / 2 )) 'NR <= half { print } NR == half + 1 { printf "%s", substr($$0, 1, 12) }' \
+	  $(HANDOFF_WORK)/flat/shift_ff.figures > $(HANDOFF_FLAT_FAULTS)/truncated/shift_ff.figures
+	cp $(filter-out %/func_ff.figures,$(HANDOFF_FLAT)) $(HANDOFF_FLAT_FAULTS)/missing/
+	cp $(HANDOFF_FLAT) $(HANDOFF_FLAT_FAULTS)/class/
+	sed -i -e '/^data_spine_to_tile2_setup_/d' $(HANDOFF_FLAT_FAULTS)/class/func_ss.figures
+	@! cmp -s $(HANDOFF_WORK)/flat/func_ss.figures $(HANDOFF_FLAT_FAULTS)/class/func_ss.figures
+	@$(call expect_fail,$(call flat_report,$(HANDOFF_FLAT_FAULTS)/truncated,$(HANDOFF_FLAT_FAULTS)/truncated/report.txt),^FLAT REPORT FAIL)
+	@$(call expect_fail,$(call flat_report,$(HANDOFF_FLAT_FAULTS)/missing,$(HANDOFF_FLAT_FAULTS)/missing/report.txt),^FLAT REPORT FAIL)
+	@$(call expect_fail,$(call flat_report,$(HANDOFF_FLAT_FAULTS)/class,$(HANDOFF_FLAT_FAULTS)/class/report.txt),^FLAT REPORT FAIL)
 
 # hand-off
 .PHONY: handoff
@@ -267,6 +287,12 @@ Flat timing
 -----------
 
 flat_timing/report.txt summarizes both levels timed flat, both modes at SS and FF: slack, the worst
-paths across the tile boundaries and at the ports, and the clock insertion from the PLL output to
-every flop and SRAM. The session reports beside it hold the paths and the sinks.
+setup and hold path of every class of path, and the clock insertion from the PLL output to every
+flop and SRAM. A path is classed by the level of the register or port that launches it (input port,
+spine or tile N) and of the one that captures it (output port, spine, tile N, or for a tile's own
+paths the same tile or another tile), never by the pins it passes. A cell below u_tile<N> is in tile
+N, and every other cell is in the spine. Reset paths, which end in a recovery or removal check or on
+an asynchronous set or reset pin, have classes of their own. A class without any path reads "no
+path". The session reports beside it hold the paths, each class under a path group of its own
+name, and the sinks.
 endef
