@@ -220,6 +220,90 @@ registers of that clock (``clk`` in the functional mode, ``clk_ref`` through the
 In the shift mode the same budgets hold against the test clock, except that the scan ports take
 4.0 ns.
 
+Flat timing
+-----------
+
+The hand-off's flat timing report times both levels flat, each tile copy by the tile's final netlist
+and parasitics, in both modes at SS and FF. It reads the engine's constraints and the flat check's
+bounds on the tiles' synchronizers. A path is classed by the level of the register or port that
+launches it and of the one that captures it, never by the pins it passes. A cell whose instance path
+begins with ``u_tile<N>/`` is in tile N, and every other cell, the PLL included, is in the spine.
+Paths from a tile into tiles are split into those that stay in the same tile and those that reach
+another tile. Reset paths, which end in a recovery or removal check or on an asynchronous set or
+reset pin, have classes of their own. Each class is timed as a path group of its own, so the report
+gives the worst setup and hold path of every class, or "no path" where the constraints time none.
+The report fails if a session or a class is missing, a line cannot be read, a path falls outside
+every class, or the classes miss a session's worst slack.
+
+The paths that cross a level are listed below, with the four tiles taken together. Setup is given
+in the functional mode at SS, and hold as the worst of both modes at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Launch
+     - Capture
+     - Path
+     - Setup (ps)
+     - Hold (ps)
+   * - input port
+     - spine
+     - data
+     - 46.2
+     - 18.5 (FF)
+   * - input port
+     - tile
+     - data
+     - 492.7
+     - 28.4 (shift, FF)
+   * - spine
+     - output port
+     - data
+     - 58.6
+     - 71.6 (FF)
+   * - spine
+     - tile
+     - data
+     - 158.4
+     - 58.2 (FF)
+   * - tile
+     - spine
+     - data
+     - 410.2
+     - 47.4 (FF)
+   * - tile
+     - other tile
+     - data
+     - 8,953.7
+     - 49.8 (FF)
+   * - tile
+     - output port
+     - data
+     - 9,292.5
+     - 138.7 (shift, FF)
+   * - input port
+     - spine
+     - reset
+     - 735.8
+     - no path
+   * - input port
+     - tile
+     - reset
+     - 639.9
+     - no path
+   * - spine
+     - tile
+     - reset
+     - 669.6
+     - no path
+
+A tile's data paths into another tile are the ring links from one tile to the next. The tile's
+outputs reach the output ports only at the scan chain ends, which hold no data in the functional
+mode. Removal into the tiles has no timed path, because the constraints leave the release of
+``rst_n`` and of the core-run reset to the tiles' synchronizers. The figures come from ``make
+handoff`` on the release build (record "Flat timing by boundary class"), where the worst path of
+every class is named.
+
 Hand-off files
 --------------
 
@@ -243,7 +327,8 @@ Hand-off files
    * - ``pll/*``
      - the PLL views that the engine was timed with
    * - ``flat_timing/report.txt``
-     - flat timing over both levels, both modes at SS and FF, with insertion and skew
+     - flat timing over both levels, both modes at SS and FF, with the worst path of each launch and
+       capture class, insertion and skew
    * - ``readback_sdc.txt``, ``engine/readback_views.txt``
      - the constraints and models read back against the sign-off runs
    * - ``README.rst``, ``contents.txt``
