@@ -305,6 +305,17 @@ Overflow and DRC are given once global and detailed routing have run.
      - 0
      - 127,312 in all
      -
+   * - :doc:`flat_boundaries`
+     - 4fa416d
+     - both
+     - hand-off flat timing report, worst path of each launch and capture class
+     - 0 (flat +46.2)
+     - 0
+     - +9.7 (flat, FF)
+     -
+     -
+     -
+     -
 
 Engine utilization counts the four tiles and the PLL as macros. The flow's figure (81%) takes the core
 inside the rows' halo, and sign-off's (93%) the core of the final database. Flat timing over both levels
