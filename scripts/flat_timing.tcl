@@ -92,7 +92,8 @@ foreach {kind delay} {setup max hold min} {
   if {![llength $paths]} {
     error "no $kind path crosses a tile boundary"
   }
-  figure boundary_${kind}_wns_ps [format %.1f [get_property [lindex $paths 0] slack]]
+  # one path comes back for each path group, so the worst of them is taken
+  figure boundary_${kind}_wns_ps [format %.1f [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]]
 }
 
 # hand-off report
