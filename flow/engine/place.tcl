@@ -39,7 +39,15 @@ estimate_parasitics -placement
 buffer_ports -outputs
 
 # scan chains
-# the spine's core flops shift on clk_ref through the PLL bypass and its ring flops on ring_clk, one chain each, stitched by location
+# each tile core chain takes 275 spine core flops near its scan output on the way to the port, so that every core
+# chain is close to the mean length, and the rest of the spine's core flops and its ring flops form a chain each
+set segments {}
+foreach chain {0 1} {
+  foreach tile {0 1 2 3} {
+    lappend segments [list "u_tile$tile/scan_out\[$chain\]" u_tile$tile/clk "scan_out\[[expr {3 * $tile + $chain}]\]" 275]
+  }
+}
+splice_scan_segments $segments 20 BUFx2_ASAP7_75t_R
 stitch_scan_chains {{scan_in[12] scan_out[12] clk_ref 1.0} {scan_in[13] scan_out[13] ring_clk 1.0}} 20 BUFx2_ASAP7_75t_R
 
 # cells left without loads
@@ -84,7 +92,7 @@ proc net_driver {net} {
 }
 
 # a synchronizer stage must feed its next stage alone, so no chain may end on one
-foreach port {scan_out[12] scan_out[13]} {
+foreach port [concat [lmap segment $segments {lindex $segment 2}] {scan_out[12] scan_out[13]}] {
   set last [net_driver [[$block findBTerm $port] getNet]]
   while {$last ne "NULL" && [string match BUF* [[$last getMaster] getName]]} {
     set last [net_driver [[$last findITerm A] getNet]]
