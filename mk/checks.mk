@@ -37,18 +37,20 @@ expect_fail = { $(1); status=$$?; } | tee $(CHECKS)/fault.out; \
   if grep -q '$(2)' $(CHECKS)/fault.out; then echo "failed on its bad input, as it must"; else echo "did not fail on its bad input"; false; fi
 
 .PHONY: checks checks-faults signoff check-parasitics-tile check-parasitics-engine check-scan-tile check-scan-engine check-flat-timing check-tile-outline check-channels \
-  check-slvt check-pll-ir check-pll-keepout check-scan-fault check-flat-timing-fault check-tile-outline-fault \
+  check-slvt check-pll-ir check-pll-keepout check-scan-fault check-scan-bound-fault check-flat-timing-fault check-tile-outline-fault \
   check-channels-fault check-slvt-fault check-pll-keepout-fault check-pll-ir-fault
 
 checks: check-scan-tile check-scan-engine check-flat-timing check-tile-outline check-channels check-slvt check-pll-ir check-pll-keepout pll-report
 
-checks-faults: check-scan-fault check-flat-timing-fault check-tile-outline-fault check-channels-fault check-slvt-fault check-pll-keepout-fault check-pll-ir-fault pll-report-fault
+checks-faults: check-scan-fault check-scan-bound-fault check-flat-timing-fault check-tile-outline-fault check-channels-fault check-slvt-fault check-pll-keepout-fault check-pll-ir-fault pll-report-fault
 
 # scan shift
 # cell models come from the kit's Liberty
 SCAN_MODELS := sim/models/icg_cell.sv sim/models/fakeram_256x128.sv sim/models/fakeram_256x64.sv
 TILE_SCAN_CLOCKS := clk clk ring_clk
 ENGINE_SCAN_CLOCKS := $(foreach tile,0 1 2 3,clk_ref clk_ref ring_clk) clk_ref ring_clk
+# longest core chain, a little above the mean of the core flops over the nine core chains
+ENGINE_SCAN_BOUNDS := clk_ref=2850
 
 $(CHECKS)/cells.v: $(LIBS_TT)
 	@mkdir -p $(@D)
@@ -62,12 +64,18 @@ check-scan-tile: $(CHECKS)/cells.v
 
 check-scan-engine: $(CHECKS)/cells.v
 	$(scan_shift) --top engine --blocks tile --netlist $(CHECK_ENGINE_NETLIST) $(CHECK_TILE_NETLIST) --clocks $(ENGINE_SCAN_CLOCKS) \
-	  --models $(SCAN_MODELS) sim/models/pll_model_ctrl.sv sim/models/pll.sv --out $(CHECKS)/scan/engine
+	  --max-flops $(ENGINE_SCAN_BOUNDS) --models $(SCAN_MODELS) sim/models/pll_model_ctrl.sv sim/models/pll.sv --out $(CHECKS)/scan/engine
 
 # two flops of chain 0 trade scan inputs in a copy of the tile's netlist
 check-scan-fault: $(CHECKS)/cells.v
-	@$(call expect_fail,$(scan_shift) --fault --top tile --netlist $(CHECK_TILE_NETLIST) --clocks $(TILE_SCAN_CLOCKS) \
+	@$(call expect_fail,$(scan_shift) --fault swap --top tile --netlist $(CHECK_TILE_NETLIST) --clocks $(TILE_SCAN_CLOCKS) \
 	  --models $(SCAN_MODELS) --out $(CHECKS)/scan/tile_fault,^SCAN FAIL)
+
+# a copy of the engine's netlist in which the spine's core chain starts behind the end of chain 0
+check-scan-bound-fault: $(CHECKS)/cells.v
+	@$(call expect_fail,$(scan_shift) --fault join --top engine --blocks tile --netlist $(CHECK_ENGINE_NETLIST) $(CHECK_TILE_NETLIST) \
+	  --clocks $(ENGINE_SCAN_CLOCKS) --max-flops $(ENGINE_SCAN_BOUNDS) --models $(SCAN_MODELS) sim/models/pll_model_ctrl.sv sim/models/pll.sv \
+	  --out $(CHECKS)/scan/engine_bound_fault,^  chain 12: .* over the bound)
 
 # own extraction
 # for flat timing before a level's sign-off run has written its parasitics

@@ -161,16 +161,22 @@ def extra_models(modules, model_paths, gate, path):
     Path(path).write_text("\n".join(lines))
 
 
+def instance_pin(text, name, pin):
+    pattern = re.compile(r"(?<=\s)(\\?" + re.escape(name) + r"\s*\()(.*?)(\);)", re.S)
+    match = pattern.search(text)
+    if not match:
+        raise ChainError(f"fault: instance {name} not found")
+    connection = re.search(r"\." + pin + r"\(([^)]*)\)", match.group(2))
+    if not connection:
+        raise ChainError(f"fault: instance {name} has no {pin} connection")
+    return match, connection
+
+
 def swap_scan_inputs(source, target, first, second):
     text = Path(source).read_text()
     found = {}
     for name in (first, second):
-        pattern = re.compile(r"(\\?" + re.escape(name) + r"\s*\()(.*?)(\);)", re.S)
-        match = pattern.search(text)
-        if not match:
-            raise ChainError(f"fault: instance {name} not found")
-        scan_input = re.search(r"\.SI\(([^)]*)\)", match.group(2))
-        found[name] = (match, scan_input)
+        found[name] = instance_pin(text, name, "SI")
     first_match, first_input = found[first]
     second_match, second_input = found[second]
     edits = [
@@ -180,6 +186,27 @@ def swap_scan_inputs(source, target, first, second):
     for start, end, value in sorted(edits, reverse=True):
         text = text[:start] + value + text[end:]
     Path(target).write_text(text)
+
+
+def join_chains(source, target, last, first):
+    text = Path(source).read_text()
+    output = instance_pin(text, last, "QN")[1].group(1)
+    match, scan_input = instance_pin(text, first, "SI")
+    start = match.start(2) + scan_input.start(1)
+    text = text[:start] + output + text[match.start(2) + scan_input.end(1):]
+    Path(target).write_text(text)
+
+
+def read_bounds(items, clocks):
+    bounds = {}
+    for item in items:
+        match = re.fullmatch(r"(\w+)=(\d+)", item)
+        if not match:
+            raise ChainError(f"bound {item!r} is not CLOCK=FLOPS")
+        if match.group(1) not in clocks:
+            raise ChainError(f"bound on {match.group(1)}, which clocks no chain")
+        bounds[match.group(1)] = int(match.group(2))
+    return bounds
 
 
 def simulation_copy(source, target, module):
@@ -252,7 +279,9 @@ def main():
     parser.add_argument("--models", nargs="*", default=[])
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--fault", action="store_true", help="swap the scan inputs of two flops of chain 0 in a copy")
+    parser.add_argument("--fault", choices=["swap", "join"],
+                        help="in a copy, swap the scan inputs of two flops of chain 0, or feed chain 0 into the next chain of its clock")
+    parser.add_argument("--max-flops", nargs="*", default=[], metavar="CLOCK=FLOPS", help="longest chain allowed on a clock")
     parser.add_argument("--blocks", nargs="*", default=[], help="modules built once and shared by their copies")
     parser.add_argument("--clock-gate", default="ICGx1_ASAP7_75t_R", help="the clock gate that the models define")
     arguments = parser.parse_args()
@@ -272,10 +301,12 @@ def main():
         outputs = netlist.port_bits(top, "scan_out")
         if len(outputs) != len(arguments.clocks):
             raise ChainError(f"{len(outputs)} scan outputs but {len(arguments.clocks)} chain clocks given")
+        bounds = read_bounds(arguments.max_flops, arguments.clocks)
 
-        # fault copy
-        # two flops a third and two thirds along chain 0 trade scan inputs
-        if arguments.fault:
+        # fault copies
+        # two flops a third and two thirds along chain 0 trade scan inputs, or the first flop of this level on the
+        # next chain of chain 0's clock takes its scan input from the end of chain 0, which lengthens that chain
+        if arguments.fault == "swap":
             flops = design.trace(arguments.top, outputs[-1])[0]
             first, second = flops[len(flops) // 3], flops[2 * len(flops) // 3]
             if "/" in first or "/" in second:
@@ -283,6 +314,17 @@ def main():
             netlists[0] = str(out / "fault.v")
             swap_scan_inputs(arguments.netlist[0], netlists[0], first, second)
             print(f"fault: scan inputs of {first} and {second} swapped in {netlists[0]}")
+        elif arguments.fault == "join":
+            last = design.trace(arguments.top, outputs[-1])[0][-1]
+            later = [chain for chain in range(1, len(outputs)) if arguments.clocks[chain] == arguments.clocks[0]
+                     and "/" not in design.trace(arguments.top, outputs[-1 - chain])[0][0]]
+            if "/" in last or not later:
+                raise ChainError("fault: chain 0 has no chain of its clock to feed at this level")
+            first = design.trace(arguments.top, outputs[-1 - later[0]])[0][0]
+            netlists[0] = str(out / "fault.v")
+            join_chains(arguments.netlist[0], netlists[0], last, first)
+            print(f"fault: {first} on chain {later[0]} takes its scan input from {last} at the end of chain 0 in {netlists[0]}")
+        if arguments.fault:
             modules = netlist.read(netlists)
             design = Design(modules, cell_outputs(arguments.cells))
             top = modules[arguments.top]
@@ -296,6 +338,9 @@ def main():
             if start != expected_start:
                 problems.append(f"chain {chain} starts at {start}, not {expected_start}")
             chains.append((flops, inversions, start))
+            clock = arguments.clocks[chain]
+            if clock in bounds and len(flops) > bounds[clock]:
+                problems.append(f"chain {chain}: {len(flops)} flops, over the bound of {bounds[clock]} on {clock}")
         problems += check_cover(design, arguments.top, chains)
         total = design.scan_flops(arguments.top)
     except (netlist.NetlistError, ChainError, KeyError) as error:
@@ -350,8 +395,10 @@ def main():
 
     # shift results
     measured = 0
-    print(f"{'chain':>5} {'clock':>10} {'flops':>6} {'shifts':>6} {'inverted':>8}  result")
+    print(f"{'chain':>5} {'clock':>10} {'flops':>6} {'own':>6} {'bound':>6} {'shifts':>6} {'inverted':>8}  result")
     for chain, ((flops, inversions, _), clock) in enumerate(zip(chains, arguments.clocks)):
+        own = sum("/" not in flop for flop in flops)
+        bound = bounds.get(clock, "-")
         if chain not in seen or len(seen[chain]) != len(patterns[chain]):
             problems.append(f"chain {chain}: no output from the simulator")
             continue
@@ -366,7 +413,7 @@ def main():
         if result != "intact":
             problems.append(f"chain {chain}: {result}")
         measured += shifts or 0
-        print(f"{chain:>5} {clock:>10} {len(flops):>6} {shifts if shifts else '-':>6} {inverted if shifts else '-':>8}  {result}")
+        print(f"{chain:>5} {clock:>10} {len(flops):>6} {own:>6} {bound:>6} {shifts if shifts else '-':>6} {inverted if shifts else '-':>8}  {result}")
     if measured != total:
         problems.append(f"shifts over all chains add up to {measured}, but the level has {total} scan flops")
 
