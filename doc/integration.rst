@@ -152,9 +152,18 @@ Scan
 
 ``test_mode`` at 1 forces the PLL into bypass with the divider at 10, so ``clk_ref`` clocks the core
 domain, and takes every reset synchronizer out of the path. With ``scan_en`` at 1 each chain shifts
-one bit a cycle of its clock. Chains 3t and 3t + 1 belong to tile t on ``clk_ref``, chain 3t + 2 to
-tile t on ``ring_clk``, chain 12 to the spine's core domain and chain 13 to the spine's ring domain.
-Every flip-flop is on a chain except the synchronizer stages and the core-run flip-flop.
+one bit a cycle of its clock. Chain 3t holds tile t's core chain 0 and chain 3t + 1 its core chain 1,
+each followed by a segment of 275 spine core flip-flops on ``clk_ref``. Chain 3t + 2 holds tile t's
+ring chain on ``ring_clk``, chain 12 the other 2,825 spine core flip-flops and chain 13 the spine's
+ring domain. Every flip-flop is on a chain except the synchronizer stages and the core-run flip-flop.
+The order of the flip-flops along each chain is that of the final netlist (``engine/engine.v``).
+
+The 25,493 core flip-flops make about 2,833 a chain over the nine core chains. A tile core chain
+holds 2,559 or 2,558, so each is followed by 275 of the spine core flip-flops nearest its tile's scan
+output, and a pattern needs 2,834 shift cycles of the test clock, set by the longest core chain. The segments lie
+in the spine beside their tiles, those of tiles 0 and 1 between y = 285 and 339 um and those of tiles 2
+and 3 between y = 139 and 204 um (R0). The lengths below come from the scan shift check on the
+layout of commit 6a82bd1 (record "Scan chain balance").
 
 .. list-table::
    :header-rows: 1
@@ -162,15 +171,18 @@ Every flip-flop is on a chain except the synchronizer stages and the core-run fl
    * - Chains
      - Clock
      - Length (flip-flops)
-   * - 0, 1, 3, 4, 6, 7, 9, 10 (tiles)
+   * - 0, 3, 6, 9 (tile chain 0 and a spine segment)
      - ``clk_ref``
-     - 2,559 or 2,558
+     - 2,834 (2,559 + 275)
+   * - 1, 4, 7, 10 (tile chain 1 and a spine segment)
+     - ``clk_ref``
+     - 2,833 (2,558 + 275)
    * - 2, 5, 8, 11 (tiles)
      - ``ring_clk``
      - 22
    * - 12 (spine)
      - ``clk_ref``
-     - 5,025
+     - 2,825
    * - 13 (spine)
      - ``ring_clk``
      - 60

@@ -555,6 +555,10 @@ stays in one clock domain. With ``test_mode`` and ``scan_en`` at 1, each chain s
 its clock from ``scan_in`` to ``scan_out``: the core chains on ``clk_ref`` through the PLL bypass, the
 ring chains on ``ring_clk``. Clock gates are open while ``scan_en`` is 1.
 
+A tile's two core chains leave the tile and pass a segment of spine core flip-flops before they reach
+their engine ports, so the spine's core domain is shared among all nine core chains. No core chain
+may hold more than 2,850 flip-flops.
+
 .. list-table::
    :header-rows: 1
 
@@ -562,13 +566,13 @@ ring chains on ``ring_clk``. Clock gates are open while ``scan_en`` is 1.
      - Contents
      - Clock
    * - 3t, 3t + 1
-     - tile *t*, tile chains 0 and 1
+     - tile *t*, tile chain 0 or 1, followed by a segment of spine core flip-flops
      - test clock
    * - 3t + 2
      - tile *t*, tile chain 2
      - ``ring_clk``
    * - 12
-     - spine core domain
+     - the spine core flip-flops on no segment
      - test clock
    * - 13
      - spine ring domain
