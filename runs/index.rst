@@ -305,6 +305,17 @@ Overflow and DRC are given once global and detailed routing have run.
      - 0
      - 127,312 in all
      -
+   * - :doc:`scan_balance`
+     - 6a82bd1
+     - engine
+     - spliced core scan chains, routed, sign-off slack and electrical
+     - 0 (worst +52)
+     - 0
+     - +22 (shift, FF)
+     - 0
+     - 0
+     - 21,903 with taps (placement)
+     - 81.1%
 
 Engine utilization counts the four tiles and the PLL as macros. The flow's figure (81%) takes the core
 inside the rows' halo, and sign-off's (93%) the core of the final database. Flat timing over both levels
