@@ -38,11 +38,13 @@ expect_fail = { $(1); status=$$?; } | tee $(CHECKS)/fault.out; \
 
 .PHONY: checks checks-faults signoff check-parasitics-tile check-parasitics-engine check-scan-tile check-scan-engine check-flat-timing check-tile-outline check-channels \
   check-slvt check-pll-ir check-pll-keepout check-scan-fault check-flat-timing-fault check-tile-outline-fault \
-  check-channels-fault check-slvt-fault check-pll-keepout-fault check-pll-ir-fault
+  check-channels-fault check-slvt-fault check-pll-keepout-fault check-pll-ir-fault bumps check-bumps check-bumps-fault
 
-checks: check-scan-tile check-scan-engine check-flat-timing check-tile-outline check-channels check-slvt check-pll-ir check-pll-keepout pll-report
+checks: check-scan-tile check-scan-engine check-flat-timing check-tile-outline check-channels check-slvt check-pll-ir check-pll-keepout pll-report \
+  check-bumps
 
-checks-faults: check-scan-fault check-flat-timing-fault check-tile-outline-fault check-channels-fault check-slvt-fault check-pll-keepout-fault check-pll-ir-fault pll-report-fault
+checks-faults: check-scan-fault check-flat-timing-fault check-tile-outline-fault check-channels-fault check-slvt-fault check-pll-keepout-fault check-pll-ir-fault pll-report-fault \
+  check-bumps-fault
 
 # scan shift
 # cell models come from the kit's Liberty
@@ -177,6 +179,22 @@ check-pll-keepout-fault:
 	  -e 'if (/^\s*- /) { $$lock = /\( u_pll lock \)/ } s/(ROUTED|NEW) M4 (\( [^()]* \) \( [^()]* \))\s*$$/$$1 M3 $$2\n/ if $$lock' \
 	  $(CHECK_ENGINE_DEF) > $(CHECKS)/faults/engine_keepout.def
 	@$(call expect_fail,$(call run_check,scripts/pll_keepout.tcl,$(CHECKS)/faults/pll_keepout.rpt,$(engine_lefs) DEF=$(CHECKS)/faults/engine_keepout.def),^PLL KEEPOUT FAIL)
+
+# bump sources
+# the sign-off configuration's feed points are written from the M9 straps of the grid script
+bump_sources = $(PYTHON) scripts/bump_sources.py --pdn $(1) --config signoff/engine.toml
+
+bumps:
+	$(call bump_sources,flow/engine/pdn.tcl)
+
+check-bumps:
+	$(call bump_sources,flow/engine/pdn.tcl) --check --def $(CHECK_ENGINE_DEF)
+
+# a copy of the grid script with the M9 straps 1 um further east
+check-bumps-fault:
+	@mkdir -p $(CHECKS)/faults
+	perl -pe 's/^(add_pdn_stripe -grid engine -layer M9 .*-offset )([\d.]+)/$$1.($$2 + 1)/e' flow/engine/pdn.tcl > $(CHECKS)/faults/pdn_m9_offset.tcl
+	@$(call expect_fail,$(call bump_sources,$(CHECKS)/faults/pdn_m9_offset.tcl) --check --def $(CHECK_ENGINE_DEF),^BUMPS FAIL)
 
 # whole sign-off
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run

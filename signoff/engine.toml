@@ -38,6 +38,7 @@ lib = { slow = "build/tile/views/tile_ss.lib", typical = "build/tile/views/tile_
 # bumps
 # 16 um pads on a 43.2 um grid for each rail, staggered by 21.6 um, each fed at three points along every M9 strap of its rail under it
 [power]
+# begin of the generated bump sources: scripts/bump_sources.py, make bumps
 sources.VDD = [
   ["M9", 8.6, 15.6], ["M9", 8.6, 21.6], ["M9", 8.6, 27.6], ["M9", 15.0, 15.6], ["M9", 15.0, 21.6], ["M9", 15.0, 27.6],
   ["M9", 8.6, 58.8], ["M9", 8.6, 64.8], ["M9", 8.6, 70.8], ["M9", 15.0, 58.8], ["M9", 15.0, 64.8], ["M9", 15.0, 70.8],
@@ -190,6 +191,7 @@ sources.VSS = [
   ["M9", 280.6, 339.6], ["M9", 280.6, 345.6], ["M9", 280.6, 351.6], ["M9", 287.0, 339.6], ["M9", 287.0, 345.6], ["M9", 287.0, 351.6],
   ["M9", 280.6, 382.8], ["M9", 280.6, 388.8], ["M9", 280.6, 394.8], ["M9", 287.0, 382.8], ["M9", 287.0, 388.8], ["M9", 287.0, 394.8],
 ]
+# end of the generated bump sources
 
 # crossings
 [[crossing]]
