@@ -22,6 +22,7 @@ GRID = "engine"
 BEGIN = "# begin of the generated bump sources: scripts/bump_sources.py, make bumps"
 END = "# end of the generated bump sources"
 POINTS_PER_LINE = 6
+SHOWN_STRAPS = 4
 
 
 class Failure(Exception):
@@ -218,9 +219,12 @@ def differences(given, wanted):
             lines.append(f"{net}: {len(have)} points in the configuration, {len(want)} from the grid, "
                          f"{len(extra)} not on the grid, {len(missing)} missing")
             for points, verdict in ((extra, "not feed points of the grid"), (missing, "missing")):
-                for strap in sorted({x for _, x, _ in points}):
+                columns = sorted({x for _, x, _ in points})
+                for strap in columns[:SHOWN_STRAPS]:
                     rows = [um(y) for _, x, y in points if x == strap]
                     lines.append(f"  {net} strap at x = {um(strap)}: {len(rows)} points {verdict}, y = {rows[0]} to {rows[-1]}")
+                if len(columns) > SHOWN_STRAPS:
+                    lines.append(f"  {net}: {len(columns) - SHOWN_STRAPS} more straps with points {verdict}")
             if not extra and not missing:
                 lines.append(f"  {net} holds the same points in another order")
     return lines

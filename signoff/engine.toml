@@ -145,24 +145,24 @@ sources.VSS = [
   ["M9", 69.4, 296.4], ["M9", 69.4, 302.4], ["M9", 69.4, 308.4], ["M9", 75.8, 296.4], ["M9", 75.8, 302.4], ["M9", 75.8, 308.4],
   ["M9", 69.4, 339.6], ["M9", 69.4, 345.6], ["M9", 69.4, 351.6], ["M9", 75.8, 339.6], ["M9", 75.8, 345.6], ["M9", 75.8, 351.6],
   ["M9", 69.4, 382.8], ["M9", 69.4, 388.8], ["M9", 69.4, 394.8], ["M9", 75.8, 382.8], ["M9", 75.8, 388.8], ["M9", 75.8, 394.8],
-  ["M9", 107.8, 37.2], ["M9", 107.8, 43.2], ["M9", 107.8, 49.2], ["M9", 114.2, 37.2], ["M9", 114.2, 43.2], ["M9", 114.2, 49.2],
-  ["M9", 107.8, 80.4], ["M9", 107.8, 86.4], ["M9", 107.8, 92.4], ["M9", 114.2, 80.4], ["M9", 114.2, 86.4], ["M9", 114.2, 92.4],
-  ["M9", 107.8, 123.6], ["M9", 107.8, 129.6], ["M9", 107.8, 135.6], ["M9", 114.2, 123.6], ["M9", 114.2, 129.6], ["M9", 114.2, 135.6],
-  ["M9", 107.8, 166.8], ["M9", 107.8, 172.8], ["M9", 107.8, 178.8], ["M9", 114.2, 166.8], ["M9", 114.2, 172.8], ["M9", 114.2, 178.8],
-  ["M9", 107.8, 210.0], ["M9", 107.8, 216.0], ["M9", 107.8, 222.0], ["M9", 114.2, 210.0], ["M9", 114.2, 216.0], ["M9", 114.2, 222.0],
-  ["M9", 107.8, 253.2], ["M9", 107.8, 259.2], ["M9", 107.8, 265.2], ["M9", 114.2, 253.2], ["M9", 114.2, 259.2], ["M9", 114.2, 265.2],
-  ["M9", 107.8, 296.4], ["M9", 107.8, 302.4], ["M9", 107.8, 308.4], ["M9", 114.2, 296.4], ["M9", 114.2, 302.4], ["M9", 114.2, 308.4],
-  ["M9", 107.8, 339.6], ["M9", 107.8, 345.6], ["M9", 107.8, 351.6], ["M9", 114.2, 339.6], ["M9", 114.2, 345.6], ["M9", 114.2, 351.6],
-  ["M9", 107.8, 382.8], ["M9", 107.8, 388.8], ["M9", 107.8, 394.8], ["M9", 114.2, 382.8], ["M9", 114.2, 388.8], ["M9", 114.2, 394.8],
-  ["M9", 152.6, 37.2], ["M9", 152.6, 43.2], ["M9", 152.6, 49.2], ["M9", 159.0, 37.2], ["M9", 159.0, 43.2], ["M9", 159.0, 49.2],
-  ["M9", 152.6, 80.4], ["M9", 152.6, 86.4], ["M9", 152.6, 92.4], ["M9", 159.0, 80.4], ["M9", 159.0, 86.4], ["M9", 159.0, 92.4],
-  ["M9", 152.6, 123.6], ["M9", 152.6, 129.6], ["M9", 152.6, 135.6], ["M9", 159.0, 123.6], ["M9", 159.0, 129.6], ["M9", 159.0, 135.6],
-  ["M9", 152.6, 166.8], ["M9", 152.6, 172.8], ["M9", 152.6, 178.8], ["M9", 159.0, 166.8], ["M9", 159.0, 172.8], ["M9", 159.0, 178.8],
-  ["M9", 152.6, 210.0], ["M9", 152.6, 216.0], ["M9", 152.6, 222.0], ["M9", 159.0, 210.0], ["M9", 159.0, 216.0], ["M9", 159.0, 222.0],
-  ["M9", 152.6, 253.2], ["M9", 152.6, 259.2], ["M9", 152.6, 265.2], ["M9", 159.0, 253.2], ["M9", 159.0, 259.2], ["M9", 159.0, 265.2],
-  ["M9", 152.6, 296.4], ["M9", 152.6, 302.4], ["M9", 152.6, 308.4], ["M9", 159.0, 296.4], ["M9", 159.0, 302.4], ["M9", 159.0, 308.4],
-  ["M9", 152.6, 339.6], ["M9", 152.6, 345.6], ["M9", 152.6, 351.6], ["M9", 159.0, 339.6], ["M9", 159.0, 345.6], ["M9", 159.0, 351.6],
-  ["M9", 152.6, 382.8], ["M9", 152.6, 388.8], ["M9", 152.6, 394.8], ["M9", 159.0, 382.8], ["M9", 159.0, 388.8], ["M9", 159.0, 394.8],
+  ["M9", 114.2, 37.2], ["M9", 114.2, 43.2], ["M9", 114.2, 49.2], ["M9", 120.6, 37.2], ["M9", 120.6, 43.2], ["M9", 120.6, 49.2],
+  ["M9", 114.2, 80.4], ["M9", 114.2, 86.4], ["M9", 114.2, 92.4], ["M9", 120.6, 80.4], ["M9", 120.6, 86.4], ["M9", 120.6, 92.4],
+  ["M9", 114.2, 123.6], ["M9", 114.2, 129.6], ["M9", 114.2, 135.6], ["M9", 120.6, 123.6], ["M9", 120.6, 129.6], ["M9", 120.6, 135.6],
+  ["M9", 114.2, 166.8], ["M9", 114.2, 172.8], ["M9", 114.2, 178.8], ["M9", 120.6, 166.8], ["M9", 120.6, 172.8], ["M9", 120.6, 178.8],
+  ["M9", 114.2, 210.0], ["M9", 114.2, 216.0], ["M9", 114.2, 222.0], ["M9", 120.6, 210.0], ["M9", 120.6, 216.0], ["M9", 120.6, 222.0],
+  ["M9", 114.2, 253.2], ["M9", 114.2, 259.2], ["M9", 114.2, 265.2], ["M9", 120.6, 253.2], ["M9", 120.6, 259.2], ["M9", 120.6, 265.2],
+  ["M9", 114.2, 296.4], ["M9", 114.2, 302.4], ["M9", 114.2, 308.4], ["M9", 120.6, 296.4], ["M9", 120.6, 302.4], ["M9", 120.6, 308.4],
+  ["M9", 114.2, 339.6], ["M9", 114.2, 345.6], ["M9", 114.2, 351.6], ["M9", 120.6, 339.6], ["M9", 120.6, 345.6], ["M9", 120.6, 351.6],
+  ["M9", 114.2, 382.8], ["M9", 114.2, 388.8], ["M9", 114.2, 394.8], ["M9", 120.6, 382.8], ["M9", 120.6, 388.8], ["M9", 120.6, 394.8],
+  ["M9", 159.0, 37.2], ["M9", 159.0, 43.2], ["M9", 159.0, 49.2], ["M9", 165.4, 37.2], ["M9", 165.4, 43.2], ["M9", 165.4, 49.2],
+  ["M9", 159.0, 80.4], ["M9", 159.0, 86.4], ["M9", 159.0, 92.4], ["M9", 165.4, 80.4], ["M9", 165.4, 86.4], ["M9", 165.4, 92.4],
+  ["M9", 159.0, 123.6], ["M9", 159.0, 129.6], ["M9", 159.0, 135.6], ["M9", 165.4, 123.6], ["M9", 165.4, 129.6], ["M9", 165.4, 135.6],
+  ["M9", 159.0, 166.8], ["M9", 159.0, 172.8], ["M9", 159.0, 178.8], ["M9", 165.4, 166.8], ["M9", 165.4, 172.8], ["M9", 165.4, 178.8],
+  ["M9", 159.0, 210.0], ["M9", 159.0, 216.0], ["M9", 159.0, 222.0], ["M9", 165.4, 210.0], ["M9", 165.4, 216.0], ["M9", 165.4, 222.0],
+  ["M9", 159.0, 253.2], ["M9", 159.0, 259.2], ["M9", 159.0, 265.2], ["M9", 165.4, 253.2], ["M9", 165.4, 259.2], ["M9", 165.4, 265.2],
+  ["M9", 159.0, 296.4], ["M9", 159.0, 302.4], ["M9", 159.0, 308.4], ["M9", 165.4, 296.4], ["M9", 165.4, 302.4], ["M9", 165.4, 308.4],
+  ["M9", 159.0, 339.6], ["M9", 159.0, 345.6], ["M9", 159.0, 351.6], ["M9", 165.4, 339.6], ["M9", 165.4, 345.6], ["M9", 165.4, 351.6],
+  ["M9", 159.0, 382.8], ["M9", 159.0, 388.8], ["M9", 159.0, 394.8], ["M9", 165.4, 382.8], ["M9", 165.4, 388.8], ["M9", 165.4, 394.8],
   ["M9", 197.4, 37.2], ["M9", 197.4, 43.2], ["M9", 197.4, 49.2], ["M9", 203.8, 37.2], ["M9", 203.8, 43.2], ["M9", 203.8, 49.2],
   ["M9", 197.4, 80.4], ["M9", 197.4, 86.4], ["M9", 197.4, 92.4], ["M9", 203.8, 80.4], ["M9", 203.8, 86.4], ["M9", 203.8, 92.4],
   ["M9", 197.4, 123.6], ["M9", 197.4, 129.6], ["M9", 197.4, 135.6], ["M9", 203.8, 123.6], ["M9", 203.8, 129.6], ["M9", 203.8, 135.6],
@@ -181,15 +181,15 @@ sources.VSS = [
   ["M9", 242.2, 296.4], ["M9", 242.2, 302.4], ["M9", 242.2, 308.4], ["M9", 248.6, 296.4], ["M9", 248.6, 302.4], ["M9", 248.6, 308.4],
   ["M9", 242.2, 339.6], ["M9", 242.2, 345.6], ["M9", 242.2, 351.6], ["M9", 248.6, 339.6], ["M9", 248.6, 345.6], ["M9", 248.6, 351.6],
   ["M9", 242.2, 382.8], ["M9", 242.2, 388.8], ["M9", 242.2, 394.8], ["M9", 248.6, 382.8], ["M9", 248.6, 388.8], ["M9", 248.6, 394.8],
-  ["M9", 280.6, 37.2], ["M9", 280.6, 43.2], ["M9", 280.6, 49.2], ["M9", 287.0, 37.2], ["M9", 287.0, 43.2], ["M9", 287.0, 49.2],
-  ["M9", 280.6, 80.4], ["M9", 280.6, 86.4], ["M9", 280.6, 92.4], ["M9", 287.0, 80.4], ["M9", 287.0, 86.4], ["M9", 287.0, 92.4],
-  ["M9", 280.6, 123.6], ["M9", 280.6, 129.6], ["M9", 280.6, 135.6], ["M9", 287.0, 123.6], ["M9", 287.0, 129.6], ["M9", 287.0, 135.6],
-  ["M9", 280.6, 166.8], ["M9", 280.6, 172.8], ["M9", 280.6, 178.8], ["M9", 287.0, 166.8], ["M9", 287.0, 172.8], ["M9", 287.0, 178.8],
-  ["M9", 280.6, 210.0], ["M9", 280.6, 216.0], ["M9", 280.6, 222.0], ["M9", 287.0, 210.0], ["M9", 287.0, 216.0], ["M9", 287.0, 222.0],
-  ["M9", 280.6, 253.2], ["M9", 280.6, 259.2], ["M9", 280.6, 265.2], ["M9", 287.0, 253.2], ["M9", 287.0, 259.2], ["M9", 287.0, 265.2],
-  ["M9", 280.6, 296.4], ["M9", 280.6, 302.4], ["M9", 280.6, 308.4], ["M9", 287.0, 296.4], ["M9", 287.0, 302.4], ["M9", 287.0, 308.4],
-  ["M9", 280.6, 339.6], ["M9", 280.6, 345.6], ["M9", 280.6, 351.6], ["M9", 287.0, 339.6], ["M9", 287.0, 345.6], ["M9", 287.0, 351.6],
-  ["M9", 280.6, 382.8], ["M9", 280.6, 388.8], ["M9", 280.6, 394.8], ["M9", 287.0, 382.8], ["M9", 287.0, 388.8], ["M9", 287.0, 394.8],
+  ["M9", 287.0, 37.2], ["M9", 287.0, 43.2], ["M9", 287.0, 49.2], ["M9", 293.4, 37.2], ["M9", 293.4, 43.2], ["M9", 293.4, 49.2],
+  ["M9", 287.0, 80.4], ["M9", 287.0, 86.4], ["M9", 287.0, 92.4], ["M9", 293.4, 80.4], ["M9", 293.4, 86.4], ["M9", 293.4, 92.4],
+  ["M9", 287.0, 123.6], ["M9", 287.0, 129.6], ["M9", 287.0, 135.6], ["M9", 293.4, 123.6], ["M9", 293.4, 129.6], ["M9", 293.4, 135.6],
+  ["M9", 287.0, 166.8], ["M9", 287.0, 172.8], ["M9", 287.0, 178.8], ["M9", 293.4, 166.8], ["M9", 293.4, 172.8], ["M9", 293.4, 178.8],
+  ["M9", 287.0, 210.0], ["M9", 287.0, 216.0], ["M9", 287.0, 222.0], ["M9", 293.4, 210.0], ["M9", 293.4, 216.0], ["M9", 293.4, 222.0],
+  ["M9", 287.0, 253.2], ["M9", 287.0, 259.2], ["M9", 287.0, 265.2], ["M9", 293.4, 253.2], ["M9", 293.4, 259.2], ["M9", 293.4, 265.2],
+  ["M9", 287.0, 296.4], ["M9", 287.0, 302.4], ["M9", 287.0, 308.4], ["M9", 293.4, 296.4], ["M9", 293.4, 302.4], ["M9", 293.4, 308.4],
+  ["M9", 287.0, 339.6], ["M9", 287.0, 345.6], ["M9", 287.0, 351.6], ["M9", 293.4, 339.6], ["M9", 293.4, 345.6], ["M9", 293.4, 351.6],
+  ["M9", 287.0, 382.8], ["M9", 287.0, 388.8], ["M9", 287.0, 394.8], ["M9", 293.4, 382.8], ["M9", 293.4, 388.8], ["M9", 293.4, 394.8],
 ]
 # end of the generated bump sources
 
