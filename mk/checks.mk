@@ -156,16 +156,26 @@ check-slvt-fault:
 	@$(call expect_fail,$(PYTHON) scripts/slvt_share.py --top engine --block tile --netlist $(CHECK_ENGINE_NETLIST) $(CHECKS)/faults/tile_slvt.v,^SLVT FAIL)
 
 # static drop at the pll
-check-pll-ir:
-	$(PYTHON) scripts/pll_ir.py --engine-ir $(CHECK_IR_ENGINE) --tile-ir $(CHECK_IR_TILE) --volts $(SUPPLY_VOLTS)
+# sign-off's drop map holds one node for the PLL, at its centre, so the grid is solved again (mk/pll.mk) to read every via stack on
+# its supply pins
+CHECK_POWER_ENGINE ?= $(SIGNOFF_ENGINE)/power/instances.tsv
+CHECK_TILE_REPORT ?= $(SIGNOFF_TILE)/report.json
+PLL_GRID := $(CHECKS)/pll_grid
+PLL_NETS := VDD VSS
+pll_ir = $(PYTHON) scripts/pll_ir.py --engine-ir $(CHECK_IR_ENGINE) --tile-ir $(CHECK_IR_TILE) --volts $(SUPPLY_VOLTS) --grid $(1)
 
-# a copy of the engine's drop maps with the pll's supply nodes 2 % of the supply lower
-check-pll-ir-fault:
-	@mkdir -p $(CHECKS)/faults/ir
-	awk -F, -v OFS=, '$$1 == "u_pll" { $$6 = sprintf("%.6f", $$6 - 0.02 * $(SUPPLY_VOLTS)) } { print }' \
-	  $(CHECK_IR_ENGINE)/VDD.voltage.csv > $(CHECKS)/faults/ir/VDD.voltage.csv
-	cp $(CHECK_IR_ENGINE)/VSS.voltage.csv $(CHECKS)/faults/ir/VSS.voltage.csv
-	@$(call expect_fail,$(PYTHON) scripts/pll_ir.py --engine-ir $(CHECKS)/faults/ir --tile-ir $(CHECK_IR_TILE) --volts $(SUPPLY_VOLTS),^PLL IR FAIL)
+check-pll-ir: $(PLL_NETS:%=$(PLL_GRID)/%.raw)
+	$(call pll_ir,$(PLL_GRID))
+
+# the grid solved with the PLL drawing ten times its power, and a copy of the solved grid with the via stacks of the first VDD pin shape
+# moved 100 um east, where the grid has no node
+check-pll-ir-fault: $(PLL_NETS:%=$(PLL_GRID)_fault/%.raw) $(PLL_NETS:%=$(PLL_GRID)/%.raw)
+	@$(call expect_fail,$(call pll_ir,$(PLL_GRID)_fault),^PLL IR FAIL)
+	@mkdir -p $(PLL_GRID)_lost
+	for file in powers.tsv $(foreach net,$(PLL_NETS),$(net).raw $(net).sp $(net).voltage.csv); do ln -sf $(abspath $(PLL_GRID))/$$file $(PLL_GRID)_lost/$$file; done
+	cp $(PLL_GRID)/VSS.stacks.csv $(PLL_GRID)_lost/VSS.stacks.csv
+	awk -F, -v OFS=, '$$1 == 1 && $$6 != "" { $$6 += 100000; $$8 += 100000 } { print }' $(PLL_GRID)/VDD.stacks.csv > $(PLL_GRID)_lost/VDD.stacks.csv
+	@$(call expect_fail,$(call pll_ir,$(PLL_GRID)_lost),^PLL IR FAIL)
 
 # pll keep-out
 check-pll-keepout:

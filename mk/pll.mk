@@ -42,3 +42,38 @@ $(PLL_REPORT)_fault/constraints/%.sdc: constraints/%.sdc
 pll-report-fault: CHECKS := $(PLL_REPORT)_fault
 pll-report-fault: $(PLL_FAULT_FIGURES)
 	@$(call expect_fail,$(call pll_summary,$(PLL_REPORT)_fault,$(PLL_REPORT)_fault/constraints),^PLL REPORT FAIL)
+
+# own analysis of the engine's grid
+# the engine's sign-off loads and bump sources go to the router's drop analysis, which writes the grid as a SPICE deck; ngspice solves
+# the deck again, because only its solution holds every node of the grid
+SPICE ?= ngspice
+PLL_GRID_INPUTS = $(CHECK_ENGINE_DEF) $(CHECK_TILE_LEF) $(PLL_LEF) $(CHECK_POWER_ENGINE) $(CHECK_TILE_REPORT) signoff/engine.toml \
+  signoff/engine.limits.toml scripts/pll_grid_inputs.py scripts/pll_grid.tcl
+PLL_SCALE :=
+$(PLL_GRID)_fault/powers.tsv: PLL_SCALE := --scale u_pll=10
+
+# the inputs are summed rather than named as prerequisites, so that the check never starts a layout, and the grid is solved again
+# only on new content
+$(PLL_GRID)/inputs.sum $(PLL_GRID)_fault/inputs.sum: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(PLL_GRID_INPUTS) > $@.new || { rm -f $@.new; false; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(PLL_GRID)/powers.tsv $(PLL_GRID)_fault/powers.tsv: %/powers.tsv: %/inputs.sum
+	$(PYTHON) scripts/pll_grid_inputs.py --config signoff/engine.toml --limits signoff/engine.limits.toml --power $(CHECK_POWER_ENGINE) \
+	  --block tile=$(CHECK_TILE_REPORT) --volts $(SUPPLY_VOLTS) $(PLL_SCALE) --out $(@D)
+
+# $(call pll_grid_rules,folder,net)
+define pll_grid_rules
+$(1)/$(2).sp $(1)/$(2).stacks.csv $(1)/$(2).voltage.csv &: $(1)/powers.tsv
+	$(engine_lefs) DEF=$(CHECK_ENGINE_DEF) NET=$(2) POWER_NET=VDD GROUND_NET=VSS VOLTS=$(SUPPLY_VOLTS) PLL=u_pll PIN_LAYER=M8 STRAP_LAYER=M9 \
+	  POWERS=$(1)/powers.tsv SOURCES=$(1)/$(2).vsrc OUT=$(1) $(PNR) $(PNR_FLAGS) -log $(1)/$(2).log scripts/pll_grid.tcl > /dev/null 2>&1 \
+	  || { grep -h FAIL $(1)/$(2).log || echo "grid analysis of $(2) stopped, see $(1)/$(2).log"; false; }
+
+$(1)/$(2).raw: $(1)/$(2).sp
+	sed -e '/^\.\(OPTION\|OP\|SAVE\|END\)\b/d' $$< > $(1)/$(2).network.sp
+	printf '* $(2) grid\n.options klu\n.include $(2).network.sp\n.control\nset filetype=ascii\nop\nwrite $(2).raw\n.endc\n.end\n' > $(1)/$(2).cir
+	rm -f $$@ && cd $(1) && $(SPICE) -b $(2).cir > $(2).solve.log 2>&1 || { tail -5 $(2).solve.log; false; }
+	@test -s $$@ || { echo "no solution in $$@, see $(1)/$(2).solve.log"; false; }
+endef
+$(foreach folder,$(PLL_GRID) $(PLL_GRID)_fault,$(foreach net,$(PLL_NETS),$(eval $(call pll_grid_rules,$(folder),$(net)))))

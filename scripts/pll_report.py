@@ -149,10 +149,10 @@ def main():
         # supply drop
         text, passed = read_check(arguments.ir, "PLL IR")
         for net in ("VDD", "VSS"):
-            match = re.search(rf"^{net}: (\S+) (\d+) nodes, worst (\S+) % \((\S+) V at (\S+), (\S+) um on (\w+)\)$", text, re.M)
+            match = re.search(rf"^{net}: (\S+) (\d+) via stacks, worst (\S+) % \((\S+) V at (\S+), (\S+) um on (\w+)\)$", text, re.M)
             if not match or not NUMBER.match(match.group(3)):
                 raise Missing(f"{arguments.ir}: no {net} drop at the PLL")
-            lines.append(f"{net} drop at {match.group(1)}: {match.group(3)} % ({match.group(4)} V, worst of {match.group(2)} nodes, "
+            lines.append(f"{net} drop at {match.group(1)}: {match.group(3)} % ({match.group(4)} V, worst of {match.group(2)} via stacks on its pins, "
                          f"at {match.group(5)} {match.group(6)} um on {match.group(7)})")
         limit = re.search(r"^PLL IR \w+: .* at most (\S+) % of (\S+) V", text, re.M)
         limit = f" (limit {limit.group(1)} % of {limit.group(2)} V)" if limit else ""
