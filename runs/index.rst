@@ -305,6 +305,18 @@ Overflow and DRC are given once global and detailed routing have run.
      - 0
      - 127,312 in all
      -
+   * - :doc:`bump_list`
+     - f1a5b79
+     - engine
+     - bump sources written from the grid, sign-off drop analysis alone
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+
 
 Engine utilization counts the four tiles and the PLL as macros. The flow's figure (81%) takes the core
 inside the rows' halo, and sign-off's (93%) the core of the final database. Flat timing over both levels
