@@ -316,7 +316,17 @@ Overflow and DRC are given once global and detailed routing have run.
      -
      -
      -
-
+   * - :doc:`pll_drop`
+     - c22fed1
+     - engine
+     - static drop at each via stack on the PLL's supply pins, own analysis of the grid
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Engine utilization counts the four tiles and the PLL as macros. The flow's figure (81%) takes the core
 inside the rows' halo, and sign-off's (93%) the core of the final database. Flat timing over both levels
