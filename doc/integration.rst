@@ -59,9 +59,13 @@ Power
 VDD and VSS are pins on the M9 straps, 1.8 um wide on a 6.4 um pitch in each rail, running the full
 height of the engine. The M8 straps below run east to west on the same pitch. In R0, VDD lies at
 x = 8.6 + 6.4k um on M9 and at y = 8.6 + 6.4k um on M8, and VSS at 5.4 + 6.4k um (k from 0). The
-chip's supply must land on the M9 straps. Sign-off fed each rail from 16 um bumps on a 43.2 um grid,
-VDD and VSS staggered by 21.6 um, each bump joined to every M9 strap of its rail under it at three
-points (its centre row and 6 um either side).
+chip's supply must land on the M9 straps. Sign-off feeds each rail from 16 um bumps on a 43.2 um
+grid, the first VDD bump centred at (8.6, 21.6) um and each VSS bump 21.6 um east and north of a VDD
+bump. Each bump is joined to every M9 strap of its rail that lies wholly under its pad at three
+points (its centre row and 6 um either side), 510 points on VDD and 378 on VSS. Release 1.0 was signed
+off with three of the seven VSS bump columns fed on the strap at the pad's west edge (x = 107.8, 152.6
+and 280.6 um). The engine's row below is the drop with the straps under those pads (record "Bump
+list").
 
 .. list-table::
    :header-rows: 1
@@ -74,12 +78,12 @@ points (its centre row and 6 um either side).
      - 0.37% VDD, 0.43% VSS
    * - engine, from the bumps to the tiles' pins and the spine
      - 1.5%
-     - 1.31% VDD, 1.12% VSS
-   * - at the PLL's supply pins
+     - 1.31% VDD, 1.14% VSS (sign-off drop run of f1a5b79)
+   * - at the PLL's supply pins, worst of the 30 via stacks on each rail
      - 1%
-     - 0.19% VDD, 0.30% VSS (``make pll-report``)
+     - 0.20% VDD, 0.51% VSS (``make check-pll-ir``, record "PLL supply drop")
 
-The subsystem therefore uses 1.68% on VDD and 1.55% on VSS of the 2% static drop from the bump to a
+The subsystem therefore uses 1.68% on VDD and 1.56% on VSS of the 2% static drop from the bump to a
 cell in a tile, which leaves the rest to the chip's supply above M9. The engine draws 253.3 mW at TT on the sustained
 workload (sign-off's power check).
 

@@ -356,9 +356,21 @@ workload.
    * - top mesh
      - M8 and M9 straps 1.8 um wide on a 6.4 um pitch
    * - bumps
-     - 16 um pads on a 43.2 um grid for each rail, VDD and VSS staggered by 21.6 um in both directions;
-       each pad feeds every M9 strap of its rail under it at three points, its centre row and 6 um
-       either side
+     - 16 um pads on a 43.2 um grid for each rail, VDD and VSS staggered by 21.6 um in both directions
+
+The first VDD bump is centred on the first VDD strap of M9 (x = 8.6 um), 21.6 um above the south
+edge, and each VSS bump lies 21.6 um east and north of a VDD bump. Only bumps that lie wholly on the
+die count. A bump feeds every M9 strap of its rail that lies wholly under its pad, at three points
+(its centre row and 6 um either side), which gives 510 points on VDD and 378 on VSS. These are the
+sources of sign-off's drop analysis. ``scripts/bump_sources.py`` writes them into the engine's
+sign-off configuration from these figures and the M9 figures of the grid script (``make bumps``), and
+``make check-bumps`` keeps the configuration equal to the grid and every point on a routed strap of
+its own net.
+
+The PLL's supply pins are six VDD and six VSS shapes on M8 across the macro. The top's M8 straps stop
+at its keep-out, so the PLL is fed only from the M9 straps above it, through an M8 to M9 macro grid
+with five via stacks on each pin shape, 30 on each rail. The PLL's 1% is judged at each of these
+stacks (``make check-pll-ir``), because sign-off's drop map holds only one node for the PLL.
 
 PLL views
 ---------
