@@ -38,7 +38,12 @@ Open items and estimates:
 - The engine's timing models are up to 6.5 ps optimistic at input hold and 7.4 ps pessimistic at
   input setup on the stream inputs with the longest port wires, against sign-off; the hand-off asks the
   chip for 8 ps of hold margin there (`doc/integration.rst`).
-- The PLL's supply drop is read at one node of the drop map, not at each supply pin.
+- The PLL's supply drop is judged at each via stack on its pins by the router's drop analysis, which
+  draws a macro's current along its pins where sign-off draws it at their centres
+  (`runs/pll_drop.rst`).
+- Release 1.0 was signed off with three VSS bump columns fed on the strap at the pad's edge. The
+  generated list gives 1.14% top VSS drop in a drop-only sign-off run (`runs/bump_list.rst`), and the
+  next whole run will carry it.
 - Sign-off's design rule deck runs on a sample of windows (57 of 285 in the tile, 284 of 1,419 in the
   engine); four more draws of the tile and three of the engine passed, but part of each die is still
   unchecked. The kit has no LVS deck, so the GDS's metal was traced to the cells' pins without device
@@ -59,7 +64,7 @@ Open items and estimates:
 | PLL output to every tile clock pin | <= 220 ps | 175 ps at SS | `make pll-report` |
 | AXI4-Stream and ring budgets | 450 ps, 4.0 ns | met in both modes at SS and FF | sign-off checks sdc and slack |
 | static IR drop per rail | 2% (tile 0.5%, top 1.5%) | tile 0.37% VDD and 0.43% VSS, top 1.31% and 1.12%, sum 1.68% and 1.55% | sign-off ir |
-| IR drop at the PLL supply pins | <= 1% | 0.19% VDD, 0.30% VSS | `make pll-report` |
+| IR drop at the PLL supply pins | <= 1% | 0.20% VDD, 0.51% VSS at the worst via stack (commit c22fed1) | `make check-pll-ir` |
 | PLL keep-out | 5 um, no cells, no routing below M8 but its own nets | clean | `make check-pll-keepout` |
 | tile utilization and outline | 53%, 1.3:1, long edge on the spine | 53.5%, 1.30:1, west edge; 27,195.8 um2 (goal 27,200) | `make check-tile-outline`, sign-off goals |
 | engine outline | goal 139,000 um2 | 138,928 um2 | sign-off goals |
