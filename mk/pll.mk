@@ -30,7 +30,8 @@ pll_summary = \
   { $(MAKE) --no-print-directory -s check-pll-ir; echo "exit $$?"; } > $(1)/ir.out 2>&1; \
   $(PYTHON) scripts/pll_report.py --dir $(1) --constraints $(2) --keepout $(1)/keepout.out --ir $(1)/ir.out --summary $(1)/summary.txt
 
-pll-report: $(PLL_FIGURES)
+# the grid's solutions are prerequisites too, so that a parallel make solves them once
+pll-report: $(PLL_FIGURES) $(PLL_NETS:%=$(PLL_GRID)/%.raw)
 	@$(call pll_summary,$(PLL_REPORT),constraints)
 
 # a copy of the constraints with the lock bound cut from one ring period to 10 ps
@@ -40,7 +41,7 @@ $(PLL_REPORT)_fault/constraints/%.sdc: constraints/%.sdc
 
 # expect_fail keeps its output under CHECKS, which here is the fault run's own folder
 pll-report-fault: CHECKS := $(PLL_REPORT)_fault
-pll-report-fault: $(PLL_FAULT_FIGURES)
+pll-report-fault: $(PLL_FAULT_FIGURES) $(PLL_NETS:%=$(PLL_GRID)/%.raw)
 	@$(call expect_fail,$(call pll_summary,$(PLL_REPORT)_fault,$(PLL_REPORT)_fault/constraints),^PLL REPORT FAIL)
 
 # own analysis of the engine's grid
