@@ -192,7 +192,7 @@ check-pll-keepout-fault:
 
 # bump sources
 # the sign-off configuration's feed points are written from the M9 straps of the grid script
-bump_sources = $(PYTHON) scripts/bump_sources.py --pdn $(1) --config signoff/engine.toml
+bump_sources = $(PYTHON) scripts/bump_sources.py --pdn $(1) --config $(or $(2),signoff/engine.toml)
 
 bumps:
 	$(call bump_sources,flow/engine/pdn.tcl)
@@ -200,11 +200,15 @@ bumps:
 check-bumps:
 	$(call bump_sources,flow/engine/pdn.tcl) --check --def $(CHECK_ENGINE_DEF)
 
-# a copy of the grid script with the M9 straps 1 um further east
+# a copy of the grid script with the M9 straps 1 um further east, and a copy of the configuration whose first VSS point is moved
+# onto the VDD strap 3.2 um east of it
 check-bumps-fault:
 	@mkdir -p $(CHECKS)/faults
 	perl -pe 's/^(add_pdn_stripe -grid engine -layer M9 .*-offset )([\d.]+)/$$1.($$2 + 1)/e' flow/engine/pdn.tcl > $(CHECKS)/faults/pdn_m9_offset.tcl
 	@$(call expect_fail,$(call bump_sources,$(CHECKS)/faults/pdn_m9_offset.tcl) --check --def $(CHECK_ENGINE_DEF),^BUMPS FAIL)
+	perl -pe 'if (/^sources\.VSS/) { $$vss = 1 } if ($$vss && !$$moved && s/\["M9", ([\d.]+),/"[\"M9\", " . ($$1 + 3.2) . ","/e) { $$moved = 1 }' \
+	  signoff/engine.toml > $(CHECKS)/faults/engine_bump.toml
+	@$(call expect_fail,$(call bump_sources,flow/engine/pdn.tcl,$(CHECKS)/faults/engine_bump.toml) --check --def $(CHECK_ENGINE_DEF),lies on no M9 strap of VSS)
 
 # whole sign-off
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run

@@ -259,6 +259,7 @@ def main():
         problems = differences(read_points(block), read_points(text))
         if not problems and block != text:
             problems.append("the block's text differs from the generator's, with the same points")
+        verdicts = ["the configuration's bump sources differ from the grid"] if problems else []
         if arguments.layout:
             if not Path(arguments.layout).is_file():
                 raise Failure(f"missing input {arguments.layout}")
@@ -268,6 +269,10 @@ def main():
             given = read_points(block)
             stray = on_straps(given, shapes)
             problems += stray[:10]
+            if stray:
+                verdicts.append(f"{len(stray)} of the configured points on no {LAYER} strap of their own net")
+            if layout_die != die:
+                verdicts.append("the layout's die is not the generator's")
             placed = sum(len(found) for found in given.values())
             print(f"{arguments.layout}: {placed - len(stray)} of {placed} configured points on an {LAYER} strap of their own net")
     except (OSError, Failure) as error:
@@ -277,7 +282,7 @@ def main():
     for problem in problems:
         print(f"  {problem}")
     if problems:
-        print(f"{verdict} FAIL: the configuration's bump sources differ from the grid")
+        print(f"{verdict} FAIL: " + ", and ".join(verdicts))
         return 1
     print(f"{verdict} PASS: the configuration's bump sources are the grid's"
           + (", and lie on their own nets' straps in the layout" if arguments.layout else ""))
