@@ -81,8 +81,9 @@ those of the whole run of c5bdaf3 (record "Release 1.0").
 The VSS drop rose by 0.13 mV, within the top grid's 1.5%. With the tile's 0.425% the VSS sum is
 1.563% of the 2% budget. The PLL's node in the drop map did not move (0.002087 V on VSS).
 
-The check was seen to fail on a copy of the grid script with the M9 offset moved from 5.4 to 6.4 um
-(``make check-bumps-fault``), where every point of both rails moves 1 um east:
+The check was seen to fail (``make check-bumps-fault``, commit 89fc054) on a copy of the grid script
+with the M9 offset moved from 5.4 to 6.4 um, where every point of both rails moves 1 um east, and on
+a copy of the configuration whose first VSS point is moved 3.2 um east onto a VDD strap:
 
 .. code-block:: text
 
@@ -90,6 +91,11 @@ The check was seen to fail on a copy of the grid script with the M9 offset moved
      VDD: 510 points in the configuration, 510 from the grid, 510 not on the grid, 510 missing
      VSS: 378 points in the configuration, 378 from the grid, 378 not on the grid, 378 missing
    BUMPS FAIL: the configuration's bump sources differ from the grid
+   failed on its bad input, as it must
+
+   build/engine/final.def: 887 of 888 configured points on an M9 strap of their own net
+     VSS point (27.8, 37.2) on M9 lies on no M9 strap of VSS
+   BUMPS FAIL: the configuration's bump sources differ from the grid, and 1 of the configured points on no M9 strap of their own net
    failed on its bad input, as it must
 
 Not checked
