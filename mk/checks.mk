@@ -38,11 +38,13 @@ expect_fail = { $(1); status=$$?; } | tee $(CHECKS)/fault.out; \
 
 .PHONY: checks checks-faults signoff check-parasitics-tile check-parasitics-engine check-scan-tile check-scan-engine check-flat-timing check-tile-outline check-channels \
   check-slvt check-pll-ir check-pll-keepout check-scan-fault check-scan-bound-fault check-flat-timing-fault check-tile-outline-fault \
-  check-channels-fault check-slvt-fault check-pll-keepout-fault check-pll-ir-fault
+  check-channels-fault check-slvt-fault check-pll-keepout-fault check-pll-ir-fault bumps check-bumps check-bumps-fault
 
-checks: check-scan-tile check-scan-engine check-flat-timing check-tile-outline check-channels check-slvt check-pll-ir check-pll-keepout pll-report
+checks: check-scan-tile check-scan-engine check-flat-timing check-tile-outline check-channels check-slvt check-pll-ir check-pll-keepout pll-report \
+  check-bumps
 
-checks-faults: check-scan-fault check-scan-bound-fault check-flat-timing-fault check-tile-outline-fault check-channels-fault check-slvt-fault check-pll-keepout-fault check-pll-ir-fault pll-report-fault
+checks-faults: check-scan-fault check-scan-bound-fault check-flat-timing-fault check-tile-outline-fault check-channels-fault check-slvt-fault \
+  check-pll-keepout-fault check-pll-ir-fault pll-report-fault check-bumps-fault
 
 # scan shift
 # cell models come from the kit's Liberty
@@ -162,16 +164,26 @@ check-slvt-fault:
 	@$(call expect_fail,$(PYTHON) scripts/slvt_share.py --top engine --block tile --netlist $(CHECK_ENGINE_NETLIST) $(CHECKS)/faults/tile_slvt.v,^SLVT FAIL)
 
 # static drop at the pll
-check-pll-ir:
-	$(PYTHON) scripts/pll_ir.py --engine-ir $(CHECK_IR_ENGINE) --tile-ir $(CHECK_IR_TILE) --volts $(SUPPLY_VOLTS)
+# sign-off's drop map holds one node for the PLL, at its centre, so the grid is solved again (mk/pll.mk) to read every via stack on
+# its supply pins
+CHECK_POWER_ENGINE ?= $(SIGNOFF_ENGINE)/power/instances.tsv
+CHECK_TILE_REPORT ?= $(SIGNOFF_TILE)/report.json
+PLL_GRID := $(CHECKS)/pll_grid
+PLL_NETS := VDD VSS
+pll_ir = $(PYTHON) scripts/pll_ir.py --engine-ir $(CHECK_IR_ENGINE) --tile-ir $(CHECK_IR_TILE) --volts $(SUPPLY_VOLTS) --grid $(1)
 
-# a copy of the engine's drop maps with the pll's supply nodes 2 % of the supply lower
-check-pll-ir-fault:
-	@mkdir -p $(CHECKS)/faults/ir
-	awk -F, -v OFS=, '$$1 == "u_pll" { $$6 = sprintf("%.6f", $$6 - 0.02 * $(SUPPLY_VOLTS)) } { print }' \
-	  $(CHECK_IR_ENGINE)/VDD.voltage.csv > $(CHECKS)/faults/ir/VDD.voltage.csv
-	cp $(CHECK_IR_ENGINE)/VSS.voltage.csv $(CHECKS)/faults/ir/VSS.voltage.csv
-	@$(call expect_fail,$(PYTHON) scripts/pll_ir.py --engine-ir $(CHECKS)/faults/ir --tile-ir $(CHECK_IR_TILE) --volts $(SUPPLY_VOLTS),^PLL IR FAIL)
+check-pll-ir: $(PLL_NETS:%=$(PLL_GRID)/%.raw)
+	$(call pll_ir,$(PLL_GRID))
+
+# the grid solved with the PLL drawing ten times its power, and a copy of the solved grid with the via stacks of the first VDD pin shape
+# moved 100 um east, where the grid has no node
+check-pll-ir-fault: $(PLL_NETS:%=$(PLL_GRID)_fault/%.raw) $(PLL_NETS:%=$(PLL_GRID)/%.raw)
+	@$(call expect_fail,$(call pll_ir,$(PLL_GRID)_fault),^PLL IR FAIL)
+	@mkdir -p $(PLL_GRID)_lost
+	for file in powers.tsv $(foreach net,$(PLL_NETS),$(net).raw $(net).sp $(net).voltage.csv); do ln -sf $(abspath $(PLL_GRID))/$$file $(PLL_GRID)_lost/$$file; done
+	cp $(PLL_GRID)/VSS.stacks.csv $(PLL_GRID)_lost/VSS.stacks.csv
+	awk -F, -v OFS=, '$$1 == 1 && $$6 != "" { $$6 += 100000; $$8 += 100000 } { print }' $(PLL_GRID)/VDD.stacks.csv > $(PLL_GRID)_lost/VDD.stacks.csv
+	@$(call expect_fail,$(call pll_ir,$(PLL_GRID)_lost),^PLL IR FAIL)
 
 # pll keep-out
 check-pll-keepout:
@@ -185,6 +197,26 @@ check-pll-keepout-fault:
 	  -e 'if (/^\s*- /) { $$lock = /\( u_pll lock \)/ } s/(ROUTED|NEW) M4 (\( [^()]* \) \( [^()]* \))\s*$$/$$1 M3 $$2\n/ if $$lock' \
 	  $(CHECK_ENGINE_DEF) > $(CHECKS)/faults/engine_keepout.def
 	@$(call expect_fail,$(call run_check,scripts/pll_keepout.tcl,$(CHECKS)/faults/pll_keepout.rpt,$(engine_lefs) DEF=$(CHECKS)/faults/engine_keepout.def),^PLL KEEPOUT FAIL)
+
+# bump sources
+# the sign-off configuration's feed points are written from the M9 straps of the grid script
+bump_sources = $(PYTHON) scripts/bump_sources.py --pdn $(1) --config $(or $(2),signoff/engine.toml)
+
+bumps:
+	$(call bump_sources,flow/engine/pdn.tcl)
+
+check-bumps:
+	$(call bump_sources,flow/engine/pdn.tcl) --check --def $(CHECK_ENGINE_DEF)
+
+# a copy of the grid script with the M9 straps 1 um further east, and a copy of the configuration whose first VSS point is moved
+# onto the VDD strap 3.2 um east of it
+check-bumps-fault:
+	@mkdir -p $(CHECKS)/faults
+	perl -pe 's/^(add_pdn_stripe -grid engine -layer M9 .*-offset )([\d.]+)/$$1.($$2 + 1)/e' flow/engine/pdn.tcl > $(CHECKS)/faults/pdn_m9_offset.tcl
+	@$(call expect_fail,$(call bump_sources,$(CHECKS)/faults/pdn_m9_offset.tcl) --check --def $(CHECK_ENGINE_DEF),^BUMPS FAIL)
+	perl -pe 'if (/^sources\.VSS/) { $$vss = 1 } if ($$vss && !$$moved && s/\["M9", ([\d.]+),/"[\"M9\", " . ($$1 + 3.2) . ","/e) { $$moved = 1 }' \
+	  signoff/engine.toml > $(CHECKS)/faults/engine_bump.toml
+	@$(call expect_fail,$(call bump_sources,flow/engine/pdn.tcl,$(CHECKS)/faults/engine_bump.toml) --check --def $(CHECK_ENGINE_DEF),lies on no M9 strap of VSS)
 
 # whole sign-off
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run

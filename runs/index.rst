@@ -327,6 +327,28 @@ Overflow and DRC are given once global and detailed routing have run.
      - 0
      - 21,903 with taps (placement)
      - 81.1%
+   * - :doc:`bump_list`
+     - f1a5b79
+     - engine
+     - bump sources written from the grid, sign-off drop analysis alone
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`pll_drop`
+     - c22fed1
+     - engine
+     - static drop at each via stack on the PLL's supply pins, own analysis of the grid
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Engine utilization counts the four tiles and the PLL as macros. The flow's figure (81%) takes the core
 inside the rows' halo, and sign-off's (93%) the core of the final database. Flat timing over both levels
