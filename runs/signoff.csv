@@ -1,18 +1,18 @@
 name,figure,value
 engine,bench_lane_busy_pct,97.76
-engine,cell_area_um2,3682.06
+engine,cell_area_um2,3660.31
 engine,core_area_um2,121824
 engine,die_area_um2,138928
 engine,excepted_endpoints,4574
 engine,exceptions,33
-engine,hold_slack_ns,0.028647
+engine,hold_slack_ns,0.030229
 engine,max_delays_ns,11
 engine,period_ns,1
-engine,power_mw,253.26
-engine,setup_slack_ns,0.039736
+engine,power_mw,253.276
+engine,setup_slack_ns,0.025834
 engine,synth_cells,15665
 engine,timed_endpoints,21850
-engine,wire_length_um,218522
+engine,wire_length_um,215235
 tile,bench_lane_busy_pct,98.23
 tile,cell_area_um2,3820.41
 tile,core_area_um2,25777.4
