@@ -349,6 +349,17 @@ Overflow and DRC are given once global and detailed routing have run.
      -
      -
      -
+   * - :doc:`stream_inputs`
+     - 800dc32
+     - engine
+     - stream input buffers at the pins, whole sign-off run and model read-back
+     - 0 (worst +25.8)
+     - 0
+     - +30.2 (shift, FF)
+     - 0
+     - 0
+     - 26,334 placed
+     - 93.2% (sign-off)
 
 Engine utilization counts the four tiles and the PLL as macros. The flow's figure (81%) takes the core
 inside the rows' halo, and sign-off's (93%) the core of the final database. Flat timing over both levels
