@@ -5,7 +5,7 @@ The engine is a hard macro of 325.458 x 426.870 um (138,928 um2) on ASAP7, with 
 south-west corner. The chip places it 256 times from the hand-off that ``make handoff`` writes into
 ``build/handoff``. Nothing of the chip may be placed or routed inside the outline below M8, and the
 PLL's surroundings need no work at the chip. The figures below come from the whole sign-off run of
-commit c5bdaf3 (record "Whole sign-off run") unless a row names another run.
+commit 800dc32 (record "Release 1.1") unless a row names another run.
 
 Placement
 ---------
@@ -62,10 +62,8 @@ x = 8.6 + 6.4k um on M9 and at y = 8.6 + 6.4k um on M8, and VSS at 5.4 + 6.4k um
 chip's supply must land on the M9 straps. Sign-off feeds each rail from 16 um bumps on a 43.2 um
 grid, the first VDD bump centred at (8.6, 21.6) um and each VSS bump 21.6 um east and north of a VDD
 bump. Each bump is joined to every M9 strap of its rail that lies wholly under its pad at three
-points (its centre row and 6 um either side), 510 points on VDD and 378 on VSS. Release 1.0 was signed
-off with three of the seven VSS bump columns fed on the strap at the pad's west edge (x = 107.8, 152.6
-and 280.6 um). The engine's row below is the drop with the straps under those pads (record "Bump
-list").
+points (its centre row and 6 um either side), 510 points on VDD and 378 on VSS. The list is
+generated from the grid (``make bumps``), and ``make check-bumps`` holds sign-off's configuration to it.
 
 .. list-table::
    :header-rows: 1
@@ -78,14 +76,14 @@ list").
      - 0.37% VDD, 0.43% VSS
    * - engine, from the bumps to the tiles' pins and the spine
      - 1.5%
-     - 1.31% VDD, 1.14% VSS (sign-off drop run of f1a5b79)
+     - 1.31% VDD, 1.14% VSS
    * - at the PLL's supply pins, worst of the 30 via stacks on each rail
      - 1%
-     - 0.20% VDD, 0.51% VSS (``make check-pll-ir``, record "PLL supply drop")
+     - 0.20% VDD, 0.51% VSS (``make check-pll-ir``)
 
 The subsystem therefore uses 1.68% on VDD and 1.56% on VSS of the 2% static drop from the bump to a
-cell in a tile, which leaves the rest to the chip's supply above M9. The engine draws 253.3 mW at TT on the sustained
-workload (sign-off's power check).
+cell in a tile, which leaves the rest to the chip's supply above M9. The engine draws 253.3 mW at TT
+on the sustained workload (sign-off's power check).
 
 AXI4-Stream
 -----------
@@ -104,26 +102,26 @@ register differs from sign-off's by a few ps of latency.
      - SS
      - FF
    * - ``axis_clk`` at the pin, after the PLL output (early to late)
-     - 376.1 to 442.9 ps
-     - 247.8 to 293.1 ps
+     - 357.8 to 422.8 ps
+     - 238.6 to 283.0 ps
    * - offset of ``axis_clk`` from the stream registers' mean arrival, clock stage
-     - -10.1 ps
-     - +3.9 ps
+     - -12.1 ps
+     - +1.7 ps
    * - offset of ``axis_clk`` from the budget reference register, routed
-     - -9.8 ps
-     - +2.4 ps
+     - -9.0 ps
+     - +3.3 ps
    * - input valid, at the latest, after the launching edge
-     - 500.0 ps
-     - 709.7 ps
+     - 495.8 ps
+     - 712.5 ps
    * - input stable, at least, after that edge
-     - -123.7 ps
-     - -60.9 ps
+     - -136.9 ps
+     - -60.2 ps
    * - output changes, at the earliest, after an edge
-     - 155.4 ps
-     - 64.0 ps
+     - 152.9 ps
+     - 65.7 ps
    * - output valid, at the latest, after that edge
-     - 492.4 ps
-     - 231.8 ps
+     - 480.1 ps
+     - 228.0 ps
 
 An input meets setup if it is valid at the pin within the first figure after the edge that launches it
 (the next edge captures it), and it must not change before the second figure (a negative figure means
@@ -136,7 +134,7 @@ Ring
 The ring runs on ``ring_clk`` (100 MHz, asynchronous to the core). ``ring_in_data`` and
 ``ring_in_valid`` are inputs and ``ring_in_ready``, ``ring_out_data`` and ``ring_out_valid`` are
 outputs, each with a budget of 4.0 ns outside the engine against the mean arrival of ``ring_clk`` at the
-ring registers. That arrival is 315.0 ps (SS) and 208.7 ps (FF) after the ``ring_clk`` pin, in the
+ring registers. That arrival is 309.7 ps (SS) and 204.0 ps (FF) after the ``ring_clk`` pin, in the
 engine sign-off's clock arrival figures. The tiles' ring registers are balanced to the ring head's,
 so the budget holds flat over both levels.
 
@@ -265,60 +263,65 @@ in the functional mode at SS, and hold as the worst of both modes at SS and FF.
    * - input port
      - spine
      - data
-     - 46.2
-     - 18.5 (FF)
+     - 12.0
+     - 26.7 (FF)
    * - input port
      - tile
      - data
-     - 492.7
-     - 28.4 (shift, FF)
+     - 462.3
+     - 39.7 (shift, FF)
+   * - input port
+     - output port
+     - data
+     - 139.8
+     - no path
    * - spine
      - output port
      - data
-     - 58.6
-     - 71.6 (FF)
+     - 86.4
+     - 58.8 (FF)
    * - spine
      - tile
      - data
-     - 158.4
-     - 58.2 (FF)
+     - 137.8
+     - 48.4 (FF)
    * - tile
      - spine
      - data
-     - 410.2
-     - 47.4 (FF)
+     - 413.8
+     - 53.1 (FF)
    * - tile
      - other tile
      - data
-     - 8,953.7
-     - 49.8 (FF)
+     - 8,999.4
+     - 50.2 (FF)
    * - tile
      - output port
      - data
-     - 9,292.5
-     - 138.7 (shift, FF)
+     - 9,437.7
+     - 134.5 (shift, FF)
    * - input port
      - spine
      - reset
-     - 735.8
+     - 714.4
      - no path
    * - input port
      - tile
      - reset
-     - 639.9
+     - 609.5
      - no path
    * - spine
      - tile
      - reset
-     - 669.6
+     - 667.3
      - no path
 
-A tile's data paths into another tile are the ring links from one tile to the next. The tile's
-outputs reach the output ports only at the scan chain ends, which hold no data in the functional
-mode. Removal into the tiles has no timed path, because the constraints leave the release of
-``rst_n`` and of the core-run reset to the tiles' synchronizers. The figures come from ``make
-handoff`` on the release build (record "Flat timing by boundary class"), where the worst path of
-every class is named.
+A tile's data paths into another tile are the ring links from one tile to the next. A tile's core
+scan chains continue into the spine's segments, so its outputs reach the output ports only at the
+ends of the ring-clock chains, which hold no data in the functional mode. The input-to-output path is
+``rst_n`` to ``axis_rst_n``. Removal into the tiles has no timed path, because the constraints leave
+the release of ``rst_n`` and of the core-run reset to the tiles' synchronizers. The figures come from
+``make handoff`` on the build of the whole run, where the worst path of every class is named.
 
 Hand-off files
 --------------
@@ -355,7 +358,8 @@ and the locked PLL counts as zero delay. A chip timing run with the models there
 1.0 GHz core clock at the engine's ``clk_ref`` pin, and the stream ports and ``axis_clk`` are timed
 against it. Flat timing with the netlist and parasitics keeps the PLL as a view with its bypass arc.
 
-The timing models are within 3 ps of sign-off where they are optimistic, except at input hold, where a
-driving cell on the model's lumped pin reads up to 8 ps optimistic on the stream inputs with the
-longest port wires (6.5 ps measured at ``s_axis_tdata[24]``). The chip should keep 8 ps of hold margin
-at ``s_axis_tdata``, where sign-off leaves 61.5 ps at FF.
+Each stream input drives one BUFx4 in the row under its pin, so the chip's driver sees about 2 um of
+wire and one buffer pin, and the wire to the registers lies inside the models' arcs. The models are
+within 3 ps of sign-off both ways at every compared port, corner and check (at most 0.2 ps optimistic
+and 0.9 ps pessimistic). The engine's own worst slack on the stream inputs is +25.8 ps setup at SS
+and +63.1 ps hold at FF in the functional mode, and +30.2 ps hold at FF in the shift mode.
