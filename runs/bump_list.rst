@@ -62,7 +62,7 @@ Effect on the drop
 ------------------
 
 Sign-off's drop analysis ran once more on the new list (``signoff run signoff/engine.toml --only ir
---out /var/cache/wt-power-ir`` on commit f1a5b79), on the release build of 5067ba6, whose layouts are
+--out IR_RUN`` on commit f1a5b79, IR_RUN being a folder outside the build), on the release build of 5067ba6, whose layouts are
 those of the whole run of c5bdaf3 (record "Release 1.0").
 
 .. list-table:: Static drop of the engine's grid at TT, sign-off ir

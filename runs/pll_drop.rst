@@ -32,8 +32,8 @@ Results
 -------
 
 On the release build's routed engine with the generated bump list (commit c22fed1, ``make
-check-pll-ir CHECK_IR_ENGINE=/var/cache/wt-power-ir/ir
-CHECK_POWER_ENGINE=/var/cache/wt-power-ir/power/instances.tsv``, the maps of the sign-off drop run of
+check-pll-ir CHECK_IR_ENGINE=IR_RUN/ir
+CHECK_POWER_ENGINE=IR_RUN/power/instances.tsv``, the maps of the sign-off drop run of
 f1a5b79, record "Bump list"):
 
 .. code-block:: text
@@ -168,3 +168,7 @@ but no sinks and no sources. The drop is static, at TT, with the PLL's estimated
 grid behind its pins is a black box. By default the check compares with the release build's drop
 maps, which were made with the hand-typed bump list, so its tile and top split reads 1.120% on VSS
 where the run of f1a5b79 reads 1.138%.
+
+The whole ``make signoff`` run of 800dc32, with the stream input buffers and the spliced scan chains
+in the engine's layout, gave the same worst stacks at the same places (0.204% on VDD at 33.9, 8.1 um
+and 0.505% on VSS at 11.8, 10.6 um), with PLL IR PASS (record "Release 1.1").

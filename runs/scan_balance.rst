@@ -24,17 +24,17 @@ Runs
 .. code-block:: text
 
    make engine THREADS=4
-   signoff run signoff/engine.toml --only slack,electrical --out /var/cache/wt-scan-signoff -j 4
-   make check-scan-engine CHECK_ENGINE_NETLIST=/var/cache/wt-scan-signoff/layout/final.v
+   signoff run signoff/engine.toml --only slack,electrical --out SLACK_RUN -j 4
+   make check-scan-engine CHECK_ENGINE_NETLIST=SLACK_RUN/layout/final.v
    make check-scan-fault
-   make check-scan-bound-fault CHECK_ENGINE_NETLIST=/var/cache/wt-scan-signoff/layout/final.v
-   make check-flat-timing THREADS=4 CHECK_ENGINE_NETLIST=/var/cache/wt-scan-signoff/layout/final.v \
-     CHECK_PARASITICS_ENGINE=/var/cache/wt-scan-signoff/parasitics
+   make check-scan-bound-fault CHECK_ENGINE_NETLIST=SLACK_RUN/layout/final.v
+   make check-flat-timing THREADS=4 CHECK_ENGINE_NETLIST=SLACK_RUN/layout/final.v \
+     CHECK_PARASITICS_ENGINE=SLACK_RUN/parasitics
 
 The layout and the sign-off run are of commit 6a82bd1, and the checks ran with the check script and
 make targets of commit 34699b9, which changes nothing else. The build before is the whole run of
-c5bdaf3 (record "Whole sign-off run"). The sign-off command wrote to a folder of its own, so the
-checks were given its netlist and parasitics on the command line.
+c5bdaf3 (record "Whole sign-off run"). The sign-off command wrote to a folder of its own (SLACK_RUN
+above, outside the build), so the checks were given its netlist and parasitics on the command line.
 
 ``make engine`` took 4 min 17 s. It ran the tile's layout stages again, because the shared scan
 procedures changed, and they wrote a final DEF and views byte for byte equal to the tile's signed-off
