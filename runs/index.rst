@@ -360,6 +360,17 @@ Overflow and DRC are given once global and detailed routing have run.
      - 0
      - 26,334 placed
      - 93.2% (sign-off)
+   * - :doc:`release_1.1`
+     - 5fc5510
+     - both
+     - whole make signoff of 800dc32, hand-off, release runs, SIGNOFF PASS
+     - 0 (worst +25.8)
+     - 0
+     - +9.7 (tile, FF)
+     - 0
+     - 0
+     - 127,234 in all
+     -
 
 Engine utilization counts the four tiles and the PLL as macros. The flow's figure (81%) takes the core
 inside the rows' halo, and sign-off's (93%) the core of the final database. Flat timing over both levels

@@ -29,7 +29,9 @@ input has a buffer under its pin (`runs/stream_inputs.rst`), the spine's core fl
 into the tiles' core scan chains so that no core chain is longer than 2,834 (`runs/scan_balance.rst`),
 the bump list is generated from the grid (`runs/bump_list.rst`), the PLL's drop is judged at each via
 stack on its supply pins (`runs/pll_drop.rst`), and the flat timing report classes paths by their
-launching and capturing level (`runs/flat_boundaries.rst`).
+launching and capturing level (`runs/flat_boundaries.rst`). Release 1.1 stands on commit 5fc5510:
+`signoff run --release` gave SIGNOFF PASS at both levels on the build of the whole run
+(`runs/release_1.1.rst`). Release 1.0 stands on commit 5067ba6 (`runs/release_1.0.rst`).
 The RTL is frozen at commit 733b776.
 
 Open items and estimates:
