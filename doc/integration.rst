@@ -162,10 +162,10 @@ The order of the flip-flops along each chain is that of the final netlist (``eng
 
 The 25,493 core flip-flops make about 2,833 a chain over the nine core chains. A tile core chain
 holds 2,559 or 2,558, so each is followed by 275 of the spine core flip-flops nearest its tile's scan
-output, and a pattern needs 2,834 shift cycles of the test clock, set by the longest core chain. The segments lie
-in the spine beside their tiles, those of tiles 0 and 1 between y = 285 and 339 um and those of tiles 2
-and 3 between y = 139 and 204 um (R0). The lengths below come from the scan shift check on the
-layout of commit 6a82bd1 (record "Scan chain balance").
+output, and a pattern needs 2,834 shift cycles of the test clock, set by the longest core chain.
+The segments lie in the spine beside their tiles, those of tiles 0 and 1 between y = 285 and 339 um
+and those of tiles 2 and 3 between y = 139 and 204 um (R0). The lengths below come from the scan
+shift check of the whole run.
 
 .. list-table::
    :header-rows: 1
