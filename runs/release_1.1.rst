@@ -202,6 +202,18 @@ GDS and RTL. The release bars left nothing open, and the pending list is empty.
    engine: setup_slack_ns=0.025834 hold_slack_ns=0.030229 power_mw=253.28 synth_cells=15665
            die_area_um2=1.3893e+05 exceptions=33 excepted_endpoints=4574
 
+Further checks on the release build
+-----------------------------------
+
+Two more draws of the engine's design rule sample ran on the same build after the release runs,
+side by side, each with its own output folder (``signoff run signoff/engine.toml --only drc --seed N
+--out build/signoff/engine_drc_seedN -j 5``, seeds 1 and 2). Both passed (``PASS drc 3 of 3 items
+passed``, 1,970 s and 1,933 s), each on 284 of the 1,419 windows; how far the draws overlap was not
+counted.
+
+CI (``.ci/run`` with an empty ``HOME``) passed on a fresh checkout of 5fc5510 with an empty build
+folder in 11 min 39 s.
+
 What is signed off
 ------------------
 
@@ -219,8 +231,9 @@ What is open or estimated
   figures and scaled by corner, so every figure on a path through them is an estimate.
 * The design rule deck ran on a sample of windows: 57 of the tile's 285 and 284 of the engine's
   1,419. Markers in rules that the kit's own cells break (20,646 in the tile, 388,666 in the engine)
-  are not judged. The extra draws of release 1.0 (tile seeds 1 to 4, engine seeds 1 to 3) hold for the
-  tile, whose layout is unchanged; the engine's new layout has had only the run's own draw.
+  are not judged. The extra draws of release 1.0 (tile seeds 1 to 4) hold for the tile, whose layout is
+  unchanged, and the engine's new layout passed two more draws (seeds 1 and 2); how far the draws
+  overlap was not counted, so part of each die is still unchecked.
 * The kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins and no device
   was extracted. The PLL and, at the tile, the SRAMs are black boxes taken as their LEF pins.
 * The PLL's drop at its via stacks comes from the project's own analysis of the grid, which draws a
