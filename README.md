@@ -55,8 +55,8 @@ Open items and estimates:
   fixed figure of the placement script, which the chain bound in the scan check guards.
 - Sign-off's design rule deck runs on a sample of windows (57 of 285 in the tile, 284 of 1,419 in the
   engine); four more draws of the tile passed on its unchanged layout and two more of the engine on
-  its release 1.1 layout, but part of each die is still unchecked. The kit has no LVS deck, so the GDS's metal was traced to the cells' pins without device
-  extraction.
+  its release 1.1 layout, but part of each die is still unchecked. The kit has no LVS deck, so the
+  GDS's metal was traced to the cells' pins without device extraction.
 - The RTL assertions in the skip controller and the writeback are guarded by a registered reset copy
   that has no reset of its own, so from a random start state they could judge before the first
   reset; the benches hold assertions off until the first reset ends.
