@@ -196,7 +196,8 @@ $(HANDOFF)/flat_timing/report.txt: $(HANDOFF_FLAT) $(FLAT_FIGURES) scripts/flat_
 HANDOFF_FLAT_FAULTS := $(HANDOFF_WORK)/faults/flat
 .PHONY: handoff-flat-fault
 handoff-flat-fault: $(HANDOFF_FLAT) $(FLAT_FIGURES) scripts/flat_report.py
-	@rm -rf $(HANDOFF_FLAT_FAULTS) && mkdir -p $(HANDOFF_FLAT_FAULTS)/truncated $(HANDOFF_FLAT_FAULTS)/missing $(HANDOFF_FLAT_FAULTS)/class $(CHECKS)
+	@rm -rf $(HANDOFF_FLAT_FAULTS) && mkdir -p $(HANDOFF_FLAT_FAULTS)/truncated $(HANDOFF_FLAT_FAULTS)/missing $(HANDOFF_FLAT_FAULTS)/class \
+	  $(HANDOFF_FLAT_FAULTS)/unclassified $(HANDOFF_FLAT_FAULTS)/worst $(CHECKS)
 	cp $(HANDOFF_FLAT) $(HANDOFF_FLAT_FAULTS)/truncated/
 	awk -v half=$$(( $$(wc -l < $(HANDOFF_WORK)/flat/shift_ff.figures) / 2 )) 'NR <= half { print } NR == half + 1 { printf "%s", substr($$0, 1, 12) }' \
 	  $(HANDOFF_WORK)/flat/shift_ff.figures > $(HANDOFF_FLAT_FAULTS)/truncated/shift_ff.figures
@@ -204,9 +205,17 @@ handoff-flat-fault: $(HANDOFF_FLAT) $(FLAT_FIGURES) scripts/flat_report.py
 	cp $(HANDOFF_FLAT) $(HANDOFF_FLAT_FAULTS)/class/
 	sed -i -e '/^data_spine_to_tile2_setup_/d' $(HANDOFF_FLAT_FAULTS)/class/func_ss.figures
 	@! cmp -s $(HANDOFF_WORK)/flat/func_ss.figures $(HANDOFF_FLAT_FAULTS)/class/func_ss.figures
+	cp $(HANDOFF_FLAT) $(HANDOFF_FLAT_FAULTS)/unclassified/
+	sed -i -e 's/^unclassified_hold 0$$/unclassified_hold 1/' $(HANDOFF_FLAT_FAULTS)/unclassified/func_ff.figures
+	@! cmp -s $(HANDOFF_WORK)/flat/func_ff.figures $(HANDOFF_FLAT_FAULTS)/unclassified/func_ff.figures
+	cp $(HANDOFF_FLAT) $(HANDOFF_FLAT_FAULTS)/worst/
+	sed -i -e 's/^worst_setup_ps .*/worst_setup_ps -5.0/' $(HANDOFF_FLAT_FAULTS)/worst/func_ss.figures
+	@! cmp -s $(HANDOFF_WORK)/flat/func_ss.figures $(HANDOFF_FLAT_FAULTS)/worst/func_ss.figures
 	@$(call expect_fail,$(call flat_report,$(HANDOFF_FLAT_FAULTS)/truncated,$(HANDOFF_FLAT_FAULTS)/truncated/report.txt),^FLAT REPORT FAIL)
 	@$(call expect_fail,$(call flat_report,$(HANDOFF_FLAT_FAULTS)/missing,$(HANDOFF_FLAT_FAULTS)/missing/report.txt),^FLAT REPORT FAIL)
 	@$(call expect_fail,$(call flat_report,$(HANDOFF_FLAT_FAULTS)/class,$(HANDOFF_FLAT_FAULTS)/class/report.txt),^FLAT REPORT FAIL)
+	@$(call expect_fail,$(call flat_report,$(HANDOFF_FLAT_FAULTS)/unclassified,$(HANDOFF_FLAT_FAULTS)/unclassified/report.txt),^FLAT REPORT FAIL)
+	@$(call expect_fail,$(call flat_report,$(HANDOFF_FLAT_FAULTS)/worst,$(HANDOFF_FLAT_FAULTS)/worst/report.txt),^FLAT REPORT FAIL)
 
 # hand-off
 .PHONY: handoff

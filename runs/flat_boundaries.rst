@@ -318,8 +318,10 @@ of ``rst_n``, ``ring_rst_n`` and the core-run reset to the synchronizers.
 Fault
 -----
 
-``make handoff-flat-fault`` feeds the report three bad copies of the session figures, and each
-failed:
+``make handoff-flat-fault`` feeds the report bad copies of the session figures, and each
+failed. The first three are of commit 4fa416d; the last two (a session that counts one hold path
+outside every class, and a worst setup slack that no class gives) were added later and failed on the
+build of 800dc32:
 
 .. code-block:: text
 
@@ -329,12 +331,16 @@ failed:
    FLAT REPORT FAIL: an item is missing or not understood
    func_ss.figures (boundary): no figure data_spine_to_tile2_setup_ps
    FLAT REPORT FAIL: an item is missing or not understood
+   func_ff.figures (boundary): 1 hold paths outside every class:
+   FLAT REPORT FAIL: an item is missing or not understood
+   func_ss.figures (boundary): worst setup slack -5.0 ps, but the classes give 12.0 ps
+   FLAT REPORT FAIL: an item is missing or not understood
 
 Not checked
 -----------
 
-No fault copy holds an unclassified path or a worst slack that no class gives, so those two refusals
-have not been seen to fail. Each class shows only its worst path. The ``rst_n`` path through tile 1
+The unclassified-path fault is set in the session's figures, not made in the timer, so the
+classification in the session itself is not tested by a bad input. Each class shows only its worst path. The ``rst_n`` path through tile 1
 above (139.4 ps at SS) now lies in the input port to spine class, behind the stream input at 46.2 ps,
 and appears in no row. The classes do not separate the clock domains, so a class can mix core and
 ring paths, as tile to other tile does. TT is not timed.

@@ -244,7 +244,8 @@ What is open or estimated
 * Three engine mutants survive (record "Engine mutant survivors").
 * The flat timing report gives each class's worst path only, does not split classes by clock, and
   times SS and FF only. Its refusals of an unclassified path and of a session's worst slack outside
-  every class have not been seen to fail on a bad input.
+  every class were seen to fail on bad session figures after the release, not on a path that the
+  timer classes wrongly.
 * The spliced scan segments start 15 to 64 um from their tile pins, and their size (275) is a fixed
   figure of the placement script; the scan check's bound of 2,850 guards it.
 * The AXI4-Stream integration figures come from the router's timer, whose budget reference register

@@ -50,8 +50,8 @@ Open items and estimates:
   whose budget reference register differs from sign-off's), after hold repair at FF put six buffers
   behind the pin buffer.
 - The flat timing report shows each class's worst path only, does not split classes by clock, and
-  times SS and FF only; its refusals of an unclassified path have not been seen to fail on a bad
-  input. The spliced scan segments start 15 to 64 um from their tile pins, and their size (275) is a
+  times SS and FF only; its refusal of an unclassified path is tested on the session's figures, not
+  on a path that the timer classes wrongly. The spliced scan segments start 15 to 64 um from their tile pins, and their size (275) is a
   fixed figure of the placement script, which the chain bound in the scan check guards.
 - Sign-off's design rule deck runs on a sample of windows (57 of 285 in the tile, 284 of 1,419 in the
   engine); four more draws of the tile passed on its unchanged layout and two more of the engine on
