@@ -22,7 +22,8 @@ The design is signed off. `make signoff` ran whole from an empty build on commit
 threads (record `runs/release_1.1.rst`, 38 minutes): SIGNOFF PASS for the tile, SIGNOFF PASS for
 the engine, and every own check passing, flat timing over both levels included, and `make
 checks-faults` saw every own check fail on its bad input. The pending list is empty. The commits after
-800dc32 change the records and the documents, and none of the flow's inputs. `make handoff` on that
+800dc32 change the records, the documents and one fault target of the hand-off, and none of the
+flow's inputs. `make handoff` on that
 build wrote every hand-off view, and its read-backs of the constraints and of the engine's models
 against sign-off passed, the models within 3 ps both ways at every port. Since release 1.0 each stream
 input has a buffer under its pin (`runs/stream_inputs.rst`), the spine's core flip-flops are spliced
