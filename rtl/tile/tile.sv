@@ -382,6 +382,7 @@ module tile #(
   tile_memory u_memory (
     .clk                         (clk),
     .rst_n                       (unit_rst_n),
+    .scan_en                     (scan_en),
     .loader_weight_write         (loader_weight_write),
     .loader_weight_address       (loader_weight_address),
     .loader_weight_wdata         (loader_weight_wdata),

@@ -1,6 +1,7 @@
 module tile_memory (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic [1:0]   loader_weight_write,
   input  logic [7:0]   loader_weight_address,
@@ -60,43 +61,47 @@ module tile_memory (
     assign accumulator_we = ~drain_own[bank] & writeback_we & (writeback_bank == bank);
 
     sram_256x128 u_weight (
-      .clk   (clk),
-      .rst_n (rst_n),
-      .ce    (weight_ce),
-      .we    (~own_weight[bank]),
-      .addr  (own_weight[bank] ? run_weight_position_address : loader_weight_address),
-      .wdata (loader_weight_wdata),
-      .rdata (weight_rdata[bank])
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .ce      (weight_ce),
+      .we      (~own_weight[bank]),
+      .addr    (own_weight[bank] ? run_weight_position_address : loader_weight_address),
+      .wdata   (loader_weight_wdata),
+      .rdata   (weight_rdata[bank])
     );
 
     sram_256x64 u_position (
-      .clk   (clk),
-      .rst_n (rst_n),
-      .ce    (position_ce),
-      .we    (~own_position[bank]),
-      .addr  (own_position[bank] ? run_weight_position_address : loader_position_address),
-      .wdata (loader_position_wdata),
-      .rdata (position_rdata[bank])
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .ce      (position_ce),
+      .we      (~own_position[bank]),
+      .addr    (own_position[bank] ? run_weight_position_address : loader_position_address),
+      .wdata   (loader_position_wdata),
+      .rdata   (position_rdata[bank])
     );
 
     sram_256x128 u_activation (
-      .clk   (clk),
-      .rst_n (rst_n),
-      .ce    (activation_ce),
-      .we    (~own_activation[bank]),
-      .addr  (own_activation[bank] ? run_activation_address : loader_activation_address),
-      .wdata (loader_activation_wdata),
-      .rdata (activation_rdata[bank])
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .ce      (activation_ce),
+      .we      (~own_activation[bank]),
+      .addr    (own_activation[bank] ? run_activation_address : loader_activation_address),
+      .wdata   (loader_activation_wdata),
+      .rdata   (activation_rdata[bank])
     );
 
     sram_256x128 u_accumulator (
-      .clk   (clk),
-      .rst_n (rst_n),
-      .ce    (accumulator_ce),
-      .we    (accumulator_we),
-      .addr  (drain_own[bank] ? drain_address : writeback_address),
-      .wdata (writeback_wdata),
-      .rdata (accumulator_rdata[bank])
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .ce      (accumulator_ce),
+      .we      (accumulator_we),
+      .addr    (drain_own[bank] ? drain_address : writeback_address),
+      .wdata   (writeback_wdata),
+      .rdata   (accumulator_rdata[bank])
     );
   end
 
