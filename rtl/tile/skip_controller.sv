@@ -37,6 +37,7 @@ module skip_controller (
   output logic        step_first,
   output logic        step_last,
   output logic        step_zero,
+  output logic        step_block_first,
   output logic        step_weight_bank,
   output logic        step_activation_bank,
 
@@ -84,6 +85,7 @@ module skip_controller (
   logic        last_block_q;
   logic        empty_q;
   logic        first_step_q;
+  logic        block_first_q;
   logic [4:0]  since_last_q;
   logic        vector_start_q;
   logic [1:0]  own_weight_q;
@@ -272,6 +274,7 @@ module skip_controller (
       last_block_q <= 1'b0;
       empty_q <= 1'b0;
       first_step_q <= 1'b0;
+      block_first_q <= 1'b0;
       last_vector_q <= 1'b0;
     end else if (state_q == CHECK) begin
       j_q <= 4'd0;
@@ -280,9 +283,11 @@ module skip_controller (
       last_block_q <= (popcount_q == 7'd1);
       empty_q <= (popcount_q == 7'd0);
       first_step_q <= 1'b1;
+      block_first_q <= 1'b1;
       last_vector_q <= (vectors_q == 3'd1);
     end else if (issue) begin
       first_step_q <= last_step;
+      block_first_q <= last_step | last_j_q;
       if (last_step) begin
         j_q <= 4'd0;
         last_j_q <= single_step_q;
@@ -332,6 +337,7 @@ module skip_controller (
   always_ff @(posedge clk) begin
     if (rst_n && issue && !empty_q) begin
       assert (counter_q == expected_address(base_q, n_q, mask_q, block_index, j_q));
+      assert (block_first_q == (j_q == 4'd0));
     end
   end
 
@@ -345,12 +351,14 @@ module skip_controller (
   assign weight_read = issue & ~empty_q;
   assign position_read = (state_q == MASK_READ) | (issue & ~empty_q);
   assign activation_address = {slot_q, block_index};
-  assign activation_read = issue & ~empty_q;
+  // a block's activation word is read on its first step and held by the bank's wrapper for the others
+  assign activation_read = issue & ~empty_q & block_first_q;
 
   assign step_valid = issue;
   assign step_first = first_step_q;
   assign step_last = last_step;
   assign step_zero = empty_q;
+  assign step_block_first = block_first_q;
   assign step_weight_bank = wp_bank_q;
   assign step_activation_bank = activation_bank_q;
 

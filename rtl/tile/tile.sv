@@ -92,6 +92,7 @@ module tile #(
   logic         step_first;
   logic         step_last;
   logic         step_zero;
+  logic         step_block_first;
   logic         step_weight_bank;
   logic         step_activation_bank;
   logic         vector_start;
@@ -296,6 +297,7 @@ module tile #(
     .step_first              (step_first),
     .step_last               (step_last),
     .step_zero               (step_zero),
+    .step_block_first        (step_block_first),
     .step_weight_bank        (step_weight_bank),
     .step_activation_bank    (step_activation_bank),
     .vector_start            (vector_start),
@@ -315,6 +317,7 @@ module tile #(
     .step_first           (step_first),
     .step_last            (step_last),
     .step_zero            (step_zero),
+    .step_block_first     (step_block_first),
     .step_weight_bank     (step_weight_bank),
     .step_activation_bank (step_activation_bank),
     .weight_rdata0        (weight_rdata0),
