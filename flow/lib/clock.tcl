@@ -114,24 +114,6 @@ proc report_port_offsets {path clocks skip_ports} {
   return $worst
 }
 
-# sram clock pins
-# the tree builder gives macros a tree of their own, so their clock pins are taken off before it runs
-proc detach_macro_clocks {pin_name} {
-  set detached {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set iterm [$inst findITerm $pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    lappend detached $iterm [[$iterm getNet] getName]
-    $iterm disconnect
-  }
-  return $detached
-}
-
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -139,6 +121,89 @@ proc net_driver {net} {
     }
   }
   return ""
+}
+
+# sram clock gates
+# each SRAM's clock pin is driven by the clock gate of its wrapper alone
+proc sram_clock_gates {pin_name} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "[$inst getName] has no net on $pin_name"
+    }
+    set net [$iterm getNet]
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "[$inst getName] $pin_name is not driven by a clock gate"
+    }
+    set sinks [lmap other [$net getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]
+    if {[llength $sinks] != 1} {
+      error "the clock gate of [$inst getName] drives [llength $sinks] pins"
+    }
+    lappend gates [$driver getInst] $iterm
+  }
+  return $gates
+}
+
+# each gate is placed in the row beside its SRAM's clock pin, outside the macro's halo
+proc place_sram_gates {gates master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set placed {}
+  foreach {gate iterm} $gates {
+    set macro_box [[$iterm getInst] getBBox]
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set gap [ord::microns_to_dbu 2.5]
+    set west [expr {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x}]
+    set best ""
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      set row_y [lindex [$row getOrigin] 1]
+      set site [[$row getSite] getWidth]
+      if {$west} {
+        set x [expr {[$macro_box xMin] - $gap - [$master getWidth]}]
+      } else {
+        set x [expr {[$macro_box xMax] + $gap}]
+      }
+      set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site) * $site + ($west ? 0 : $site)}]
+      if {$x < [$row_box xMin] || $x + [$master getWidth] > [$row_box xMax]} {
+        continue
+      }
+      set distance [expr {abs($row_y + [$row_box dy] / 2 - $pin_y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $x $row_y [$row getOrient]]
+      }
+    }
+    if {$best eq ""} {
+      error "no row beside [[$iterm getInst] getName] for its clock gate"
+    }
+    lassign $best distance x y orient
+    $gate swapMaster $master
+    $gate setLocation $x $y
+    $gate setOrient $orient
+    $gate setPlacementStatus PLACED
+    lappend placed $gate
+  }
+  puts "sram clock gates: [llength $placed] placed beside their SRAM clock pins as $master_name"
+  return $placed
+}
+
+# the tree builder would balance each gate as a sink of the register tree, so the gates' clock inputs
+# are taken off before it runs and joined to the tree after
+proc detach_gate_clocks {gates pin_name} {
+  set detached {}
+  foreach {gate iterm} $gates {
+    set clock_pin [$gate findITerm $pin_name]
+    lappend detached $clock_pin [[$clock_pin getNet] getName]
+    $clock_pin disconnect
+  }
+  return $detached
 }
 
 # free-running leaf
@@ -171,12 +236,11 @@ proc free_leaf {net root} {
   return 0
 }
 
-# macro clock buffers
-# each detached pin gets a buffer of its own beside it, fed from the input of the nearest free-running leaf
-# buffer, so the macro is clocked at the level of the registers around it
-proc hang_macro_clocks {detached master_name} {
+# gate clock taps
+# each detached gate joins the input net of the free-running leaf buffer nearest to it, so the gate stands
+# in for a leaf buffer and its SRAM is clocked at about the level of the registers around it
+proc hang_gate_clocks {detached} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $master_name]
   set leaves {}
   foreach {iterm root} $detached {
     if {![dict exists $leaves $root]} {
@@ -190,19 +254,8 @@ proc hang_macro_clocks {detached master_name} {
       dict set leaves $root $found
     }
 
-    # place beside the pin, outside the macro
-    set macro [$iterm getInst]
-    set macro_box [$macro getBBox]
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set step [ord::microns_to_dbu 1.0]
-    if {$x - [$macro_box xMin] < [$macro_box xMax] - $x} {
-      set x [expr {[$macro_box xMin] - $step}]
-    } else {
-      set x [expr {[$macro_box xMax] + $step}]
-    }
-
+    set gate [$iterm getInst]
+    lassign [$gate getLocation] x y
     set best ""
     set best_distance 0
     foreach driver [dict get $leaves $root] {
@@ -214,22 +267,13 @@ proc hang_macro_clocks {detached master_name} {
       }
     }
     if {$best eq ""} {
-      error "no free-running leaf of $root for [$macro getName]"
+      error "no free-running leaf of $root for [$gate getName]"
     }
     set source [[[$best getInst] findITerm A] getNet]
-    set name "clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} [$macro getName] _]"
-    set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block "${name}_net"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts [format "macro clock %s from %s, beside leaf %s %.1f um away" [$macro getName] [$source getName] \
+    $iterm connect $source
+    puts [format "gate clock %s from %s, beside leaf %s %.1f um away" [$gate getName] [$source getName] \
       [[$best getInst] getName] [ord::dbu_to_microns $best_distance]]
   }
-  global_connect
 }
 
 # worst setup and hold, scene by scene

@@ -5,8 +5,8 @@ set reports $::env(REPORT_DIR)
 file mkdir $reports
 estimate_parasitics -placement
 
-# sram clock pins
-set detached [detach_macro_clocks clk]
+# sram clock gates
+set detached [detach_gate_clocks [sram_clock_gates clk] CLK]
 
 # clock tree
 # LVT buffers only, and no inverters, so every leaf traces back to its port through buffers
@@ -17,7 +17,7 @@ set clock_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers -no_inverters \
   -sink_clustering_size 24 -max_skew 20
 
-hang_macro_clocks $detached BUFx6f_ASAP7_75t_L
+hang_gate_clocks $detached
 detailed_placement
 
 # port budgets follow the built tree, so the constraints are read again
