@@ -299,3 +299,8 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains stit
 module = "skip_controller"
 text = ["default: begin"]
 reason = "the state register holds only the six named states from reset on, so the other two codes are never reached"
+
+# power, at TT on the workload run
+[[goal]]
+figure = "power_mw"
+max = 210

@@ -98,3 +98,8 @@ reason = "tile_id is tied at the top and never changes while the ring reads it"
 module = "skip_controller"
 text = ["default: begin"]
 reason = "the state register holds only the six named states from reset on, so the other two codes are never reached"
+
+# power, at TT on the workload run
+[[goal]]
+figure = "power_mw"
+max = 49.5
