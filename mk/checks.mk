@@ -44,7 +44,7 @@ checks: check-scan-tile check-scan-engine check-flat-timing check-tile-outline c
   check-bumps
 
 checks-faults: check-scan-fault check-scan-bound-fault check-flat-timing-fault check-tile-outline-fault check-channels-fault check-slvt-fault \
-  check-pll-keepout-fault check-pll-ir-fault pll-report-fault check-bumps-fault
+  check-pll-keepout-fault check-pll-ir-fault pll-report-fault check-bumps-fault power-breakdown-fault
 
 # scan shift
 # cell models come from the kit's Liberty
@@ -249,3 +249,22 @@ $(AXIS_FIGURES): FORCE
 
 axis-report: $(AXIS_FIGURES)
 	@for figures in $^; do echo "== $$figures"; cat $$figures; done
+
+# power by part and by unit
+# POWER_BUILD and POWER_TAG write the tables of another build, such as a release's, beside these
+POWER_BUILD ?= $(BUILD)
+POWER_TAG ?= breakdown
+power_breakdown = $(PYTHON) scripts/power_breakdown.py --build $(POWER_BUILD) --sram-enable ce_in
+
+.PHONY: power-breakdown power-breakdown-fault
+power-breakdown:
+	$(power_breakdown) --level tile --csv runs/power_$(POWER_TAG)_tile.csv
+	$(power_breakdown) --level engine --block tile --csv runs/power_$(POWER_TAG)_engine.csv
+
+# a copy of the tile's power table cut inside a row, and a copy of the limits without the SRAM supply figures
+power-breakdown-fault:
+	@mkdir -p $(CHECKS)/faults/limits
+	head -c 3000000 $(POWER_BUILD)/signoff/tile/power/instances.tsv > $(CHECKS)/faults/instances_cut.tsv
+	sed -e '/^macro_mw/d' signoff/tile.limits.toml > $(CHECKS)/faults/limits/tile.limits.toml
+	@$(call expect_fail,$(power_breakdown) --level tile --instances $(CHECKS)/faults/instances_cut.tsv --csv $(CHECKS)/faults/power_cut.csv,^POWER BREAKDOWN FAIL)
+	@$(call expect_fail,$(power_breakdown) --level tile --limits $(CHECKS)/faults/limits --csv $(CHECKS)/faults/power_supply.csv,^POWER BREAKDOWN FAIL)
