@@ -371,6 +371,17 @@ Overflow and DRC are given once global and detailed routing have run.
      - 0
      - 127,234 in all
      -
+   * - :doc:`power_release_1.1`
+     - 800dc32
+     - both
+     - power by part and by unit from the whole run's power by instance, TT workload
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Engine utilization counts the four tiles and the PLL as macros. The flow's figure (81%) takes the core
 inside the rows' halo, and sign-off's (93%) the core of the final database. Flat timing over both levels
