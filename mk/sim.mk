@@ -27,7 +27,8 @@ TILE_RUNS := \
   test=reset_core,seed=3,gap=20,ready=70 \
   test=reset_ring,seed=4,gap=20,ready=80 \
   test=overhead \
-  test=workload
+  test=workload \
+  test=zero_first
 
 ENGINE_RUNS := \
   test=directed \

@@ -8,8 +8,8 @@ from model import fields
 from model.engine import Engine
 from model.script import (Script, NO_SLOT, RESET_CORE, RESET_RING, LOCK_LOSS, LOCK_PULSE,
                           TEST_MODE)
-from model.sparse import compress, random_dense, activation_words
-from model.tile import Tile, UnknownRead
+from model.sparse import WeightSet, compress, random_dense, activation_words
+from model.tile import LANES, Tile, UnknownRead, weight_address_check
 
 TILE_ID = 1
 ALL_TILES = 0xF
@@ -22,6 +22,11 @@ HEAD_BYPASS = 2
 HEAD_APPLY = 3
 HEAD_CLEAR = 4
 HEAD_DRIVE = 5
+
+RUN_DEFAULTS = dict(wp_bank=0, base=0, mask_address=255, n=1, act_bank=0, first_slot=0, vectors=1,
+                    acc_bank=0, acc_base=0, acc_stride=4, accumulate=0)
+NONZERO_WEIGHTS = np.r_[-128:0, 1:128]
+MASK32 = 0xFFFFFFFF
 
 
 class Builder:
@@ -55,8 +60,7 @@ class Builder:
 
     def run(self, tile_mask=None, trailing=(), **settings):
         mask = self.tile_mask if tile_mask is None else tile_mask
-        values = dict(wp_bank=0, base=0, mask_address=255, n=1, act_bank=0, first_slot=0,
-                      vectors=1, acc_bank=0, acc_base=0, acc_stride=4, accumulate=0)
+        values = dict(RUN_DEFAULTS)
         values.update(settings)
         header = fields.run_header(tile_mask=mask, **values)
         self.script.packet([header] + list(trailing))
@@ -542,6 +546,186 @@ def tile_workload(rng):
     return script
 
 
+def shaped_set(rng, n, blocks, zero_first=(), zero_block=(), zero_share=0.15):
+    chosen = sorted(int(block) for block in rng.choice(64, size=blocks, replace=False))
+    weight_words = []
+    position_words = []
+    for index, block in enumerate(chosen):
+        columns = [sorted(rng.choice(16, size=n, replace=False)) for _ in range(LANES)]
+        for step in range(n):
+            weights = rng.choice(NONZERO_WEIGHTS, size=LANES)
+            weights[rng.random(LANES) < zero_share] = 0
+            if index == 0:
+                weights[list(zero_block)] = 0
+                if step == 0:
+                    weights[list(zero_first)] = 0
+            weight_words.append(fields.pack_bytes(weights))
+            position_words.append(fields.pack_nibbles([columns[lane][step] for lane in range(LANES)]))
+    return WeightSet(n, sum(1 << block for block in chosen), weight_words, position_words)
+
+
+class LaneRegisters:
+    # the sum and product registers of each lane, stepped through every run of one tile in order
+    def __init__(self, tile, fault=None):
+        self.tile = tile
+        self.fault = fault
+        self.forget()
+
+    # an unknown register is taken as zero, which hides a fault on the first vector only
+    def forget(self):
+        self.sums = [0] * LANES
+        self.products = [0] * LANES
+
+    def run(self, settings):
+        tile = self.tile
+        weights = tile.weight[settings["wp_bank"]]
+        positions = tile.position[settings["wp_bank"]]
+        activations = tile.activation[settings["act_bank"]]
+        mask = positions.read(settings["mask_address"], "mask")
+        steps = weight_address_check(settings["base"], settings["n"], mask)
+        results = []
+        for vector in range(settings["vectors"]):
+            slot = settings["first_slot"] + vector
+            for index, (block, _, address) in enumerate(steps):
+                weight_word = weights.read(address, "weight")
+                position_word = positions.read(address, "position")
+                activation_word = activations.read(64 * slot + block, "activation")
+                for lane in range(LANES):
+                    weight = fields.signed8(weight_word >> (8 * lane))
+                    position = (position_word >> (4 * lane)) & 0xF
+                    activation = fields.signed8(activation_word >> (8 * position))
+                    self.step(lane, weight, activation, index == 0)
+            results.append(list(self.sums))
+        return results
+
+    def step(self, lane, weight, activation, first):
+        if weight == 0 and self.fault == "held_sum":
+            return
+        if weight != 0 or self.fault != "stale_product":
+            self.products[lane] = weight * activation
+        start = 0 if first else self.sums[lane]
+        self.sums[lane] = (start + self.products[lane]) & MASK32
+
+
+class FirstStepCheck:
+    # every run is replayed on lanes that hold their sum, or add their last product, on a zero weight,
+    # and each such lane must write a wrong word wherever the weight of its first step is zero
+    FAULTS = ("held_sum", "stale_product")
+
+    def __init__(self, tiles):
+        self.replays = {tile.tile_id: {fault: LaneRegisters(tile, fault)
+                                       for fault in (None,) + self.FAULTS} for tile in tiles}
+        self.zero_first_steps = 0
+        self.fresh = True
+
+    def forget(self):
+        self.fresh = True
+        for replays in self.replays.values():
+            for replay in replays.values():
+                replay.forget()
+
+    def run(self, build, **settings):
+        values = dict(RUN_DEFAULTS)
+        values.update(settings)
+        values.pop("tile_mask", None)
+        tile_mask = settings.get("tile_mask", build.tile_mask)
+        target = build.script.target
+        tiles = [tile for tile in getattr(target, "tiles", [target]) if tile_mask >> tile.tile_id & 1]
+        before = {tile.tile_id: self.stored_before(tile, values) for tile in tiles}
+        sums = {tile.tile_id: {fault: replay.run(values)
+                               for fault, replay in self.replays[tile.tile_id].items()}
+                for tile in tiles}
+        build.run(**settings)
+        for tile in tiles:
+            self.compare(tile, values, before[tile.tile_id], sums[tile.tile_id])
+        self.fresh = False
+
+    @staticmethod
+    def stored(tile, values):
+        if values["acc_stride"] < 4:
+            raise AssertionError("vectors of a checked run must not share accumulator words")
+        bank = tile.accumulator[values["acc_bank"]]
+        lanes = []
+        for vector in range(values["vectors"]):
+            first = values["acc_base"] + vector * values["acc_stride"]
+            lanes.append([bank.read(first + lane // 4, "accumulator") >> (32 * (lane % 4)) & MASK32
+                          for lane in range(LANES)])
+        return lanes
+
+    def stored_before(self, tile, values):
+        if values["accumulate"]:
+            return self.stored(tile, values)
+        return [[0] * LANES for _ in range(values["vectors"])]
+
+    def compare(self, tile, values, before, sums):
+        after = self.stored(tile, values)
+
+        def written(vector_sums, vector):
+            return [(before[vector][lane] + value) & MASK32 for lane, value in enumerate(vector_sums)]
+
+        for vector in range(values["vectors"]):
+            if written(sums[None][vector], vector) != after[vector]:
+                raise AssertionError(f"tile {tile.tile_id}: lane replay differs from the model")
+        first_word = tile.weight[values["wp_bank"]].read(values["base"], "weight")
+        lanes = [lane for lane in range(LANES) if (first_word >> (8 * lane)) & 0xFF == 0]
+        if not lanes or values["vectors"] < 2:
+            raise AssertionError(f"tile {tile.tile_id}: run has no zero weight on a later first step")
+        self.zero_first_steps += len(lanes) * values["vectors"]
+        for fault in self.FAULTS:
+            for vector in range(values["vectors"]):
+                wrong = written(sums[fault][vector], vector)
+                for lane in lanes:
+                    if vector == 0 and self.fresh:
+                        continue
+                    if wrong[lane] == after[vector][lane]:
+                        raise AssertionError(f"tile {tile.tile_id}: a lane with a {fault} fault "
+                                             f"gives the right sum in lane {lane} of vector {vector}")
+
+
+
+def tile_zero_first(rng):
+    tile = Tile(TILE_ID)
+    script = Script(tile, "model/generate.py tile_zero_first")
+    build = Builder(script, rng, 1 << TILE_ID)
+    check = FirstStepCheck([tile])
+    build.vectors(0, 0, 4)
+    build.vectors(1, 0, 4)
+    one = shaped_set(rng, 1, 12, zero_first=(3, 10))
+    two = shaped_set(rng, 2, 9, zero_first=(0, 7, 15), zero_block=(7,))
+    build.install(one, 0, 0, 255)
+    build.install(two, 1, 40, 39)
+    single = dict(wp_bank=0, base=0, mask_address=255, n=1)
+    double = dict(wp_bank=1, base=40, mask_address=39, n=2)
+    script.sync(20)
+
+    # replace then accumulate at each n, back to back
+    check.run(build, vectors=4, acc_base=0, acc_stride=4, **single)
+    check.run(build, vectors=4, acc_bank=1, acc_base=0, acc_stride=4, **double)
+    check.run(build, vectors=3, first_slot=1, act_bank=1, acc_base=0, acc_stride=4, accumulate=1,
+              **single)
+    check.run(build, vectors=4, act_bank=1, acc_bank=1, acc_base=0, acc_stride=4, accumulate=1,
+              **double)
+    build.drain(0, 0, 15, tag=1)
+    build.drain(1, 0, 15, tag=2)
+
+    # short runs alternate between the sets, so each first step follows another set's sum
+    for index in range(4):
+        settings = single if index % 2 else double
+        check.run(build, vectors=2, first_slot=index % 3, act_bank=index % 2, acc_bank=index % 2,
+                  acc_base=64 + 8 * (index // 2), acc_stride=4, **settings)
+        check.run(build, vectors=2, first_slot=2 - index % 3, act_bank=1 - index % 2,
+                  acc_bank=index % 2, acc_base=64 + 8 * (index // 2), acc_stride=4, accumulate=1,
+                  **settings)
+    build.drain(0, 64, 15, tag=3)
+    build.drain(1, 64, 15, tag=4)
+    build.fence(tag=5)
+    script.sync()
+    tile_status_check(script, tile)
+    return script
+
+
+
+
 def engine_status_check(script, engine, mask=0x12):
     script.wait(60)
     value = (int(engine.bad_command) << 4) | (int(engine.lock_lost) << 1) | 0x1
@@ -914,6 +1098,7 @@ def engine_workload(rng):
     return script
 
 
+
 CASES = {
     "tile_directed": tile_directed,
     "tile_limits": tile_limits,
@@ -921,6 +1106,7 @@ CASES = {
     "tile_reset_ring": tile_reset_ring,
     "tile_overhead": tile_overhead,
     "tile_workload": tile_workload,
+    "tile_zero_first": tile_zero_first,
     "engine_directed": engine_directed,
     "engine_stall": engine_stall,
     "engine_reset_core": engine_reset_core,

@@ -169,3 +169,41 @@ def test_engine_order_multicast_and_fences():
     assert not any(tile.position[0].known[9] for tile in engine.tiles)
     engine.packet([fields.load_header(fields.KIND_POSITION, 0, 9, tile_mask=0b0110), 3])
     assert [tile.position[0].known[9] for tile in engine.tiles] == [False, True, True, False]
+
+
+def first_step_case(zero_first):
+    from model.generate import Builder, FirstStepCheck, shaped_set
+    from model.script import Script
+    rng = np.random.default_rng(11)
+    tile = Tile(1)
+    build = Builder(Script(tile, "test"), rng, 1 << 1)
+    build.vectors(0, 0, 3)
+    build.install(shaped_set(rng, 2, 6, zero_first=zero_first, zero_share=0), 0, 0, 255)
+    return build, FirstStepCheck([tile])
+
+
+def test_first_step_check_passes_a_zero_weight_on_the_first_step():
+    build, check = first_step_case((2, 9))
+    check.run(build, n=2, vectors=3)
+    check.run(build, n=2, vectors=2, first_slot=1, accumulate=1)
+    assert check.zero_first_steps == 2 * 3 + 2 * 2
+
+
+def test_first_step_check_refuses_a_run_without_a_zero_first_weight():
+    build, check = first_step_case(())
+    with pytest.raises(AssertionError, match="no zero weight"):
+        check.run(build, n=2, vectors=3)
+
+
+def test_first_step_check_refuses_a_fault_that_gives_the_right_sums():
+    build, check = first_step_case((2, 9))
+    check.replays[1]["held_sum"].fault = None
+    with pytest.raises(AssertionError, match="held_sum fault gives the right sum"):
+        check.run(build, n=2, vectors=3)
+
+
+def test_first_step_check_refuses_a_replay_that_differs_from_the_model():
+    build, check = first_step_case((2, 9))
+    check.replays[1][None].fault = "stale_product"
+    with pytest.raises(AssertionError, match="replay differs from the model"):
+        check.run(build, n=2, vectors=3)
