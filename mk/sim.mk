@@ -28,7 +28,8 @@ TILE_RUNS := \
   test=reset_ring,seed=4,gap=20,ready=80 \
   test=overhead \
   test=workload \
-  test=zero_first
+  test=zero_first \
+  test=stall,seed=7,ready=10
 
 ENGINE_RUNS := \
   test=directed \

@@ -724,6 +724,44 @@ def tile_zero_first(rng):
     return script
 
 
+def tile_stall(rng):
+    tile = Tile(TILE_ID)
+    script = Script(tile, "model/generate.py tile_stall")
+    build = Builder(script, rng, 1 << TILE_ID)
+    build.vectors(0, 0, 4)
+    build.vectors(1, 0, 4)
+    shapes = [(16, 1, 0, 0, 255), (16, 3, 0, 16, 254), (1, 1, 1, 0, 255), (1, 5, 1, 8, 254),
+              (1, 11, 1, 16, 253), (4, 2, 1, 32, 252), (2, 3, 1, 48, 251)]
+    sets = []
+    for n, blocks, bank, base, mask_address in shapes:
+        build.weight_set(n, blocks, bank, base, mask_address)
+        sets.append(dict(n=n, wp_bank=bank, base=base, mask_address=mask_address))
+    for index in range(4):
+        build.run(vectors=4, acc_bank=1, acc_base=16 * index, acc_stride=4, **sets[0])
+    script.sync(20)
+
+    # each set replacing, then accumulating, with drains of the other bank held at the response port
+    for index, settings in enumerate(sets):
+        build.run(vectors=4, acc_base=16 * index, acc_stride=4, **settings)
+        build.drain(1, 16 * (index % 4), 15, tag=0x10 + index)
+        build.run(vectors=4, acc_base=16 * index, acc_stride=4, accumulate=1, **settings)
+        build.run(vectors=3, first_slot=1, act_bank=1, acc_base=16 * index, acc_stride=4,
+                  accumulate=1, **settings)
+        if index == 3:
+            build.vectors(1, 0, 4)
+    build.drain(0, 0, 16 * len(sets) - 1, tag=0x20)
+
+    # accumulating runs into the other bank, each behind a drain held at the response port
+    for index, settings in enumerate(sets):
+        build.run(vectors=4, act_bank=1, acc_bank=1, acc_base=16 * (index % 4), acc_stride=4,
+                  accumulate=1, **settings)
+        build.drain(0, 16 * index, 15, tag=0x30 + index)
+    build.drain(1, 0, 63, tag=0x40)
+    build.fence(tag=0x41)
+    script.sync()
+    tile_status_check(script, tile)
+    return script
+
 
 
 def engine_status_check(script, engine, mask=0x12):
@@ -1107,6 +1145,7 @@ CASES = {
     "tile_overhead": tile_overhead,
     "tile_workload": tile_workload,
     "tile_zero_first": tile_zero_first,
+    "tile_stall": tile_stall,
     "engine_directed": engine_directed,
     "engine_stall": engine_stall,
     "engine_reset_core": engine_reset_core,
