@@ -53,7 +53,8 @@
       "+test=lock +seed=6 +gap=10 +ready=80",
       "+test=apply",
       "+test=bypass_start +never_lock=1",
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_run +seed=9 +gap=20 +ready=70"
     ]
   },
   "spec": "doc/interface.rst",

@@ -51,7 +51,8 @@
       "+test=overhead",
       "+test=workload",
       "+test=zero_first",
-      "+test=stall +seed=7 +ready=10"
+      "+test=stall +seed=7 +ready=10",
+      "+test=reset_run +seed=8 +gap=20 +ready=70"
     ]
   },
   "spec": "doc/interface.rst",

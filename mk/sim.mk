@@ -29,7 +29,8 @@ TILE_RUNS := \
   test=overhead \
   test=workload \
   test=zero_first \
-  test=stall,seed=7,ready=10
+  test=stall,seed=7,ready=10 \
+  test=reset_run,seed=8,gap=20,ready=70
 
 ENGINE_RUNS := \
   test=directed \
@@ -41,7 +42,8 @@ ENGINE_RUNS := \
   test=lock,seed=6,gap=10,ready=80 \
   test=apply \
   test=bypass_start,never_lock=1 \
-  test=workload
+  test=workload \
+  test=reset_run,seed=9,gap=20,ready=70
 
 VERILATOR_BENCH = $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4
 

@@ -9,7 +9,7 @@ from model.engine import Engine
 from model.script import (Script, NO_SLOT, RESET_CORE, RESET_RING, LOCK_LOSS, LOCK_PULSE,
                           TEST_MODE)
 from model.sparse import WeightSet, compress, random_dense, activation_words
-from model.tile import LANES, Tile, UnknownRead, weight_address_check
+from model.tile import LANES, WORDS, Tile, UnknownRead, weight_address_check
 
 TILE_ID = 1
 ALL_TILES = 0xF
@@ -682,6 +682,10 @@ class FirstStepCheck:
                                              f"gives the right sum in lane {lane} of vector {vector}")
 
 
+def forget_accumulators(tile, bank, first, count):
+    for address in range(first, first + count):
+        tile.accumulator[bank].known[address % WORDS] = False
+
 
 def tile_zero_first(rng):
     tile = Tile(TILE_ID)
@@ -762,6 +766,54 @@ def tile_stall(rng):
     tile_status_check(script, tile)
     return script
 
+
+def tile_reset_run(rng):
+    tile = Tile(TILE_ID)
+    script = Script(tile, "model/generate.py tile_reset_run")
+    build = Builder(script, rng, 1 << TILE_ID)
+    check = FirstStepCheck([tile])
+    node = TILE_ID + 1
+    build.vectors(0, 0, 4)
+    build.weight_set(16, 15, bank=0, base=16, mask_address=0)
+    build.install(shaped_set(rng, 2, 12, zero_first=(2, 9, 14), zero_block=(9,)), 1, 0, 255)
+    build.install(shaped_set(rng, 1, 5, zero_first=(0, 5, 11)), 1, 100, 99)
+    double = dict(wp_bank=1, base=0, mask_address=255, n=2)
+    single = dict(wp_bank=1, base=100, mask_address=99, n=1)
+
+    # sums in bank 1 that the runs after the resets add to
+    check.run(build, vectors=4, acc_bank=1, acc_base=0, acc_stride=4, **double)
+    build.drain(1, 0, 15, tag=1)
+    script.sync()
+    tile_status_check(script, tile)
+
+    # core reset in a long run, then a run offered from the first cycle after it
+    build.run(base=16, mask_address=0, n=16, vectors=4, acc_base=0, acc_stride=4)
+    script.wait(300)
+    script.reset(RESET_CORE, 200, keep_memories=True, ring_node=node, ring_address=TILE_STATUS,
+                 ring_expected=0x8, ring_mask=0xB)
+    forget_accumulators(tile, 0, 0, 16)
+    check.forget()
+    check.run(build, vectors=3, first_slot=1, acc_bank=1, acc_base=32, acc_stride=4, **double)
+    build.drain(1, 32, 11, tag=2)
+    check.run(build, vectors=4, acc_bank=1, acc_base=0, acc_stride=4, accumulate=1, **single)
+    build.drain(1, 0, 15, tag=3)
+    script.sync()
+    tile_status_check(script, tile)
+
+    # core reset in a run of stretched vectors, then an accumulating run first
+    build.run(vectors=4, acc_base=64, acc_stride=4, **single)
+    script.wait(34)
+    script.reset(RESET_CORE, 200, keep_memories=True, ring_node=node, ring_address=TILE_STATUS,
+                 ring_expected=0x8, ring_mask=0xB)
+    forget_accumulators(tile, 0, 64, 16)
+    check.forget()
+    check.run(build, vectors=4, acc_bank=1, acc_base=0, acc_stride=4, accumulate=1, **single)
+    check.run(build, vectors=2, first_slot=2, acc_bank=0, acc_base=64, acc_stride=4, **double)
+    build.drain(1, 0, 15, tag=4)
+    build.drain(0, 64, 7, tag=5)
+    script.sync()
+    tile_status_check(script, tile)
+    return script
 
 
 def engine_status_check(script, engine, mask=0x12):
@@ -1136,6 +1188,57 @@ def engine_workload(rng):
     return script
 
 
+def engine_reset_run(rng):
+    engine = Engine()
+    script = Script(engine, "model/generate.py engine_reset_run")
+    build = Builder(script, rng, ALL_TILES)
+    check = FirstStepCheck(engine.tiles)
+    build.vectors(0, 0, 4)
+    build.weight_set(16, 15, bank=0, base=16, mask_address=0)
+    for tile in range(4):
+        build.install(shaped_set(rng, 2, 8 + tile, zero_first=(tile, 4 + tile, 12), zero_block=(12,)),
+                      1, 0, 255, tile_mask=1 << tile)
+        build.install(shaped_set(rng, 1, 3 + tile, zero_first=(2 * tile + 1, 13)), 1, 100, 99,
+                      tile_mask=1 << tile)
+    double = dict(wp_bank=1, base=0, mask_address=255, n=2)
+    single = dict(wp_bank=1, base=100, mask_address=99, n=1)
+    check.run(build, vectors=4, acc_bank=1, acc_base=0, acc_stride=4, **double)
+    build.drain(1, 0, 15, tag=1)
+    script.sync()
+    engine_status_check(script, engine)
+
+    # core reset in a long run, then a run offered from the first cycle after it
+    # each reset waits for a short drain's reply instead of a delay, because the bench offers the
+    # next beat through the reset only when a beat was the last operation before it
+    build.run(base=16, mask_address=0, n=16, vectors=4, acc_base=0, acc_stride=4)
+    build.drain(1, 0, 0, tag=6, tile_mask=0x1)
+    script.reset(RESET_CORE, 200, keep_memories=True, ring_node=0, ring_address=HEAD_STATUS,
+                 ring_expected=0x4, ring_mask=0x14)
+    for tile in engine.tiles:
+        forget_accumulators(tile, 0, 0, 16)
+    check.forget()
+    check.run(build, vectors=3, first_slot=1, acc_bank=1, acc_base=32, acc_stride=4, **double)
+    build.drain(1, 32, 11, tag=2)
+    check.run(build, vectors=4, acc_bank=1, acc_base=0, acc_stride=4, accumulate=1, **single)
+    build.drain(1, 0, 15, tag=3)
+    script.sync()
+    engine_status_check(script, engine)
+
+    # core reset in a run of stretched vectors, then an accumulating run first
+    build.run(vectors=4, acc_base=64, acc_stride=4, **single)
+    build.drain(1, 0, 0, tag=7, tile_mask=0x1)
+    script.reset(RESET_CORE, 200, keep_memories=True, ring_node=0, ring_address=HEAD_STATUS,
+                 ring_expected=0x4, ring_mask=0x14)
+    for tile in engine.tiles:
+        forget_accumulators(tile, 0, 64, 16)
+    check.forget()
+    check.run(build, vectors=4, acc_bank=1, acc_base=0, acc_stride=4, accumulate=1, **single)
+    build.drain(1, 0, 15, tag=4)
+    build.fence(tag=5)
+    script.sync()
+    engine_status_check(script, engine)
+    return script
+
 
 CASES = {
     "tile_directed": tile_directed,
@@ -1146,6 +1249,7 @@ CASES = {
     "tile_workload": tile_workload,
     "tile_zero_first": tile_zero_first,
     "tile_stall": tile_stall,
+    "tile_reset_run": tile_reset_run,
     "engine_directed": engine_directed,
     "engine_stall": engine_stall,
     "engine_reset_core": engine_reset_core,
@@ -1154,6 +1258,7 @@ CASES = {
     "engine_apply": engine_apply,
     "engine_bypass_start": engine_bypass_start,
     "engine_workload": engine_workload,
+    "engine_reset_run": engine_reset_run,
 }
 
 SEEDED = {"tile_random": tile_random, "engine_random": engine_random}
