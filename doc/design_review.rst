@@ -123,3 +123,47 @@ and the test or run that covers it.
      - high
      - with the bypass drive bit at 1 the apply sequence skips the wait for ``lock`` and a fall of ``lock`` is ignored
      - engine bench runs ``bypass_start`` (a PLL that never locks, then a bypass apply starts the core at 10 ns) and ``apply``
+
+Power recovery
+--------------
+
+The power recovery of release 1.2 was reviewed in the same way, by a reviewer who had only the
+requirements and the plan's section on it. The review numbers its findings on from the plan
+review's 13, so rows 14 to 16 below are not the cases 14 to 16 of the table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - a replace run at N = 2 and V = 2 with lane 3's weight zero on the first step of vector 2: with
+       the lane's operand and product registers gated on zero steps and its accumulator held, vector 2
+       returned S1 + S2 instead of S2, and likewise at N = 1 and in accumulating runs
+     - high
+     - the lane's registers are gated on zero-weight and idle steps only, a registered zero flag travels
+       with each step and forces the adder's product input to zero, and the accumulator holds only on
+       idle cycles, so the first step of every vector restarts the sum
+     - tile bench run ``zero_first`` (140 zero-weight first steps, 86 on later vectors, N = 1 and 2,
+       replace and accumulate), whose generator checks that a lane holding its sum or adding a stale
+       product would give other sums in every such lane
+   * - 15
+     - power-up, or a core reset alone at N = 2 in mid-run: the new gates stayed closed through reset,
+       so the registers behind them kept old or unknown values, and the first run after reset with a
+       zero first step put an unknown into a sum
+     - medium
+     - every new gate's enable is ORed with the unit reset
+     - the four-state check and sign-off's gate-level runs from random and all-ones starts; tile and
+       engine bench runs ``reset_run`` (a core reset alone in mid-run and in mid-pipeline, then a run
+       as the first command, with zero first-step weights); the reset term itself is not visible at the
+       ports (see the mutant notes in the README)
+   * - 16
+     - a tile at 49.8 mW passed a 50.0 mW tile target while the engine, four tiles plus 12 mW of spine,
+       drew 211.2 mW and failed its 210 mW target
+     - low
+     - the tile's target is (210 - 12) / 4 = 49.5 mW
+     - sign-off's ``power_mw`` goals at both levels

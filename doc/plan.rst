@@ -372,6 +372,89 @@ at its keep-out, so the PLL is fed only from the M9 straps above it, through an 
 with five via stacks on each pin shape, 30 on each rail. The PLL's 1% is judged at each of these
 stacks (``make check-pll-ir``), because sign-off's drop map holds only one node for the PLL.
 
+Power recovery
+--------------
+
+The chip carries 256 engines, so the engine's power counts 256 times in the chip's budget. The
+specification's goals are at most 49.5 mW for the tile and at most 210 mW for the engine, at TT on the
+unchanged workload runs. The engine's figure is four tiles plus about 12 mW of spine and PLL, so the
+tile's goal is (210 - 12) / 4. Sign-off compares each level's ``power_mw`` with its goal.
+
+Release 1.1 drew 60.33 mW for the tile and 253.3 mW for the engine (record "Power of release 1.1 by
+part and by unit"). The tile's power splits as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - mW
+   * - SRAM supply figure, which sign-off adds to every SRAM whatever its activity
+     - 28.00
+   * - SRAM clock pins, charged 1.345 pJ on every edge by the kit's views, chip enable or not
+     - 21.52
+   * - SRAM leakage and other pins
+     - 1.15
+   * - registers and clock gates
+     - 4.84
+   * - clock tree
+     - 2.29
+   * - combinational logic
+     - 2.54
+
+In the tile's workload run (N = 2, 64 blocks) a step reads one weight, one position and one
+activation bank, the loader writes the other activation bank in about half the cycles, and the
+writeback touches an accumulator bank a few times a vector. The SRAM wrappers' 896 hold registers were
+clocked in every cycle, and the lanes' 1,728 registers in every cycle that some pipeline stage held a
+step, although about half of the workload's lane steps carry a zero weight at N = 2.
+
+Five changes recover the power. Function, ports and the cycle of every transfer at every port are
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clocks
+     - Enabled when
+   * - ``u_ram_gate`` in each SRAM wrapper
+     - the SRAM
+     - the wrapper's chip enable is high
+   * - ``u_hold_gate`` in each SRAM wrapper
+     - the wrapper's read-hold register
+     - the registered read flag is high, in the cycle after a read
+   * - ``u_block_gate`` in the lane array
+     - the four activation block copies
+     - a non-empty step on a block's first step (j = 0) is at the read data
+   * - ``u_step_gate`` in the lane array
+     - the weight and position registers
+     - a non-empty step is at the read data
+   * - ``u_operand_gate`` in each lane
+     - the lane's activation and weight operands
+     - a step with a nonzero weight in this lane is at the lane
+   * - ``u_product_gate`` in each lane
+     - the lane's product register
+     - the operands hold a step with a nonzero weight
+
+Every gate is the ``clock_gate`` wrapper around the kit's ICG, with its test enable on ``scan_en``, and
+every gate is also enabled while the unit reset is asserted, so the registers behind it see clock
+edges through reset. The skip controller keeps a registered first-step flag and asserts the
+activation bank's chip enable only on a block's first step. The wrapper then holds the word for the
+other N - 1 steps, as it holds every read word until the next read. The skip loop itself is
+unchanged. A zero weight in a lane leaves its operand and product registers unclocked, so the lane
+carries a registered zero flag with the step, which forces the adder's product input to zero. The
+accumulator holds only on idle cycles, and the first step of every vector still restarts the sum.
+
+Each SRAM gate drives only its SRAM's clock pin. The placement step puts it, as the two-drive LVT ICG,
+in the row beside the pin, and after the clock tree is built the gate's clock input joins the input
+net of the nearest leaf buffer, so the SRAM is clocked at about the level of the registers around it.
+The enables come from registers through a few gates, and the gates' clock arrives earlier than the
+registers' by about one buffer.
+
+The saving at the SRAM clock pins rests on the kit's SRAM views, which charge every clock edge. A
+compiled SRAM's view usually charges little for an edge with the chip enable low, so with such a view
+the SRAM part of the saving would be smaller, while the saving in the registers, clock tree and logic
+would stand.
+
 PLL views
 ---------
 
@@ -428,4 +511,5 @@ RTL freeze
 The RTL is frozen at commit 733b776, after the last changes that the sign-off reports called for: the
 registered reset copies in the tile and the spine, and the skid buffers' data enables. A later RTL
 change needs a reason from a report, a review or a failing test, named in its commit. From the freeze
-on, CI runs coverage beside the bench and the mutants.
+on, CI runs coverage beside the bench and the mutants. The freeze was lifted for the power recovery
+of release 1.2 alone, whose RTL commits name the power record of release 1.1 as their reason.
