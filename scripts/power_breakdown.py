@@ -14,6 +14,7 @@ import netlist
 
 HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 TOLERANCE_MW = 0.01
+CLOCK_PORT = "clk"
 PORTS = -1
 
 PARTS = [
@@ -567,6 +568,7 @@ def breakdown(level, build, limits, blocks, group_units, enable=None, instances=
         wanted_pins = {f"{design.names[index]}.{pin.name}" for index in srams for pin in design.cells[index].inputs() if pin.clock}
         if enable:
             wanted_pins |= {f"{design.names[index]}.{enable}" for index in srams}
+            wanted_pins.add(CLOCK_PORT)
         activity = read_activity(folder / "activity" / "activity.tcl", wanted_pins)
     splits = {}
     for index in srams:
@@ -618,7 +620,11 @@ def breakdown(level, build, limits, blocks, group_units, enable=None, instances=
             duty = activity.get(f"{name}.{enable}", (None, None))[1] if enable else None
             if enable and duty is None:
                 raise Failure(f"no activity for the enable pin {name}.{enable}")
-            result.srams.append((name, cell_name, supply, clock_w, duty, total))
+            edges = activity.get(CLOCK_PORT, (None, None))[0] if enable else None
+            energy = result.clock_basis.get(cell_name, [None])[0]
+            # power of the clock edges that came without the chip enable, gated or not
+            idle_w = max(0.0, clock_w - energy * edges * duty) if None not in (clock_w, duty, edges, energy) else None
+            result.srams.append((name, cell_name, supply, clock_w, duty, idle_w, total))
         elif kind == "block":
             if cell_name not in block_results:
                 block_results[cell_name] = breakdown(cell_name, build, limits, set(), group_units, enable)
@@ -704,13 +710,13 @@ def write_csv(result, path):
         rows.append(["group", group, "registers", result.group_cells[group], f"{result.groups[group]:.4f}"])
     for root in sorted(result.roots):
         rows.append(["clock_root", root, "clock_tree", result.root_cells[root], f"{result.roots[root]:.4f}"])
-    for name, cell, supply, clock_w, duty, total in result.srams:
+    for name, cell, supply, clock_w, duty, idle_w, view_total in result.srams:
         rows.append(["sram", name, "sram_supply", 1, f"{supply:.4f}"])
-        rows.append(["sram", name, "view_total", 1, f"{total * 1e3:.4f}"])
+        rows.append(["sram", name, "view_total", 1, f"{view_total * 1e3:.4f}"])
         if clock_w is not None:
             rows.append(["sram", name, "sram_clock_pin", 1, f"{clock_w * 1e3:.4f}"])
-            if duty is not None:
-                rows.append(["sram", name, "sram_clock_pin_disabled", 1, f"{clock_w * 1e3 * (1.0 - duty):.4f}"])
+            if idle_w is not None:
+                rows.append(["sram", name, "sram_clock_pin_disabled", 1, f"{idle_w * 1e3:.4f}"])
     for rule, _ in RULES:
         rows.append(["rule", rule, "", result.rules.get(rule, 0), f"{result.rule_power.get(rule, 0.0):.4f}"])
     path.parent.mkdir(parents=True, exist_ok=True)
@@ -754,16 +760,16 @@ def print_text(result):
         print()
 
     if result.srams:
-        print(f"{'SRAM':<44} {'enabled %':>9} {'clock pin mW':>12} {'disabled mW':>11}")
-        for name, cell, supply, clock_w, duty, total in result.srams:
+        print(f"{'SRAM':<44} {'enabled %':>9} {'clock pin mW':>12} {'edges without enable mW':>23}")
+        for name, cell, supply, clock_w, duty, idle_w, view_total in result.srams:
             enabled = f"{100.0 * duty:.1f}" if duty is not None else "-"
             clock = f"{clock_w * 1e3:.3f}" if clock_w is not None else "-"
-            disabled = f"{clock_w * 1e3 * (1.0 - duty):.3f}" if clock_w is not None and duty is not None else "-"
-            print(f"{name:<44} {enabled:>9} {clock:>12} {disabled:>11}")
-        if all(clock_w is not None and duty is not None for _, _, _, clock_w, duty, _ in result.srams):
-            clock = sum(clock_w for _, _, _, clock_w, _, _ in result.srams) * 1e3
-            disabled = sum(clock_w * (1.0 - duty) for _, _, _, clock_w, duty, _ in result.srams) * 1e3
-            print(f"{'all':<44} {'':>9} {clock:>12.3f} {disabled:>11.3f}")
+            idle = f"{idle_w * 1e3:.3f}" if idle_w is not None else "-"
+            print(f"{name:<44} {enabled:>9} {clock:>12} {idle:>23}")
+        if all(row[3] is not None and row[5] is not None for row in result.srams):
+            clock = sum(row[3] for row in result.srams) * 1e3
+            idle = sum(row[5] for row in result.srams) * 1e3
+            print(f"{'all':<44} {'':>9} {clock:>12.3f} {idle:>23.3f}")
         print()
 
     unit_table("unit (mW)", result.units)
