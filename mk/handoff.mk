@@ -5,7 +5,6 @@ HANDOFF_TILE_VIEWS := $(BUILD)/tile/views
 HANDOFF_ENGINE_DB := $(BUILD)/engine/final.odb
 HANDOFF_PLL_VIEWS ?= views/pll
 HANDOFF_TOLERANCE_PS := 3
-HANDOFF_MODEL_PESSIMISM_PS := $(HANDOFF_TOLERANCE_PS)
 HANDOFF_VIEW_HOOKS ?= tools/hooks/views.tcl
 # the commit whose build the hand-off is made from, when that is not the one checked out
 HANDOFF_COMMIT ?= $(shell git rev-parse HEAD)$(shell git diff --quiet HEAD || echo ' with uncommitted changes')
@@ -67,13 +66,31 @@ $(HANDOFF)/engine/engine.lef $(HANDOFF)/engine/engine_ss.lib $(HANDOFF)/engine/e
 	@mkdir -p $(@D)
 	cp $(HANDOFF_WORK)/engine_views/$(@F) $@
 
+# each input's own worst hold path
+# on the routed engine with the sign-off run's parasitics and the read-back's constraints, because sign-off keeps
+# only each endpoint's worst path and so has no hold figure of their own for many inputs
+$(HANDOFF_WORK)/readback/own_paths_%.tsv: $(HANDOFF_WORK)/engine_views.done scripts/readback_port_paths.tcl scripts/readback_constraints.tcl
+	$(call require,$(SIGNOFF_ENGINE)/layout/final.v $(SIGNOFF_ENGINE)/parasitics/$(call upper_case,$*).spef $(HANDOFF_WORK)/engine_views/engine_$*.budgets)
+	@mkdir -p $(@D) && rm -f $@
+	@CORNER=$(call upper_case,$*) VIEW_HOOKS=$(HANDOFF_VIEW_HOOKS) LIBS="$(LIBS_$(call upper_case,$*))" \
+	  MACRO_LIBS="$(HANDOFF_TILE_VIEWS)/tile_$*.lib $(HANDOFF_PLL_VIEWS)/pll_$*.lib" NETLIST=$(SIGNOFF_ENGINE)/layout/final.v \
+	  SPEF=$(SIGNOFF_ENGINE)/parasitics/$(call upper_case,$*).spef BUDGETS=$(HANDOFF_WORK)/engine_views/engine_$*.budgets OUT=$@ \
+	  $(PNR) $(PNR_FLAGS) -log $(@:.tsv=.log) scripts/readback_port_paths.tcl > /dev/null 2>&1; \
+	  if [ -s $@ ]; then tail -1 $(@:.tsv=.log); else grep 'OWN PATHS' $(@:.tsv=.log) || echo "no own paths, see $(@:.tsv=.log)"; false; fi
+
+.SECONDARY: $(foreach corner,ss tt ff,$(HANDOFF_WORK)/readback/own_paths_$(corner).tsv)
+
 # engine views read back
-# each corner's model and the abstract in a fresh session, port by port against the sign-off run's own paths
-$(HANDOFF_WORK)/readback_engine_%.rpt: $(HANDOFF)/engine/engine.lef $(HANDOFF)/engine/engine_%.lib scripts/readback_engine_views.tcl
+# each corner's model and the abstract in a fresh session, port by port against the sign-off run's own paths,
+# and at input hold against each port's own worst path
+readback_views_env = CORNER=$(call upper_case,$(1)) TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) LIBS="$(LIBS_$(call upper_case,$(1)))" \
+  VIEW_LEF=$(HANDOFF)/engine/engine.lef BUDGETS=$(HANDOFF_WORK)/engine_views/engine_$(1).budgets NETLIST=$(SIGNOFF_ENGINE)/layout/final.v \
+  SIGNOFF_FACTS=$(SIGNOFF_ENGINE)/timing/func/$(call upper_case,$(1))/sta.tsv OWN_PATHS=$(HANDOFF_WORK)/readback/own_paths_$(1).tsv
+
+$(HANDOFF_WORK)/readback_engine_%.rpt: $(HANDOFF)/engine/engine.lef $(HANDOFF)/engine/engine_%.lib $(HANDOFF_WORK)/readback/own_paths_%.tsv \
+  scripts/readback_engine_views.tcl scripts/readback_constraints.tcl
 	@rm -f $@
-	@CORNER=$(call upper_case,$*) WORK_DIR=$(HANDOFF_WORK)/readback TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) PESSIMISM_PS=$(HANDOFF_MODEL_PESSIMISM_PS) REPORT=$@ LIBS="$(LIBS_$(call upper_case,$*))" \
-	  VIEW_LIB=$(HANDOFF)/engine/engine_$*.lib VIEW_LEF=$(HANDOFF)/engine/engine.lef BUDGETS=$(HANDOFF_WORK)/engine_views/engine_$*.budgets \
-	  NETLIST=$(SIGNOFF_ENGINE)/layout/final.v SIGNOFF_FACTS=$(SIGNOFF_ENGINE)/timing/func/$(call upper_case,$*)/sta.tsv \
+	@$(call readback_views_env,$*) WORK_DIR=$(HANDOFF_WORK)/readback REPORT=$@ VIEW_LIB=$(HANDOFF)/engine/engine_$*.lib \
 	  $(PNR) $(PNR_FLAGS) -log $(@:.rpt=.log) scripts/readback_engine_views.tcl > /dev/null 2>&1; \
 	  if [ -s $@ ]; then cat $@; else echo "no report, see $(@:.rpt=.log)"; false; fi
 
@@ -83,16 +100,46 @@ $(HANDOFF)/engine/readback_views.txt: $(foreach corner,ss tt ff,$(HANDOFF_WORK)/
 
 # a copy of the slow model with 20 ps more on every delay of m_axis_tdata[95]
 .PHONY: handoff-views-fault
-handoff-views-fault: $(HANDOFF)/engine/engine.lef $(HANDOFF)/engine/engine_ss.lib scripts/readback_engine_views.tcl
+handoff-views-fault: $(HANDOFF)/engine/engine.lef $(HANDOFF)/engine/engine_ss.lib $(HANDOFF_WORK)/readback/own_paths_ss.tsv \
+  scripts/readback_engine_views.tcl scripts/readback_constraints.tcl
 	@mkdir -p $(HANDOFF_WORK)/faults $(CHECKS)
 	perl -pe '$$pin = /"m_axis_tdata\[95\]"/ if /^\s*pin\(/; $$delay = /^\s*cell_/ if /^\s*\w+\(\w+\) *\{/; $$values ||= $$pin && $$delay && /^\s*values\(/; s/(-?\d+(?:\.\d+)?)/$$1 + 20/ge if $$values; $$values = 0 if /\);/' \
 	  $(HANDOFF)/engine/engine_ss.lib > $(HANDOFF_WORK)/faults/engine_ss.lib
 	@! cmp -s $(HANDOFF)/engine/engine_ss.lib $(HANDOFF_WORK)/faults/engine_ss.lib
-	@$(call expect_fail,CORNER=SS WORK_DIR=$(HANDOFF_WORK)/faults TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) PESSIMISM_PS=$(HANDOFF_MODEL_PESSIMISM_PS) REPORT=$(HANDOFF_WORK)/faults/readback_engine_ss.rpt \
-	  LIBS="$(LIBS_SS)" VIEW_LIB=$(HANDOFF_WORK)/faults/engine_ss.lib VIEW_LEF=$(HANDOFF)/engine/engine.lef BUDGETS=$(HANDOFF_WORK)/engine_views/engine_ss.budgets \
-	  NETLIST=$(SIGNOFF_ENGINE)/layout/final.v SIGNOFF_FACTS=$(SIGNOFF_ENGINE)/timing/func/SS/sta.tsv \
-	  $(PNR) $(PNR_FLAGS) -log $(HANDOFF_WORK)/faults/readback_engine_ss.log scripts/readback_engine_views.tcl > /dev/null 2>&1; \
+	@$(call expect_fail,$(call readback_views_env,ss) WORK_DIR=$(HANDOFF_WORK)/faults REPORT=$(HANDOFF_WORK)/faults/readback_engine_ss.rpt \
+	  VIEW_LIB=$(HANDOFF_WORK)/faults/engine_ss.lib $(PNR) $(PNR_FLAGS) -log $(HANDOFF_WORK)/faults/readback_engine_ss.log scripts/readback_engine_views.tcl > /dev/null 2>&1; \
 	  cat $(HANDOFF_WORK)/faults/readback_engine_ss.rpt,^  pessimistic setup m_axis_tdata\[95\] )
+
+# a copy of the slow model with 5 ps more on the hold arc of s_axis_tvalid, whose own worst hold path lies 27 ps
+# below sign-off's figure for it, so that only the comparison with the own path sees the change,
+# and a copy of the slow own paths with 5 ps more on s_axis_tdata[65], where sign-off times the port's own path
+HANDOFF_HOLD_FAULTS := $(HANDOFF_WORK)/faults/hold
+.PHONY: handoff-views-hold-fault
+handoff-views-hold-fault: $(HANDOFF)/engine/engine.lef $(HANDOFF)/engine/engine_ss.lib $(HANDOFF_WORK)/readback/own_paths_ss.tsv \
+  scripts/readback_engine_views.tcl scripts/readback_constraints.tcl
+	@rm -rf $(HANDOFF_HOLD_FAULTS) && mkdir -p $(HANDOFF_HOLD_FAULTS)/model $(HANDOFF_HOLD_FAULTS)/own $(CHECKS)
+	perl -pe '$$pin = /"s_axis_tvalid"/ if /^\s*pin\(/; $$hold = /hold_rising/ if /timing_type/; $$values ||= $$pin && $$hold && /^\s*values\(/; s/(-?\d+(?:\.\d+)?)/$$1 + 5/ge if $$values; $$values = 0 if /\);/' \
+	  $(HANDOFF)/engine/engine_ss.lib > $(HANDOFF_HOLD_FAULTS)/model/engine_ss.lib
+	@! cmp -s $(HANDOFF)/engine/engine_ss.lib $(HANDOFF_HOLD_FAULTS)/model/engine_ss.lib
+	awk -F '\t' -v OFS='\t' '$$2 == "s_axis_tdata[65]" { $$4 = sprintf("%.1f", $$4 + 5) } { print }' \
+	  $(HANDOFF_WORK)/readback/own_paths_ss.tsv > $(HANDOFF_HOLD_FAULTS)/own/own_paths_ss.tsv
+	@! cmp -s $(HANDOFF_WORK)/readback/own_paths_ss.tsv $(HANDOFF_HOLD_FAULTS)/own/own_paths_ss.tsv
+	@$(call expect_fail,$(call readback_views_env,ss) WORK_DIR=$(HANDOFF_HOLD_FAULTS)/model REPORT=$(HANDOFF_HOLD_FAULTS)/model/readback_engine_ss.rpt \
+	  VIEW_LIB=$(HANDOFF_HOLD_FAULTS)/model/engine_ss.lib $(PNR) $(PNR_FLAGS) -log $(HANDOFF_HOLD_FAULTS)/model/readback_engine_ss.log scripts/readback_engine_views.tcl > /dev/null 2>&1; \
+	  cat $(HANDOFF_HOLD_FAULTS)/model/readback_engine_ss.rpt,^  pessimistic hold s_axis_tvalid )
+	@$(call expect_fail,$(call readback_views_env,ss) OWN_PATHS=$(HANDOFF_HOLD_FAULTS)/own/own_paths_ss.tsv WORK_DIR=$(HANDOFF_HOLD_FAULTS)/own \
+	  REPORT=$(HANDOFF_HOLD_FAULTS)/own/readback_engine_ss.rpt VIEW_LIB=$(HANDOFF)/engine/engine_ss.lib \
+	  $(PNR) $(PNR_FLAGS) -log $(HANDOFF_HOLD_FAULTS)/own/readback_engine_ss.log scripts/readback_engine_views.tcl > /dev/null 2>&1; \
+	  cat $(HANDOFF_HOLD_FAULTS)/own/readback_engine_ss.rpt,^  own path above sign-off s_axis_tdata\[65\] )
+
+# port-by-port table of the stream inputs' read-back, beside the read-back of an earlier build
+READBACK_TABLE := runs/stream_input_readback.csv
+READBACK_AFTER_LABEL ?= read-back of this build (make handoff on $(HANDOFF_COMMIT))
+.PHONY: readback-table
+readback-table: $(HANDOFF)/engine/readback_views.txt scripts/readback_table.py
+	@test -n "$(READBACK_BEFORE)" -a -n "$(READBACK_BEFORE_LABEL)" || { echo "set READBACK_BEFORE to the earlier read-back folder and READBACK_BEFORE_LABEL"; false; }
+	$(PYTHON) scripts/readback_table.py --before $(READBACK_BEFORE) --after $(HANDOFF_WORK)/readback \
+	  --before-label "$(READBACK_BEFORE_LABEL)" --after-label "$(READBACK_AFTER_LABEL)" --out $(READBACK_TABLE)
 
 # stand-alone constraints
 # the port budgets are written out with this corner's reference registers, so each level, mode and corner has a file
@@ -258,12 +305,14 @@ In the models the core clock enters at clk_ref and the locked PLL counts as zero
 model has no inner clock source. The AXI4-Stream ports are timed against that clock, and axis_clk
 leaves clk_ref after the arc that the models give.
 
-readback_views.txt compares each port's slack in the models with the sign-off run. A model may be
-at most $(HANDOFF_TOLERANCE_PS) ps optimistic at any port, and at most $(HANDOFF_MODEL_PESSIMISM_PS) ps pessimistic at the outputs and at input
-setup. Each stream input drives one buffer placed in the row under its pin, so the chip's driver sees
-a short wire and one cell's pin, as in the model. Sign-off keeps only each endpoint's worst path, so an
-input's hold figure there can lie above its own worst path, and the report says how many ports had a
-figure.
+readback_views.txt compares each port's slack in the models with the engine's own timing, and a
+model may be at most $(HANDOFF_TOLERANCE_PS) ps optimistic and $(HANDOFF_TOLERANCE_PS) ps pessimistic at every compared port. Setup at the
+inputs and both checks at the outputs are compared with the sign-off run, at the ports for which it
+kept a path, and the report says how many those were. Sign-off keeps only each endpoint's worst path,
+so hold at the stream and ring inputs is compared with each port's own worst hold path instead,
+timed on the routed engine with the sign-off run's parasitics and the read-back's constraints. Each stream input drives
+one buffer placed in the row under its pin, so the chip's driver sees a short wire and one cell's
+pin, as in the model.
 
 Tile and PLL
 ------------

@@ -1,7 +1,6 @@
 set corner $::env(CORNER)
 set work $::env(WORK_DIR)
 set tolerance $::env(TOLERANCE_PS)
-set pessimism $::env(PESSIMISM_PS)
 set report [open $::env(REPORT) w]
 file mkdir $work
 
@@ -17,7 +16,7 @@ proc stop {message} {
   exit 1
 }
 
-foreach path [concat $::env(LIBS) $::env(VIEW_LIB) $::env(VIEW_LEF) $::env(BUDGETS) $::env(NETLIST) $::env(SIGNOFF_FACTS)] {
+foreach path [concat $::env(LIBS) $::env(VIEW_LIB) $::env(VIEW_LEF) $::env(BUDGETS) $::env(NETLIST) $::env(SIGNOFF_FACTS) $::env(OWN_PATHS)] {
   if {![file exists $path]} {
     stop "missing input $path"
   }
@@ -101,78 +100,8 @@ if {$signal_pins != [llength $bits]} {
   stop "the abstract has $signal_pins signal pins for [llength $bits] port bits"
 }
 
-# budget references
-# the model's clock source is clk_ref with the PLL at zero delay, so each budget counts from its reference
-# register's latency in the session that wrote the model
-set channel [open $::env(BUDGETS)]
-foreach line [split [string trim [read $channel]] "\n"] {
-  if {![regexp {^(\S+) (\S+) (-?[0-9.]+) (-?[0-9.]+)$} $line -> clock pin early late]} {
-    close $channel
-    stop "budget line not understood: $line"
-  }
-  set reference($clock,early) $early
-  set reference($clock,late) $late
-}
-close $channel
-foreach clock {clk_core clk_ring} {
-  if {![info exists reference($clock,early)]} {
-    stop "no budget reference for $clock in $::env(BUDGETS)"
-  }
-}
-
-# constraints as at sign-off, with each reference register's latency written out
-# the core clock starts at the PLL output at sign-off, so clk_ref takes no driving cell, while ring_clk keeps
-# the one sign-off gives it, because the model's clock arcs start at its pin
-create_clock -name clk_core -period 1000 [get_ports clk_ref]
-create_clock -name clk_ring -period 10000 [get_ports ring_clk]
-set_clock_uncertainty -setup 30 [all_clocks]
-set_clock_uncertainty -hold 10 [all_clocks]
-set_propagated_clock [all_clocks]
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
-set driven {}
-foreach port [all_inputs] {
-  if {[get_full_name $port] ne "clk_ref"} {
-    lappend driven $port
-  }
-}
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $driven
-set_load 5 [all_outputs]
-
-# the model writer keeps the derates in the port checks but not in the delays to outputs,
-# so the derates are set here as the sign-off constraints and the top set them
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
-
-# sign-off's timer takes a reference pin's late arrival for a -max delay and its early arrival for a -min delay,
-# at inputs and outputs alike and with no reconvergence credit
-set groups {
-  stream_in clk_core 450 input {s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready}
-  stream_out clk_core 450 output {s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tlast axis_rst_n}
-  ring_in clk_ring 4000 input {ring_in_data[*] ring_in_valid}
-  ring_out clk_ring 4000 output {ring_in_ready ring_out_data[*] ring_out_valid}
-}
-foreach {group clock budget direction patterns} $groups {
-  set early $reference($clock,early)
-  set late $reference($clock,late)
-  if {$direction eq "input"} {
-    set_input_delay -clock $clock -max [expr {$budget + $late}] [get_ports $patterns]
-    set_input_delay -clock $clock -min $early [get_ports $patterns]
-  } else {
-    set_output_delay -clock $clock -max [expr {$budget - $late}] [get_ports $patterns]
-    set_output_delay -clock $clock -min [expr {-$early}] [get_ports $patterns]
-  }
-}
-
-# resets
-# the reset ports keep the exceptions of the sign-off constraints, which time their paths through the model to the
-# stream and ring outputs
-# sign-off drops the reference register's latency on these paths with the rest of the clock latency, so each limit
-# gives back the late latency that the output budgets above carry
-foreach {port clock limit} {rst_n clk_core 1000 rst_n clk_ring 10000 ring_rst_n clk_ring 10000} {
-  set_max_delay [expr {$limit - $reference($clock,late)}] -ignore_clock_latency -from [get_ports $port] -to [get_clocks $clock]
-}
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+# constraints shared with the session of the ports' own paths
+source [file join [file dirname [info script]] readback_constraints.tcl]
 
 # sign-off's own figures
 # each timed path of the sign-off run, with its slack in ns, its endpoint and its startpoint
@@ -198,17 +127,31 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
+# each input's own worst hold path in the routed engine, from the session with the same constraints
+set channel [open $::env(OWN_PATHS)]
+array set own {}
+while {[gets $channel line] >= 0} {
+  if {![regexp {^(\S+)\t(\S+)\thold\t(-?[0-9]+\.[0-9])\t(\S+)$} $line -> group name slack endpoint]} {
+    close $channel
+    stop "own path line not understood: $line"
+  }
+  set own($name) $slack
+}
+close $channel
+
 # port by port
 # a positive difference is an optimistic model
-# sign-off keeps each endpoint's worst path only, so an input's hold figure can lie above its own worst path,
-# and there the model is held to the optimistic limit alone
+# sign-off keeps each endpoint's worst path only, so its hold figure at an input can belong to a path that is not
+# the port's worst, and input hold is compared with the port's own worst path instead
 set optimistic {}
 set pessimistic {}
+set above {}
 set details [open $work/ports_$corner.tsv w]
-say [format "%-10s %-6s %9s %10s %10s %10s %-18s %10s %s" group check compared "sign-off" model optimistic "" pessimistic ""]
+say [format "%-10s %-6s %-8s %9s %10s %10s %10s %-18s %10s %s" group check against compared reference model optimistic "" pessimistic ""]
 foreach {group clock budget direction patterns} $groups {
   foreach {side delay} {setup max hold min} {
-    set worst_signoff ""
+    set against [expr {$direction eq "input" && $side eq "hold" ? "own" : "sign-off"}]
+    set worst_reference ""
     set worst_model ""
     set high ""
     set low ""
@@ -216,8 +159,22 @@ foreach {group clock budget direction patterns} $groups {
     set ports [get_ports $patterns]
     foreach port $ports {
       set name [get_full_name $port]
-      if {![info exists signoff($name,$side)]} {
+      set signoff_slack [expr {[info exists signoff($name,$side)] ? $signoff($name,$side) : ""}]
+      set own_slack ""
+      if {$against eq "own"} {
+        if {![info exists own($name)]} {
+          stop "no own hold path of $name in $::env(OWN_PATHS)"
+        }
+        set own_slack $own($name)
+        set reference_slack $own_slack
+        # a port's worst path can read no higher than any other path from it
+        if {$signoff_slack ne "" && $own_slack - $signoff_slack > $tolerance} {
+          lappend above [format "%s %+.1f" $name [expr {$own_slack - $signoff_slack}]]
+        }
+      } elseif {$signoff_slack eq ""} {
         continue
+      } else {
+        set reference_slack $signoff_slack
       }
       set option [expr {$direction eq "input" ? "-from" : "-to"}]
       set paths [find_timing_paths -path_delay $delay $option $port -group_path_count 1 -endpoint_path_count 1]
@@ -226,7 +183,6 @@ foreach {group clock budget direction patterns} $groups {
       }
       # one path a group, and a reset port's path is in a group of its own
       set model [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
-      set reference_slack $signoff($name,$side)
       set difference [expr {$model - $reference_slack}]
       if {$high eq "" || $difference > [lindex $high 0]} {
         set high [list $difference $name]
@@ -234,27 +190,28 @@ foreach {group clock budget direction patterns} $groups {
       if {$low eq "" || $difference < [lindex $low 0]} {
         set low [list $difference $name]
       }
-      if {$worst_signoff eq "" || $reference_slack < $worst_signoff} {
-        set worst_signoff $reference_slack
+      if {$worst_reference eq "" || $reference_slack < $worst_reference} {
+        set worst_reference $reference_slack
       }
       if {$worst_model eq "" || $model < $worst_model} {
         set worst_model $model
       }
       set label [format "%s %s %+.1f" $side $name $difference]
-      set bounded [expr {$direction eq "output" || $side eq "setup"}]
       if {$difference > $tolerance} {
         lappend optimistic $label
-      } elseif {$bounded && -$difference > $pessimism} {
+      } elseif {-$difference > $tolerance} {
         lappend pessimistic $label
       }
-      puts $details [format "%s\t%s\t%s\t%.1f\t%.1f\t%.1f" $group $side $name $reference_slack $model $difference]
+      puts $details [join [list $group $side $name {*}[lmap value [list $signoff_slack $own_slack $model $difference] {
+        expr {$value eq "" ? "" : [format %.1f $value]}
+      }]] \t]
       incr count
     }
     if {!$count} {
       stop "sign-off has no $side figure for any port of $group"
     }
-    say [format "%-10s %-6s %4d of %2d %10.1f %10.1f %+10.1f %-18s %+10.1f %s" $group $side $count [llength $ports] \
-      $worst_signoff $worst_model {*}$high {*}$low]
+    say [format "%-10s %-6s %-8s %4d of %2d %10.1f %10.1f %+10.1f %-18s %+10.1f %s" $group $side $against $count [llength $ports] \
+      $worst_reference $worst_model {*}$high {*}$low]
   }
 }
 close $details
@@ -285,17 +242,21 @@ if {[llength $bare]} {
 }
 say "other ports with arcs: [expr {[llength $bits] - [llength $compared] - 2}], test_mode and scan_en held by case analysis"
 
-say "limits: optimistic by at most $tolerance ps, pessimistic by at most $pessimism ps at outputs and at input setup"
-if {[llength $optimistic] || [llength $pessimistic]} {
+say "limits: $tolerance ps optimistic and $tolerance ps pessimistic at every compared port, input hold against the port's own worst path"
+if {[llength $optimistic] || [llength $pessimistic] || [llength $above]} {
   foreach label $optimistic {
     say "  optimistic $label"
   }
   foreach label $pessimistic {
     say "  pessimistic $label"
   }
-  say "ENGINE VIEWS $corner FAIL: [llength $optimistic] port figures over the optimistic limit, [llength $pessimistic] more than $pessimism ps pessimistic"
+  foreach label $above {
+    say "  own path above sign-off $label"
+  }
+  say "ENGINE VIEWS $corner FAIL: [llength $optimistic] port figures more than $tolerance ps optimistic, [llength $pessimistic] more than $tolerance ps pessimistic,\
+ [llength $above] own hold paths more than $tolerance ps above sign-off's figure of the port"
   close $report
   exit 1
 }
-say "ENGINE VIEWS $corner PASS: no compared port over the optimistic limits or more than $pessimism ps pessimistic"
+say "ENGINE VIEWS $corner PASS: every compared port within $tolerance ps both ways"
 close $report
