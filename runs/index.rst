@@ -375,6 +375,10 @@ Overflow and DRC are given once global and detailed routing have run.
      - 800dc32
      - both
      - power by part and by unit from the whole run's power by instance, TT workload
+   * - :doc:`stream_input_paths`
+     - 97789f5
+     - engine
+     - model read-back against each input's own hold path, hold padding on the worst setup path
      -
      -
      -

@@ -70,6 +70,8 @@ figure above its own worst path, and the model reads lower. The read-back theref
 by the optimistic limit alone, and compares hold at the ports for which sign-off has a figure (68, 72
 and 80 of 131 at SS, TT and FF after the change). Every other group (stream outputs, ring inputs and
 outputs) reads within 0.9 ps both ways, as before.
+The read-back has since compared input hold with each port's own worst hold path, both ways, and
+the table carries that figure (record "Stream input paths").
 
 Engine slack on the stream inputs
 ---------------------------------
