@@ -359,7 +359,13 @@ and the locked PLL counts as zero delay. A chip timing run with the models there
 against it. Flat timing with the netlist and parasitics keeps the PLL as a view with its bypass arc.
 
 Each stream input drives one BUFx4 in the row under its pin, so the chip's driver sees about 2 um of
-wire and one buffer pin, and the wire to the registers lies inside the models' arcs. The models are
-within 3 ps of sign-off both ways at every compared port, corner and check (at most 0.2 ps optimistic
-and 0.9 ps pessimistic). The engine's own worst slack on the stream inputs is +25.8 ps setup at SS
-and +63.1 ps hold at FF in the functional mode, and +30.2 ps hold at FF in the shift mode.
+wire and one buffer pin, and the wire to the registers lies inside the models' arcs. The hand-off
+reads each model back port by port at the stream and ring ports and holds it to 3 ps both ways at
+every compared port, corner and check. Setup at the inputs and both checks at the outputs are
+compared with sign-off's slack at the ports where sign-off kept a path (every stream port, the ring
+outputs, and 1 of the 9 ring inputs at setup). Hold at the inputs is compared at all 131 stream and 9
+ring inputs with each port's own worst hold path, timed on the routed engine with sign-off's
+parasitics, because sign-off keeps only each endpoint's worst path. The models read at most 0.2 ps
+optimistic and 0.9 ps pessimistic. The engine's own worst slack on the stream inputs is +25.8 ps
+setup at SS and +63.1 ps hold at FF in the functional mode, and +30.2 ps hold at FF in the shift
+mode.
