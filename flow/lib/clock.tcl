@@ -237,10 +237,21 @@ proc free_leaf {net root} {
 }
 
 # gate clock taps
-# each detached gate joins the input net of the free-running leaf buffer nearest to it, so the gate stands
-# in for a leaf buffer and its SRAM is clocked at about the level of the registers around it
-proc hang_gate_clocks {detached} {
+# each detached gate is fed by a buffer of its own, which stands beside the driver of a tree net and carries the
+# long wire to the gate, so the tree net sees one pin more and the registers below it keep their arrival
+# the tree net is taken among the input nets of the three nearest free-running leaf buffers and up to seven
+# levels above them, where the SRAM's clock pin arrives nearest the mean arrival at the clock's registers in the
+# first scene, because the gate and its SRAM load add about a leaf buffer and a half
+# the buffer's size is chosen with the net, which splits the tree's steps of 20 to 30 ps
+proc hang_gate_clocks {detached clock master_names} {
   set block [ord::get_db_block]
+  set masters [lmap name $master_names {[ord::get_db] findMaster $name}]
+  set master [lindex $masters 0]
+  set scene [lindex [concat [scene_names] {""}] 0]
+  set arrivals [dict values [dict get [sink_arrivals $clock [clock_sinks $clock]] $scene]]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts [format "gate clock taps: mean register arrival %.1f ps on %s" $mean $clock]
+
   set leaves {}
   foreach {iterm root} $detached {
     if {![dict exists $leaves $root]} {
@@ -254,26 +265,78 @@ proc hang_gate_clocks {detached} {
       dict set leaves $root $found
     }
 
+    # candidate nets
     set gate [$iterm getInst]
     lassign [$gate getLocation] x y
-    set best ""
-    set best_distance 0
-    foreach driver [dict get $leaves $root] {
+    set nearest [lsort -integer -index 0 [lmap driver [dict get $leaves $root] {
       lassign [[$driver getInst] getLocation] leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $driver
-        set best_distance $distance
-      }
-    }
-    if {$best eq ""} {
+      list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $driver
+    }]]
+    if {![llength $nearest]} {
       error "no free-running leaf of $root for [$gate getName]"
     }
-    set source [[[$best getInst] findITerm A] getNet]
-    $iterm connect $source
-    puts [format "gate clock %s from %s, beside leaf %s %.1f um away" [$gate getName] [$source getName] \
-      [[$best getInst] getName] [ord::dbu_to_microns $best_distance]]
+    set candidates {}
+    foreach pair [lrange $nearest 0 2] {
+      set net [[[[lindex $pair 1] getInst] findITerm A] getNet]
+      for {set level 0} {$level < 8 && $net ne "NULL"} {incr level} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+          break
+        }
+        if {$net ni $candidates} {
+          lappend candidates $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+      }
+    }
+
+    # the gate's own buffer
+    set name "clkbuf_gate_[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]"
+    set buffer [odb::dbInst_create $block $master $name]
+    set feed [odb::dbNet_create $block "${name}_net"]
+    $feed setSigType CLOCK
+    [$buffer findITerm Y] connect $feed
+    $iterm connect $feed
+
+    # arrival at the SRAM pin from each candidate
+    set sram_pin ""
+    foreach other [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$other isInputSignal]} {
+        set sram_pin "[[$other getInst] getName]/[[$other getMTerm] getName]"
+      }
+    }
+    set best ""
+    foreach net $candidates {
+      lassign [[[net_driver $net] getInst] getLocation] driver_x driver_y
+      $buffer setLocation $driver_x $driver_y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      foreach size $masters {
+        $buffer swapMaster $size
+        estimate_parasitics -placement
+        set arrival [clock_arrival [get_pins $sram_pin] $clock $scene]
+        if {$arrival eq ""} {
+          continue
+        }
+        set error [expr {abs($arrival - $mean)}]
+        if {$best eq "" || $error < [lindex $best 0]} {
+          set best [list $error $net $arrival $driver_x $driver_y $size]
+        }
+      }
+      [$buffer findITerm A] disconnect
+    }
+    if {$best eq ""} {
+      error "no tap of the tree clocks [$gate getName]"
+    }
+    lassign $best error net arrival driver_x driver_y size
+    $buffer swapMaster $size
+    $buffer setLocation $driver_x $driver_y
+    [$buffer findITerm A] connect $net
+    puts [format "gate clock %s from %s by %s, %d candidates, SRAM pin at %.1f ps (%+.1f from the mean)" [$gate getName] \
+      [$net getName] [$size getName] [llength $candidates] $arrival [expr {$arrival - $mean}]]
   }
+  global_connect
+  estimate_parasitics -placement
 }
 
 # worst setup and hold, scene by scene

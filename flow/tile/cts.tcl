@@ -17,12 +17,15 @@ set clock_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers -no_inverters \
   -sink_clustering_size 24 -max_skew 20
 
-hang_gate_clocks $detached
+# sram clock gates rejoin the built tree
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints
+hang_gate_clocks $detached clk_core {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 detailed_placement
 
 # port budgets follow the built tree, so the constraints are read again
 estimate_parasitics -placement
-set ::clock_tree_built 1
 read_constraints
 report_clock_latency -digits 1 > $reports/cts_latency_before_repair.rpt
 
