@@ -120,7 +120,8 @@ $(FLAT_FIGURES) $(FAULT_FIGURES): FORCE
 check-flat-timing: $(FLAT_FIGURES)
 	$(PYTHON) scripts/flat_summary.py --dir $(FLAT)
 
-# a copy of the constraints with a 300 ps core period and 700 ps of source latency, which setup and insertion must refuse
+# a copy of the constraints with a 300 ps core period and 700 ps of source latency, which setup, insertion and the
+# clock gate enables must refuse
 $(FLAT)_fault/constraints/engine_func.sdc: constraints/engine_func.sdc
 	@mkdir -p $(@D)
 	sed -e 's/-period 1000 /-period 300 /' $< > $@
@@ -132,6 +133,7 @@ $(FLAT)_fault/constraints/engine_shift.sdc: constraints/engine_shift.sdc
 
 check-flat-timing-fault: $(FAULT_FIGURES)
 	@$(call expect_fail,$(PYTHON) scripts/flat_summary.py --dir $(FLAT)_fault,^CLOCK INSERTION FAIL)
+	@$(call expect_fail,$(PYTHON) scripts/flat_summary.py --dir $(FLAT)_fault,^CLOCK GATING FAIL)
 
 # tile utilization and outline
 check-tile-outline:

@@ -55,6 +55,7 @@ def main():
     lines = []
     timing = []
     clock = []
+    gating = []
     pll = []
     try:
         # setup and hold over the whole design
@@ -94,6 +95,19 @@ def main():
         if boundary_hold_ff < 0:
             clock.append(f"hold across the tile boundaries {boundary_hold_ff:.1f} ps at FF with OCV")
 
+        # clock gate enables
+        lines.append("")
+        for corner, check, name in (("ss", "setup", "gating_setup"), ("ff", "hold", "gating_hold")):
+            gates = need("func", corner, "gating_gates")
+            untimed = need("func", corner, "gating_untimed")
+            slack = need("func", corner, f"{name}_ps")
+            lines.append(f"clock gates {corner}: {gates:.0f} enables, {untimed:.0f} untimed, worst {check} {slack:.1f} ps "
+                         f"at {sessions['func', corner].get(name + '_gate', '-')}")
+            if untimed:
+                gating.append(f"{untimed:.0f} clock gate enables without a {check} check at {corner.upper()}")
+            if slack < 0:
+                gating.append(f"clock gate {check} {slack:.1f} ps at {corner.upper()}")
+
         # pll interface
         lines.append("")
         for corner in ("ss", "ff"):
@@ -112,12 +126,13 @@ def main():
     excerpt = folder / "excerpt.txt"
     excerpt.write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
-    for problem in timing + clock + pll:
+    for problem in timing + clock + gating + pll:
         print(f"  {problem}")
     print(f"FLAT TIMING {'FAIL' if timing else 'PASS'}: setup and hold over both levels, {len(SESSIONS)} sessions")
     print(f"CLOCK INSERTION {'FAIL' if clock else 'PASS'}: at most {INSERTION_LIMIT_PS:.0f} ps and {SKEW_LIMIT_PS:.0f} ps skew at SS, boundary hold at FF")
+    print(f"CLOCK GATING {'FAIL' if gating else 'PASS'}: every gate's enable timed, setup at SS and hold at FF")
     print(f"PLL INTERFACE {'FAIL' if pll else 'PASS'}: bypass arc and lock path reported in {excerpt}")
-    return 1 if timing or clock or pll else 0
+    return 1 if timing or clock or gating or pll else 0
 
 
 if __name__ == "__main__":

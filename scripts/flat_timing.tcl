@@ -145,6 +145,42 @@ if {$mode eq "func"} {
   close $channel
 }
 
+# clock gate enables
+# each gate's enable pin carries the gating check, setup reported at SS and hold at FF
+if {$mode eq "func"} {
+  set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+  if {![llength $gates]} {
+    error "no clock gates"
+  }
+  set rows {}
+  foreach gate $gates {
+    set pin [get_pins [get_full_name $gate]/ENA]
+    set row [list [get_full_name $gate]]
+    foreach delay {max min} {
+      set path [find_timing_paths -path_delay $delay -to $pin -group_path_count 1]
+      lappend row [expr {[llength $path] ? [format %.1f [get_property [lindex $path 0] slack]] : "untimed"}]
+    }
+    lappend rows $row
+  }
+  set timed [lmap row $rows {expr {"untimed" in $row ? [continue] : $row}}]
+  figure gating_gates [llength $rows]
+  figure gating_untimed [expr {[llength $rows] - [llength $timed]}]
+  if {[llength $timed]} {
+    set worst_setup [lindex [lsort -real -index 1 $timed] 0]
+    set worst_hold [lindex [lsort -real -index 2 $timed] 0]
+    figure gating_setup_ps [lindex $worst_setup 1]
+    figure gating_setup_gate [lindex $worst_setup 0]
+    figure gating_hold_ps [lindex $worst_hold 2]
+    figure gating_hold_gate [lindex $worst_hold 0]
+  }
+  set channel [open $out.gating.rpt w]
+  puts $channel "clock gate enables, mode $mode, corner $corner: setup and hold slack at ENA (ps)"
+  foreach row [lsort -index 0 $rows] {
+    puts $channel [format "%8s %8s  %s" [lindex $row 1] [lindex $row 2] [lindex $row 0]]
+  }
+  close $channel
+}
+
 # pll interface
 set pll [get_cells -filter "ref_name == pll" *]
 if {[llength $pll] != 1} {
