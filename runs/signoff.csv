@@ -1,29 +1,29 @@
 name,figure,value
 engine,bench_lane_busy_pct,97.76
-engine,cell_area_um2,3660.31
+engine,cell_area_um2,3628.36
 engine,core_area_um2,121824
 engine,die_area_um2,138928
 engine,excepted_endpoints,4574
 engine,exceptions,33
-engine,hold_slack_ns,0.030229
+engine,hold_slack_ns,0.024498
 engine,max_delays_ns,11
 engine,period_ns,1
-engine,power_mw,253.276
-engine,setup_slack_ns,0.025834
-engine,synth_cells,15665
+engine,power_mw,188.391
+engine,setup_slack_ns,0.039539
+engine,synth_cells,15585
 engine,timed_endpoints,21850
-engine,wire_length_um,215235
+engine,wire_length_um,220541
 tile,bench_lane_busy_pct,98.23
-tile,cell_area_um2,3820.41
+tile,cell_area_um2,3802.61
 tile,core_area_um2,25777.4
 tile,die_area_um2,27195.8
 tile,excepted_endpoints,80
 tile,exceptions,24
-tile,hold_slack_ns,0.009651
+tile,hold_slack_ns,0.009339
 tile,max_delays_ns,11
 tile,period_ns,1
-tile,power_mw,60.3326
-tile,setup_slack_ns,0.050653
-tile,synth_cells,20285
-tile,timed_endpoints,22844
-tile,wire_length_um,282210
+tile,power_mw,44.0946
+tile,setup_slack_ns,0.053928
+tile,synth_cells,19990
+tile,timed_endpoints,23072
+tile,wire_length_um,273907
