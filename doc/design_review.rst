@@ -99,7 +99,7 @@ and the test or run that covers it.
      - the top's IR-drop check had no load for the four tiles
      - high
      - each tile is a load at the engine level with the power of its own sign-off run, which is sign-off's default for a hardened block, beside the PLL's 3 mW
-     - the engine's ir check, which loads each tile with its own run's 60.1 mW (251.4 mW in all), and the PLL pin check ``make check-pll-ir``
+     - the engine's ir check, which loads each tile with its own run's 44.09 mW (188.4 mW in all), and the PLL pin check ``make check-pll-ir``
    * - 16
      - AXI4-Stream delays counted from ``clk_core`` while the global buffer is clocked by ``axis_clk``,
        whose tap point nothing constrained

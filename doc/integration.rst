@@ -5,7 +5,7 @@ The engine is a hard macro of 325.458 x 426.870 um (138,928 um2) on ASAP7, with 
 south-west corner. The chip places it 256 times from the hand-off that ``make handoff`` writes into
 ``build/handoff``. Nothing of the chip may be placed or routed inside the outline below M8, and the
 PLL's surroundings need no work at the chip. The figures below come from the whole sign-off run of
-commit 800dc32 (record "Release 1.1") unless a row names another run.
+commit 50cde71 (record "Release 1.2") unless a row names another run.
 
 Placement
 ---------
@@ -73,17 +73,20 @@ generated from the grid (``make bumps``), and ``make check-bumps`` holds sign-of
      - Measured
    * - tile, from its M6 supply pins
      - 0.5%
-     - 0.37% VDD, 0.43% VSS
+     - 0.46% VDD, 0.40% VSS
    * - engine, from the bumps to the tiles' pins and the spine
      - 1.5%
-     - 1.31% VDD, 1.14% VSS
+     - 0.96% VDD, 0.83% VSS
    * - at the PLL's supply pins, worst of the 30 via stacks on each rail
      - 1%
-     - 0.20% VDD, 0.51% VSS (``make check-pll-ir``)
+     - 0.20% VDD, 0.50% VSS (``make check-pll-ir``)
 
-The subsystem therefore uses 1.68% on VDD and 1.56% on VSS of the 2% static drop from the bump to a
-cell in a tile, which leaves the rest to the chip's supply above M9. The engine draws 253.3 mW at TT
-on the sustained workload (sign-off's power check).
+The subsystem therefore uses 1.41% on VDD and 1.23% on VSS of the 2% static drop from the bump to a
+cell in a tile, which leaves the rest to the chip's supply above M9. The engine draws 188.4 mW at TT
+on the sustained workload (sign-off's power check), which is the figure for the chip's power budget.
+Of it, 112 mW is the requirements' fixed supply figure of the 32 SRAMs and 27.4 mW
+their clock pins, which the kit's SRAM views charge on every edge that the SRAMs' clock gates let
+through. A compiled SRAM's view would change the second figure (plan, section "Power recovery").
 
 AXI4-Stream
 -----------
@@ -102,26 +105,26 @@ register differs from sign-off's by a few ps of latency.
      - SS
      - FF
    * - ``axis_clk`` at the pin, after the PLL output (early to late)
-     - 357.8 to 422.8 ps
-     - 238.6 to 283.0 ps
+     - 365.6 to 431.0 ps
+     - 243.6 to 288.4 ps
    * - offset of ``axis_clk`` from the stream registers' mean arrival, clock stage
-     - -12.1 ps
-     - +1.7 ps
+     - -11.0 ps
+     - +0.7 ps
    * - offset of ``axis_clk`` from the budget reference register, routed
-     - -9.0 ps
-     - +3.3 ps
+     - -6.8 ps
+     - +1.9 ps
    * - input valid, at the latest, after the launching edge
-     - 495.8 ps
-     - 712.5 ps
+     - 495.2 ps
+     - 708.0 ps
    * - input stable, at least, after that edge
-     - -136.9 ps
-     - -60.2 ps
+     - -150.5 ps
+     - -64.1 ps
    * - output changes, at the earliest, after an edge
-     - 152.9 ps
-     - 65.7 ps
+     - 145.4 ps
+     - 60.0 ps
    * - output valid, at the latest, after that edge
-     - 480.1 ps
-     - 228.0 ps
+     - 490.8 ps
+     - 234.0 ps
 
 An input meets setup if it is valid at the pin within the first figure after the edge that launches it
 (the next edge captures it), and it must not change before the second figure (a negative figure means
@@ -134,7 +137,7 @@ Ring
 The ring runs on ``ring_clk`` (100 MHz, asynchronous to the core). ``ring_in_data`` and
 ``ring_in_valid`` are inputs and ``ring_in_ready``, ``ring_out_data`` and ``ring_out_valid`` are
 outputs, each with a budget of 4.0 ns outside the engine against the mean arrival of ``ring_clk`` at the
-ring registers. That arrival is 309.7 ps (SS) and 204.0 ps (FF) after the ``ring_clk`` pin, in the
+ring registers. That arrival is 338.0 ps (SS) and 223.8 ps (FF) after the ``ring_clk`` pin, in the
 engine sign-off's clock arrival figures. The tiles' ring registers are balanced to the ring head's,
 so the budget holds flat over both levels.
 
@@ -160,9 +163,9 @@ ring chain on ``ring_clk``, chain 12 the other 2,825 spine core flip-flops and c
 ring domain. Every flip-flop is on a chain except the synchronizer stages and the core-run flip-flop.
 The order of the flip-flops along each chain is that of the final netlist (``engine/engine.v``).
 
-The 25,493 core flip-flops make about 2,833 a chain over the nine core chains. A tile core chain
-holds 2,559 or 2,558, so each is followed by 275 of the spine core flip-flops nearest its tile's scan
-output, and a pattern needs 2,834 shift cycles of the test clock, set by the longest core chain.
+The 25,621 core flip-flops make about 2,847 a chain over the nine core chains. A tile core chain
+holds 2,575 or 2,574, so each is followed by 275 of the spine core flip-flops nearest its tile's scan
+output, and a pattern needs 2,850 shift cycles of the test clock, set by the longest core chain.
 The segments lie in the spine beside their tiles, those of tiles 0 and 1 between y = 285 and 339 um
 and those of tiles 2 and 3 between y = 139 and 204 um (R0). The lengths below come from the scan
 shift check of the whole run.
@@ -175,10 +178,10 @@ shift check of the whole run.
      - Length (flip-flops)
    * - 0, 3, 6, 9 (tile chain 0 and a spine segment)
      - ``clk_ref``
-     - 2,834 (2,559 + 275)
+     - 2,850 (2,575 + 275)
    * - 1, 4, 7, 10 (tile chain 1 and a spine segment)
      - ``clk_ref``
-     - 2,833 (2,558 + 275)
+     - 2,849 (2,574 + 275)
    * - 2, 5, 8, 11 (tiles)
      - ``ring_clk``
      - 22
@@ -263,57 +266,57 @@ in the functional mode at SS, and hold as the worst of both modes at SS and FF.
    * - input port
      - spine
      - data
-     - 12.0
-     - 26.7 (FF)
+     - 25.4
+     - 23.8 (FF)
    * - input port
      - tile
      - data
-     - 462.3
-     - 39.7 (shift, FF)
+     - 450.8
+     - 40.1 (shift, FF)
    * - input port
      - output port
      - data
-     - 139.8
+     - 156.1
      - no path
    * - spine
      - output port
      - data
-     - 86.4
-     - 58.8 (FF)
+     - 80.8
+     - 57.0 (FF)
    * - spine
      - tile
      - data
-     - 137.8
-     - 48.4 (FF)
+     - 142.5
+     - 42.4 (FF)
    * - tile
      - spine
      - data
-     - 413.8
-     - 53.1 (FF)
+     - 319.4
+     - 49.7 (FF)
    * - tile
      - other tile
      - data
-     - 8,999.4
-     - 50.2 (FF)
+     - 9,119.8
+     - 41.9 (FF)
    * - tile
      - output port
      - data
-     - 9,437.7
-     - 134.5 (shift, FF)
+     - 9,539.6
+     - 105.8 (shift, FF)
    * - input port
      - spine
      - reset
-     - 714.4
+     - 736.4
      - no path
    * - input port
      - tile
      - reset
-     - 609.5
+     - 616.3
      - no path
    * - spine
      - tile
      - reset
-     - 667.3
+     - 654.8
      - no path
 
 A tile's data paths into another tile are the ring links from one tile to the next. A tile's core
@@ -366,6 +369,6 @@ compared with sign-off's slack at the ports where sign-off kept a path (every st
 outputs, and 1 of the 9 ring inputs at setup). Hold at the inputs is compared at all 131 stream and 9
 ring inputs with each port's own worst hold path, timed on the routed engine with sign-off's
 parasitics, because sign-off keeps only each endpoint's worst path. The models read at most 0.2 ps
-optimistic and 0.9 ps pessimistic. The engine's own worst slack on the stream inputs is +25.8 ps
-setup at SS and +63.1 ps hold at FF in the functional mode, and +30.2 ps hold at FF in the shift
+optimistic and 0.9 ps pessimistic. The engine's own worst slack on the stream inputs is +39.5 ps
+setup at SS and +57.3 ps hold at FF in the functional mode, and +24.5 ps hold at FF in the shift
 mode.
