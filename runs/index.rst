@@ -375,10 +375,72 @@ Overflow and DRC are given once global and detailed routing have run.
      - 800dc32
      - both
      - power by part and by unit from the whole run's power by instance, TT workload
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - :doc:`stream_input_paths`
      - 97789f5
      - engine
      - model read-back against each input's own hold path, hold padding on the worst setup path
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`sram_clock_gates`
+     - 9ca754a
+     - both
+     - gated RTL, SRAM gates fed from the nearest leaf input; flat clock check
+     - 0 (worst +38.7 flat)
+     - 0
+     - +6.3 (flat, FF)
+     - 0
+     - 0
+     - 19,998 tile synthesized
+     - 54.0%
+   * - :doc:`sram_clock_gates`
+     - 8fb668a
+     - both
+     - SRAM gates fed by their own buffer where the pin meets the mean; flat clock check
+     - 0 (worst +31.7 flat)
+     - 0
+     - +9.4 (flat, FF)
+     - 0
+     - 0
+     - 19,990 tile synthesized
+     - 53.4%
+   * - :doc:`release_1.2`
+     - 50cde71
+     - both
+     - whole make signoff of 50cde71, hand-off, release runs, SIGNOFF PASS
+     - 0 (worst +39.5)
+     - 0
+     - +9.3 (tile, FF)
+     - 0
+     - 0
+     - 124,537 in all
+     -
+   * - :doc:`power_release_1.2`
+     - 50cde71
+     - both
+     - power by part and by unit after the power recovery, TT workload
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`mutants_release_1.2`
+     - 50cde71
+     - both
+     - mutant survivors of the gated RTL
      -
      -
      -

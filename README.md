@@ -11,53 +11,73 @@ corner.
 ![Routed engine](doc/images/engine_routed.png)
 
 The picture is the routed engine from its final GDS, built by the whole `make signoff` run of commit
-800dc32 and drawn by `make doc-images`: the tiles' SRAMs (white columns) and cells, the spine between
+50cde71 and drawn by `make doc-images`: the tiles' SRAMs (white columns) and cells, the spine between
 them, the PLL at the south-west corner, and the hand-placed clock trunk, branch and delay cells in
 red. Only the layers up to M5 are drawn. The routed tile is in `doc/images/tile_routed.png`, and the
 placed views beside it.
 
 ## Status
 
-The design is signed off. `make signoff` ran whole from an empty build on commit 800dc32 at 10
-threads (record `runs/release_1.1.rst`, 38 minutes): SIGNOFF PASS for the tile, SIGNOFF PASS for
-the engine, and every own check passing, flat timing over both levels included, and `make
-checks-faults` saw every own check fail on its bad input. The pending list is empty. The commits after
-800dc32 change the records, the documents and one fault target of the hand-off, and none of the
-flow's inputs. `make handoff` on that
-build wrote every hand-off view, and its read-backs of the constraints and of the engine's models
-against sign-off passed, the models within 3 ps both ways at every port. Since release 1.0 each stream
-input has a buffer under its pin (`runs/stream_inputs.rst`), the spine's core flip-flops are spliced
-into the tiles' core scan chains so that no core chain is longer than 2,834 (`runs/scan_balance.rst`),
-the bump list is generated from the grid (`runs/bump_list.rst`), the PLL's drop is judged at each via
-stack on its supply pins (`runs/pll_drop.rst`), and the flat timing report classes paths by their
-launching and capturing level (`runs/flat_boundaries.rst`). Release 1.1 stands on commit 5fc5510:
-`signoff run --release` gave SIGNOFF PASS at both levels on the build of the whole run
-(`runs/release_1.1.rst`). Release 1.0 stands on commit 5067ba6 (`runs/release_1.0.rst`).
-The RTL is frozen at commit 733b776.
+The design is signed off at release 1.2, which recovers power. `make signoff` ran whole from an empty
+build on commit 50cde71 at 10 threads (record `runs/release_1.2.rst`, 45 minutes): SIGNOFF PASS for
+the tile, SIGNOFF PASS for the engine, every own check passing, flat timing over both levels
+included, and `make checks-faults` saw every own check fail on its bad input. The pending list is
+empty. The tile draws 44.1 mW and the engine 188.4 mW at TT on the unchanged workload runs, within
+the specification's goals of 49.5 mW and 210 mW, where release 1.1 drew 60.3 mW and 253.3 mW
+(`runs/power_release_1.2.rst`). Each SRAM is clocked through a gate of its own, the activation bank
+is read once a block, and the registers that were clocked without new data are gated (the plan's
+section "Power recovery"). Of the tile's 16.2 mW saving, 14.7 mW is at the SRAM clock pins and rests
+on the kit's SRAM views, which charge every clock edge. A compiled SRAM's view usually charges little
+for an edge with the chip enable low, so with such a view that part of the saving would be smaller,
+while the 1.6 mW saved in the registers, clock tree and logic would stand.
+
+`make handoff` on that build wrote every hand-off view, and its read-backs of the constraints and of
+the engine's models passed. The models are within 3 ps of the engine's timing both ways at every
+compared port: setup at the inputs and both checks at the outputs against sign-off, and hold at all
+131 stream and 9 ring inputs against each port's own worst hold path on the routed engine
+(`runs/stream_input_paths.rst`). Release 1.2 stands on the commit that first carries this README; the
+verdicts of `signoff run --release` on each level at that commit, on the build of the whole run, are
+in `runs/release_1.2.rst`. The commits between 50cde71 and it change the records, the documents and
+the pictures only. Release 1.1 stands on commit 5fc5510 (`runs/release_1.1.rst`) and release 1.0 on commit 5067ba6
+(`runs/release_1.0.rst`). The RTL, frozen at commit 733b776, was changed for the power recovery alone.
 
 Open items and estimates:
 
 - The SRAM views are typical only, and the PLL views are written from the requirements' figures
   with the bypass arc scaled by corner as a buffer chain, so every figure on a path through them is an
-  estimate.
-- Three engine mutants survive (28 of 30 and 19 of 20 caught, above the 85% and 70% bars); none can
-  be told apart at the engine's ports within what the interface defines (`runs/engine_mutants.rst`).
+  estimate. The power saving at the SRAM clock pins rests on the SRAM views, as said above.
+- Four mutants survive: the tile's 14 (29 of 30 and 20 of 20 caught) and the engine's 9, 14 and 98
+  (28 of 30 and 19 of 20), above the 85% and 70% bars. None can be told apart at the ports within
+  what the interface defines (`runs/mutants_release_1.2.rst`, `runs/engine_mutants.rst`).
+- Scratch copies of the RTL showed two changes that no bench run sees: a lane's gate enables without
+  their reset term, and the lane array's valid bits without their reset. Both only change which
+  cycles a register is clocked in, or are cleared before a sum is taken.
+- The locked engine bench sends the first beat after a core reset twice when the step before the
+  reset is a ring read or a wait. The engine's `reset_run` case times its resets from a short drain to
+  stay clear of it.
+- At N = 16 a vector never stalls (16 steps meet both minimum pitches), so the tile's `stall` run
+  stalls in mid-block at N = 2 and 4 and runs N = 16 without stalls.
+- The SRAM clock gates are tapped off the tree where each SRAM pin's estimated arrival is nearest the
+  registers' mean. Flat, the SRAM pins lie 429 to 474 ps at SS, and the latest sinks are now gated
+  hold registers (skew 50.0 ps, 34.8 ps in release 1.1). The tile's VDD drop rose to 0.456% of its
+  0.5% share (0.37% in release 1.1), with its peak at the tree buffer that feeds two of the taps'
+  buffers, which stand beside it.
+- The weight and position banks' hold registers are clocked in the cycle after each read although
+  no unit uses the held word (tile survivor 14).
 - The PLL's supply drop is judged at each via stack on its pins by the router's drop analysis, which
   draws a macro's current along its pins where sign-off draws it at their centres
   (`runs/pll_drop.rst`).
-- Release 1.0 was signed off with three VSS bump columns fed on the strap at the pad's edge; the
-  generated list corrects them, and the top's VSS drop reads 1.14% where release 1.0 gave 1.12%.
-- The engine's worst setup path is now a stream input (+25.8 ps at SS, +12.0 ps in the flat check,
-  whose budget reference register differs from sign-off's), after hold repair at FF put six buffers
-  behind the pin buffer.
+- The engine's worst setup path is a stream input (+39.5 ps at SS, +25.4 ps in the flat check,
+  whose budget reference register differs from sign-off's). Hold repair puts more padding behind the
+  pin buffers than hold needs: on the worst path of release 1.1, 93 ps at FF where 36 ps would meet
+  hold (`runs/stream_input_paths.rst`).
 - The flat timing report shows each class's worst path only, does not split classes by clock, and
   times SS and FF only; its refusal of an unclassified path is tested on the session's figures, not
-  on a path that the timer classes wrongly. The spliced scan segments start 15 to 64 um from their tile pins, and their size (275) is a
-  fixed figure of the placement script, which the chain bound in the scan check guards.
-- Sign-off's design rule deck runs on a sample of windows (57 of 285 in the tile, 284 of 1,419 in the
-  engine); four more draws of the tile passed on its unchanged layout and two more of the engine on
-  its release 1.1 layout, but part of each die is still unchecked. The kit has no LVS deck, so the
-  GDS's metal was traced to the cells' pins without device extraction.
+  on a path that the timer classes wrongly. The spliced scan segments start 15 to 64 um from their
+  tile pins, and their size (275) is a fixed figure of the placement script, which the chain bound in
+  the scan check guards. The longest core chains are now at the bound (2,850).
+- Sign-off's design rule deck runs on a sample of windows, so part of each die is unchecked. The kit
+  has no LVS deck, so the GDS's metal was traced to the cells' pins without device extraction.
 - The RTL assertions in the skip controller and the writeback are guarded by a registered reset copy
   that has no reset of its own, so from a random start state they could judge before the first
   reset; the benches hold assertions off until the first reset ends.
@@ -66,34 +86,35 @@ Open items and estimates:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | tile +50.7 ps, engine +25.8 ps, flat +12.0 ps | sign-off of each level; `make check-flat-timing` |
-| hold at SS and FF, with OCV | slack >= 0 | tile +9.7 ps (FF), engine +31.9 ps (FF), +30.2 ps in shift, flat +9.7 ps (FF) | as above |
-| scan shift at 100 MHz, shift mode | slack >= 0 | engine +5.27 ns setup at SS, flat +5.26 ns | as above |
-| insertion delay, PLL output to every flop and SRAM | <= 600 ps | 424 to 459 ps at SS, flat | `make check-flat-timing` |
-| skew over every flop and SRAM | <= 100 ps | 34.8 ps at SS, 38.3 ps at FF, flat | `make check-flat-timing` |
-| PLL output to every tile clock pin | <= 220 ps | 174 ps at SS | `make pll-report` |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | tile +53.9 ps, engine +39.5 ps, flat +25.4 ps | sign-off of each level; `make check-flat-timing` |
+| hold at SS and FF, with OCV | slack >= 0 | tile +9.3 ps (FF), engine +30.4 ps (FF), +24.5 ps in shift, flat +9.9 ps (FF) | as above |
+| scan shift at 100 MHz, shift mode | slack >= 0 | engine +5.30 ns setup at SS, flat +5.29 ns | as above |
+| insertion delay, PLL output to every flop and SRAM | <= 600 ps | 429 to 479 ps at SS, flat, 32 SRAM pins among 25,681 sinks | `make check-flat-timing` |
+| skew over every flop and SRAM | <= 100 ps | 50.0 ps at SS, 41.1 ps at FF, flat | `make check-flat-timing` |
+| clock gate enables | slack >= 0 | 224 gates, setup +210.3 ps at SS, hold +49.0 ps at FF, flat | `make check-flat-timing` |
+| PLL output to every tile clock pin | <= 220 ps | 181 ps at SS | `make pll-report` |
 | AXI4-Stream and ring budgets | 450 ps, 4.0 ns | met in both modes at SS and FF | sign-off checks sdc and slack |
-| static IR drop per rail | 2% (tile 0.5%, top 1.5%) | tile 0.37% VDD and 0.43% VSS, top 1.31% and 1.14%, sum 1.68% and 1.56% | sign-off ir |
-| IR drop at the PLL supply pins | <= 1% | 0.20% VDD, 0.51% VSS at the worst of 30 via stacks a rail | `make check-pll-ir` |
+| static IR drop per rail | 2% (tile 0.5%, top 1.5%) | tile 0.46% VDD and 0.40% VSS, top 0.96% and 0.83%, sum 1.41% and 1.23% | sign-off ir |
+| IR drop at the PLL supply pins | <= 1% | 0.20% VDD, 0.50% VSS at the worst of 30 via stacks a rail | `make check-pll-ir` |
 | PLL keep-out | 5 um, no cells, no routing below M8 but its own nets | clean | `make check-pll-keepout` |
-| tile utilization and outline | 53%, 1.3:1, long edge on the spine | 53.5%, 1.30:1, west edge; 27,195.8 um2 (goal 27,200) | `make check-tile-outline`, sign-off goals |
+| tile utilization and outline | 53%, 1.3:1, long edge on the spine | 53.4%, 1.30:1, west edge; 27,196 um2 (goal 27,200) | `make check-tile-outline`, sign-off goals |
 | engine outline | goal 139,000 um2 | 138,928 um2 | sign-off goals |
 | channels between tiles | <= 12 um | 5.4 um, no rows | `make check-channels` |
-| SLVT share | <= 35% of cells | 1.6% over 127,234 cells | `make check-slvt` |
-| scan chains | every chain shifts | 14 chains, 25,641 flops, intact; longest core chain 2,834 (bound 2,850) | `make check-scan-tile check-scan-engine` |
+| SLVT share | <= 35% of cells | 2.7% over 124,537 cells | `make check-slvt` |
+| scan chains | every chain shifts, core chains <= 2,850 flops | 14 chains, 25,769 flops, intact; longest core chain 2,850 | `make check-scan-tile check-scan-engine` |
 | lane utilization, sustained workload | >= 90% | 97.8% (engine), 98.2% (tile) | bench run `workload` |
-| cells | about 116,000 and 32 SRAMs | 127,234 placed, taps and fill aside (4 x 25,225 and 26,334), 32 SRAMs | `make check-slvt` |
-| coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% lines and branches at both levels; tile 100% and 100%, engine 28 of 30 and 19 of 20 | sign-off |
-| power, sustained workload at TT | | tile 60.3 mW, engine 253.3 mW | sign-off power |
+| cells | about 116,000 and 32 SRAMs | 124,537 placed, taps and fill aside (4 x 24,682 and 25,809), 32 SRAMs | `make check-slvt` |
+| coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% lines and branches at both levels; tile 29 of 30 and 20 of 20, engine 28 of 30 and 19 of 20 | sign-off |
+| power, sustained workload at TT | tile <= 49.5 mW, engine <= 210 mW | tile 44.1 mW, engine 188.4 mW (release 1.1: 60.3 and 253.3) | sign-off power and goals |
 
-Every figure is from the whole run of commit 800dc32. The hand-off (`make handoff`) adds the engine's
+Every figure is from the whole run of commit 50cde71. The hand-off (`make handoff`) adds the engine's
 abstract and timing models, stand-alone constraints, the flat timing report and the PLL report, and
 `doc/integration.rst` is the chip team's reference for placing and timing the engine.
 
-Sizes, clocking, grid and budgets are derived in `doc/plan.rst`, ports and registers are specified in
-`doc/interface.rst`, and `doc/design_review.rst` lists the review findings with the test or run that
-covers each. `runs/` holds the run table, a record of each run that decided something, and the
-figures that sign-off holds the design to (`runs/signoff.csv`).
+Sizes, clocking, grid, budgets and the power recovery are derived in `doc/plan.rst`, ports and
+registers are specified in `doc/interface.rst`, and `doc/design_review.rst` lists the review findings
+with the test or run that covers each. `runs/` holds the run table, a record of each run that decided
+something, and the figures that sign-off holds the design to (`runs/signoff.csv`).
 
 ## Layout of the repository
 
