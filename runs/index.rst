@@ -416,7 +416,7 @@ Overflow and DRC are given once global and detailed routing have run.
      - 19,990 tile synthesized
      - 53.4%
    * - :doc:`release_1.2`
-     - 50cde71
+     - eaa87d3
      - both
      - whole make signoff of 50cde71, hand-off, release runs, SIGNOFF PASS
      - 0 (worst +39.5)

@@ -172,8 +172,44 @@ Own checks
 
 The insertion and skew cover every flip-flop and every SRAM clock pin on the core clock, flat, the
 SRAM pins through their gates (429.4 to 473.7 ps at SS). The clock gate figures cover the 56 gates of
-each tile and the spine's, the SRAM gates included; the enables of the SRAM gates have at least
-210.3 ps of setup at SS.
+each of the four tiles (the spine has none). By kind, over the four tiles, from the flat sessions'
+gate reports (``build/checks/flat_timing/func_ss.gating.rpt`` and ``func_ff.gating.rpt``), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gates
+     - Count
+     - Setup at SS
+     - Hold at FF
+   * - SRAM gates (``u_ram_gate``), new
+     - 32
+     - 210.3
+     - 130.5
+   * - SRAM hold-register gates (``u_hold_gate``), new
+     - 32
+     - 423.0
+     - 119.8
+   * - block copies (``u_block_gate``), new
+     - 4
+     - 303.7
+     - 155.0
+   * - weight and position registers (``u_step_gate``), new
+     - 4
+     - 460.7
+     - 134.3
+   * - lane operands (``u_operand_gate``), new
+     - 64
+     - 468.2
+     - 78.4
+   * - lane products (``u_product_gate``), new
+     - 64
+     - 540.5
+     - 49.0
+   * - loader, writeback and lane gates of release 1.1
+     - 24
+     - 236.1
+     - 130.9
 
 The engine's chains are, for each tile, 2,850 and 2,849 flip-flops on ``clk_ref`` (the tile chain of
 2,575 or 2,574 and its spine segment of 275) and 22 on ``ring_clk``, and for the spine 2,825 on
@@ -224,6 +260,35 @@ The models read at most 0.2 ps optimistic and 0.9 ps pessimistic, input hold com
 the 131 stream and 9 ring inputs' own worst hold path. ``make axis-report``, ``make power-breakdown``
 and ``make doc-images`` ran on the same build, and their figures, tables and pictures are in the
 integration notes, the power record and the README.
+
+Release runs
+------------
+
+``signoff run --release`` ran on each level from a checkout of eaa87d3 on the build of the whole run,
+side by side from 06:51:32, each with an output folder of its own:
+
+.. code-block:: text
+
+   signoff run signoff/tile.toml --release --out build/signoff/tile_release -j 4
+   SIGNOFF PASS tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/engine.toml --release --out build/signoff/engine_release -j 8
+   SIGNOFF PASS engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The tile's run took 18 min 12 s and the engine's 27 min 59 s. Both include ``record``, which found
+every recorded figure of each level within 2% of ``runs/signoff.csv``, and ``goals``, which holds the
+power goals, and the engine's ``levels`` found the tile's own whole run on the same GDS and RTL. The
+release bars left nothing open, and the pending list is empty.
+
+.. code-block:: text
+
+   tile:   setup_slack_ns=0.053928 hold_slack_ns=0.009339 power_mw=44.095 synth_cells=19990
+           die_area_um2=27196 exceptions=24 excepted_endpoints=80
+   engine: setup_slack_ns=0.039539 hold_slack_ns=0.024498 power_mw=188.39 synth_cells=15585
+           die_area_um2=1.3893e+05 exceptions=33 excepted_endpoints=4574
+
+CI (``.ci/run`` with an empty ``HOME``) passed on a fresh checkout of eaa87d3 with an empty build
+folder in 14 min 52 s, beside the release runs.
 
 What is signed off
 ------------------
