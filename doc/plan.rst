@@ -407,8 +407,8 @@ writeback touches an accumulator bank a few times a vector. The SRAM wrappers' 8
 clocked in every cycle, and the lanes' 1,728 registers in every cycle that some pipeline stage held a
 step, although about half of the workload's lane steps carry a zero weight at N = 2.
 
-Five changes recover the power. Function, ports and the cycle of every transfer at every port are
-unchanged.
+Six kinds of clock gate and one change to the skip controller recover the power. Function, ports and
+the cycle of every transfer at every port are unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -445,10 +445,13 @@ carries a registered zero flag with the step, which forces the adder's product i
 accumulator holds only on idle cycles, and the first step of every vector still restarts the sum.
 
 Each SRAM gate drives only its SRAM's clock pin. The placement step puts it, as the two-drive LVT ICG,
-in the row beside the pin, and after the clock tree is built the gate's clock input joins the input
-net of the nearest leaf buffer, so the SRAM is clocked at about the level of the registers around it.
-The enables come from registers through a few gates, and the gates' clock arrives earlier than the
-registers' by about one buffer.
+in the row beside the pin. After the clock tree is built, each gate is fed by a buffer of its own,
+which stands beside the driver of a tree net and carries the wire to the gate. The net is chosen among
+the input nets of the three nearest leaf buffers and the levels above them, and the buffer among four
+sizes, so that the SRAM pin's arrival at SS lies nearest the mean arrival at the registers. The gate
+and its SRAM's 25 fF clock pin take about a leaf buffer and a half, which a tap at a leaf input would
+add to the SRAM's clock. The SRAM gates' clock therefore arrives ahead of the registers' by the gate's
+own delay, and their enables come from registers through a few gates.
 
 The saving at the SRAM clock pins rests on the kit's SRAM views, which charge every clock edge. A
 compiled SRAM's view usually charges little for an edge with the chip enable low, so with such a view
