@@ -59,7 +59,9 @@ Gate enables seen only in power
 None of the drawn mutants falls in a clock gate's enable. Scratch copies of the RTL, with the change
 made by hand and run through every tile run in two and four states, showed two changes that no run
 sees: the reset term left out of a lane's operand and product gate enables, and ``valid_q`` of the
-lane array without its reset. The zero flags and the pipeline's valid bits keep both from reaching a
-sum. Both are listed as weaknesses of the benches. A gate that opens more often than it must only
+lane array without its reset. The first only adds or drops clock edges on operand and product
+registers whose value the zero flag masks. The second is masked because no step issues while the unit
+reset is asserted, so the five valid bits drain within five cycles of it; a core reset shorter than
+that was not tried. Both are listed as weaknesses of the benches. A gate that opens more often than it must only
 costs power. A lane that holds its sum or adds a stale product on a zero-weight step, which a gate that
 opens too seldom would give, fails 9 of the 11 tile runs, ``zero_first`` among them.

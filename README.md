@@ -50,8 +50,10 @@ Open items and estimates:
   (28 of 30 and 19 of 20), above the 85% and 70% bars. None can be told apart at the ports within
   what the interface defines (`runs/mutants_release_1.2.rst`, `runs/engine_mutants.rst`).
 - Scratch copies of the RTL showed two changes that no bench run sees: a lane's gate enables without
-  their reset term, and the lane array's valid bits without their reset. Both only change which
-  cycles a register is clocked in, or are cleared before a sum is taken.
+  their reset term, and the lane array's valid bits without their reset. The first only adds or
+  drops clock edges on registers whose value the zero flag masks. The second is masked because no
+  step issues during reset, so the valid bits drain within five cycles; a core reset shorter than
+  that was not tried.
 - The locked engine bench sends the first beat after a core reset twice when the step before the
   reset is a ring read or a wait. The engine's `reset_run` case times its resets from a short drain to
   stay clear of it.
