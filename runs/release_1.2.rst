@@ -290,6 +290,16 @@ release bars left nothing open, and the pending list is empty.
 CI (``.ci/run`` with an empty ``HOME``) passed on a fresh checkout of eaa87d3 with an empty build
 folder in 14 min 52 s, beside the release runs.
 
+Further checks on the release build
+-----------------------------------
+
+More draws of the design rule sample ran on the same build after the release runs, each with its
+own output folder (``signoff run signoff/LEVEL.toml --only drc --seed N --out
+build/signoff/LEVEL_drc_seedN``): the tile's seeds 1 to 4 (-j 4 and -j 3, 552 to 748 s each) and the
+engine's seeds 1 to 3 (-j 5 and -j 6, 1,797 to 1,979 s each). Every draw passed (``PASS drc 3 of 3
+items passed``), the tile's on 57 of its 285 windows and the engine's on 284 of its 1,419 each. How
+far the draws overlap was not counted.
+
 What is signed off
 ------------------
 
@@ -309,8 +319,8 @@ What is open or estimated
   requirements' figures and scaled by corner, so every figure on a path through them is an estimate.
 * The design rule deck ran on a sample of windows: 57 of the tile's 285 and 284 of the engine's
   1,419. Markers in rules that the kit's own cells break (20,043 in the tile, 390,091 in the engine)
-  are not judged. No extra draw was run on the layouts of this release, so most of each die is
-  unchecked by the deck.
+  are not judged. Four more draws of the tile and three of the engine passed on the layouts of this
+  release; how far the draws overlap was not counted, so part of each die is still unchecked.
 * The kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins and no device
   was extracted.
 * The tile's RTL check rests on 20,000 random cycles for 206 of its 16,693 compare points (lane

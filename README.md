@@ -35,9 +35,9 @@ while the 1.6 mW saved in the registers, clock tree and logic would stand.
 the engine's models passed. The models are within 3 ps of the engine's timing both ways at every
 compared port: setup at the inputs and both checks at the outputs against sign-off, and hold at all
 131 stream and 9 ring inputs against each port's own worst hold path on the routed engine
-(`runs/stream_input_paths.rst`). Release 1.2 stands on the commit that first carries this README; the
-verdicts of `signoff run --release` on each level at that commit, on the build of the whole run, are
-in `runs/release_1.2.rst`. The commits between 50cde71 and it change the records, the documents and
+(`runs/stream_input_paths.rst`). Release 1.2 stands on commit eaa87d3: `signoff run --release` gave
+SIGNOFF PASS at both levels at that commit on the build of the whole run, and CI passed on it
+(`runs/release_1.2.rst`). The commits between 50cde71 and it change the records, the documents and
 the pictures only. Release 1.1 stands on commit 5fc5510 (`runs/release_1.1.rst`) and release 1.0 on commit 5067ba6
 (`runs/release_1.0.rst`). The RTL, frozen at commit 733b776, was changed for the power recovery alone.
 
@@ -78,8 +78,10 @@ Open items and estimates:
   on a path that the timer classes wrongly. The spliced scan segments start 15 to 64 um from their
   tile pins, and their size (275) is a fixed figure of the placement script, which the chain bound in
   the scan check guards. The longest core chains are now at the bound (2,850).
-- Sign-off's design rule deck runs on a sample of windows, so part of each die is unchecked. The kit
-  has no LVS deck, so the GDS's metal was traced to the cells' pins without device extraction.
+- Sign-off's design rule deck runs on a sample of windows (57 of 285 in the tile, 284 of 1,419 in the
+  engine); four more draws of the tile and three of the engine passed on the release 1.2 layouts, but
+  part of each die is still unchecked. The kit has no LVS deck, so the GDS's metal was traced to the
+  cells' pins without device extraction.
 - The RTL assertions in the skip controller and the writeback are guarded by a registered reset copy
   that has no reset of its own, so from a random start state they could judge before the first
   reset; the benches hold assertions off until the first reset ends.
