@@ -25,16 +25,16 @@ ci-early-engine: engine-def
 TILE_IMAGE_WIDTH ?= 800
 ENGINE_IMAGE_WIDTH ?= 1600
 
-# routed pictures come from the final GDS, with the engine's hand-placed clock cells marked from its layout
+# routed pictures come from the final GDS, with the engine's hand-placed clock cells and each level's spare groups marked from its layout
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 LAYER_COLOURS := $(PLATFORM_DIR)/KLayout/asap7.lyp
 ROUTED_IMAGE_WIDTH ?= 900
 
 $(BUILD)/engine/engine_routed.png: $(BUILD)/engine/final.gds $(BUILD)/engine/final.def scripts/layout_picture.py
-	$(KLAYOUT_PYTHON) scripts/layout_picture.py --gds $< --def $(BUILD)/engine/final.def --layers $(LAYER_COLOURS) --out $@ --width $(ROUTED_IMAGE_WIDTH)
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py --gds $< --def $(BUILD)/engine/final.def --spares $(BUILD)/engine/final.def --layers $(LAYER_COLOURS) --out $@ --width $(ROUTED_IMAGE_WIDTH)
 
-$(BUILD)/tile/tile_routed.png: $(BUILD)/tile/final.gds scripts/layout_picture.py
-	$(KLAYOUT_PYTHON) scripts/layout_picture.py --gds $< --layers $(LAYER_COLOURS) --out $@ --width $(ROUTED_IMAGE_WIDTH)
+$(BUILD)/tile/tile_routed.png: $(BUILD)/tile/final.gds $(BUILD)/tile/final.def scripts/layout_picture.py
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py --gds $< --spares $(BUILD)/tile/final.def --layers $(LAYER_COLOURS) --out $@ --width $(ROUTED_IMAGE_WIDTH)
 
 .PHONY: doc-images
 doc-images: $(BUILD)/tile/tile_placed.png $(BUILD)/engine/engine_placed.png $(BUILD)/engine/engine_routed.png $(BUILD)/tile/tile_routed.png

@@ -7,7 +7,7 @@ ENGINE_SOURCES := $(addprefix rtl/common/,reset_sync.sv sync_bit.sv skid_buffer.
 ENGINE_SDC := constraints/engine_func.sdc
 ENGINE_MACRO_LIBS := $(ENGINE_TILE_VIEWS)/tile_ss.lib $(ENGINE_PLL_VIEWS)/pll_ss.lib
 ENGINE_MACRO_LEFS := $(ENGINE_TILE_VIEWS)/tile.lef $(ENGINE_PLL_VIEWS)/pll.lef
-ENGINE_FLOW := flow/engine/setup.tcl flow/lib/common.tcl flow/lib/scan.tcl
+ENGINE_FLOW := flow/engine/setup.tcl flow/lib/common.tcl flow/lib/scan.tcl flow/lib/spares.tcl designs/spares.json
 
 # flops that stay off the scan chains
 # synchronizer stages, and the core-run flip-flop with its asynchronous clear

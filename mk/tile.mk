@@ -3,7 +3,7 @@ TILE_LOGS := $(TILE_DIR)/logs
 TILE_VIEWS := $(TILE_DIR)/views
 TILE_SOURCES := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
 TILE_SDC := constraints/tile_func.sdc
-TILE_FLOW := $(wildcard flow/lib/*.tcl) flow/tile/setup.tcl
+TILE_FLOW := $(wildcard flow/lib/*.tcl) flow/tile/setup.tcl designs/spares.json
 
 # named paths for the timing report: name, from, through, to
 # the skip loop runs from the remaining-mask register through the search to the activation address pins

@@ -14,10 +14,21 @@ def clock_cells(def_path):
     return cells
 
 
+def spare_groups(def_path):
+    text = open(def_path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    groups = {}
+    for name, x, y in re.findall(r"^\s*- (spare_\w+) \S+ \+ FIXED \( (\d+) (\d+) \)", text, re.M):
+        group = re.match(r"spare_(g\d+|sync)", name).group(1)
+        groups.setdefault(group, []).append((int(x) / units, int(y) / units))
+    return groups
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", required=True)
     parser.add_argument("--def", dest="def_path", help="marks the hand-placed clock cells of this layout")
+    parser.add_argument("--spares", help="marks the spare groups of this layout")
     parser.add_argument("--layers", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1000)
@@ -64,12 +75,28 @@ def main():
     props.dither_pattern = 0
     view.insert_layer(view.end_layers(), props)
 
+    # spare groups as magenta boxes
+    groups = spare_groups(arguments.spares) if arguments.spares else {}
+    if arguments.spares and not groups:
+        raise SystemExit("no spare cells found in " + arguments.spares)
+    spare_marker = layout.layer(db.LayerInfo(1001, 0))
+    for points in groups.values():
+        xs = [x for x, y in points]
+        ys = [y for x, y in points]
+        top.shapes(spare_marker).insert(db.DBox(min(xs) - 1.5, min(ys) - 1.5, max(xs) + 3.0, max(ys) + 2.0))
+    props = lay.LayerPropertiesNode()
+    props.source = "1001/0@1"
+    props.fill_color = 0xd000d0
+    props.frame_color = 0xd000d0
+    props.dither_pattern = 0
+    view.insert_layer(view.end_layers(), props)
+
     view.max_hier()
     view.zoom_fit()
     bbox = top.dbbox()
     height = int(arguments.width * bbox.height() / bbox.width())
     view.save_image(arguments.out, arguments.width, height)
-    print(f"{arguments.out}: {len(cells)} clock cells marked, {arguments.width} x {height} pixels")
+    print(f"{arguments.out}: {len(cells)} clock cells and {len(groups)} spare groups marked, {arguments.width} x {height} pixels")
 
 
 main()

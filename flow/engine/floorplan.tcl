@@ -221,5 +221,21 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # synchronizer stages and the core-run flip-flop stay plain, because a scan mux would add to their settling path
 swap_scan_flops scan_en $::env(SCAN_EXEMPT)
 
+# spares
+# fixed ahead of placement, off the tiles' pin edges, with a denser group at the ring head between tile 0's ring pins and the north edge
+source $::flow_dir/lib/spares.tcl
+set ring_y 0
+set ring_pins 0
+foreach iterm [[$block findInst u_tile0] getITerms] {
+  if {[string match ring_* [[$iterm getMTerm] getName]]} {
+    lassign [$iterm getAvgXY] found x y
+    set ring_y [expr {$ring_y + $y}]
+    incr ring_pins
+  }
+}
+set ring_anchor [list ring [um [expr {$west_edge + $spine_width / 2}]] [expr {$ring_y / $ring_pins}]]
+# until the output buffers are placed the PLL output net is also the axis_clk port's, so the core flops trace to that port
+insert_spares engine [list $ring_anchor] [pin_access_boxes 6.0] {} axis_clk
+
 check_macros
 save_stage 2_floorplan

@@ -39,12 +39,12 @@ estimate_parasitics -placement
 buffer_ports -outputs
 
 # scan chains
-# each tile core chain takes 275 spine core flops near its scan output on the way to the port, so that every core
+# each tile core chain takes 272 spine core flops near its scan output on the way to the port, so that every core
 # chain is close to the mean length, and the rest of the spine's core flops and its ring flops form a chain each
 set segments {}
 foreach chain {0 1} {
   foreach tile {0 1 2 3} {
-    lappend segments [list "u_tile$tile/scan_out\[$chain\]" u_tile$tile/clk "scan_out\[[expr {3 * $tile + $chain}]\]" 275]
+    lappend segments [list "u_tile$tile/scan_out\[$chain\]" u_tile$tile/clk "scan_out\[[expr {3 * $tile + $chain}]\]" 272]
   }
 }
 splice_scan_segments $segments 20 BUFx2_ASAP7_75t_R
@@ -71,7 +71,7 @@ while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master isSequential] || [$master getType] ne "CORE" || ![unloaded $inst]} {
+    if {[$master isBlock] || [$master isSequential] || [$master getType] ne "CORE" || [string match spare_* [$inst getName]] || ![unloaded $inst]} {
       continue
     }
     odb::dbInst_destroy $inst

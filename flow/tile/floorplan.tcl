@@ -191,6 +191,27 @@ place_pins -hor_layers M4 -ver_layers M5
 # scan flops
 swap_scan_flops scan_en $sync_stages
 
+# spares
+# fixed ahead of placement, off the SRAM pin edges, denser in the link strip by the accumulate adders and at the ring pins
+source $flow_dir/lib/spares.tcl
+set ring_x 0
+set ring_y 0
+set ring_pins 0
+foreach bterm [$block getBTerms] {
+  if {[string match ring_in_* [$bterm getName]] || [string match ring_out_* [$bterm getName]]} {
+    lassign [$bterm getFirstPinLocation] found x y
+    set ring_x [expr {$ring_x + $x}]
+    set ring_y [expr {$ring_y + $y}]
+    incr ring_pins
+  }
+}
+set ring_anchor [list ring [expr {$ring_x / $ring_pins + [ord::microns_to_dbu 6.0]}] [expr {$ring_y / $ring_pins}]]
+set accumulator_edge [lindex [lsort -integer [lmap inst [$block getInsts] {
+  expr {[string match *accumulator* [$inst getName]] && [[$inst getMaster] isBlock] ? [[$inst getBBox] xMin] : [continue]}
+}]] 0]
+set writeback_box [list 0 0 $accumulator_edge [[$block getDieArea] yMax]]
+insert_spares tile [list $ring_anchor] [pin_access_boxes 6.0] $writeback_box
+
 # power grid
 source $tile_dir/pdn.tcl
 
