@@ -58,7 +58,7 @@ load_ff = 5.0
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and the chains stitched after placement"
+reason = "scan flip-flops are swapped in after the floorplan and the chains stitched after placement; the spare cells (spare_*) are placed with the floorplan and have no RTL counterpart, and with their data inputs tied and their outputs reaching only scan inputs they are inert while scan_en is 0"
 
 [[crossing]]
 scheme = "synchroniser"
