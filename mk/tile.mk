@@ -17,7 +17,7 @@ tile_env = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SRAM_LEFS="$(SRAM_LEFS)
 
 .PHONY: tile tile-ci tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-route tile-eco tile-gds tile-report tile-views \
   tile-views-floorplan tile-image tile-shift-constraints tile-equiv tile-equiv-global tile-equiv-placed tile-check \
-  tile-check-global
+  tile-check-global tile-metal-eco
 all: tile
 ci: tile-ci
 tile: tile-report tile-gds tile-views tile-image tile-shift-constraints tile-equiv tile-equiv-placed tile-check
@@ -112,10 +112,13 @@ $(TILE_DIR)/final.odb: $(TILE_DIR)/eco.sum
 # the cells stay instances of the kit's layouts, and the srams are black boxes
 TILE_GDS_CELLS := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
+# $(call stream_tile,def,gds,log)
+stream_tile = klayout -zz -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd design=tile -rd def_file=$(1) \
+  -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" -rd gds_files="$(TILE_GDS_CELLS)" -rd allow_empty='fakeram_.*' \
+  -rd output=$(2) -r flow/lib/stream_gds.py > $(3) 2>&1 || { tail -20 $(3); false; }
+
 $(TILE_DIR)/final.gds: $(TILE_DIR)/final.odb flow/lib/stream_gds.py
-	@klayout -zz -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd design=tile -rd def_file=$(TILE_DIR)/final.def \
-	  -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" -rd gds_files="$(TILE_GDS_CELLS)" -rd allow_empty='fakeram_.*' \
-	  -rd output=$@ -r flow/lib/stream_gds.py > $(TILE_LOGS)/stream.log 2>&1 || { tail -20 $(TILE_LOGS)/stream.log; false; }
+	@$(call stream_tile,$(TILE_DIR)/final.def,$@,$(TILE_LOGS)/stream.log)
 	@tail -3 $(TILE_LOGS)/stream.log
 
 # shift mode constraints on the placed netlist
@@ -191,3 +194,32 @@ tile-check: $(TILE_DIR)/4_place.odb
 
 tile-check-global: $(TILE_DIR)/3_global_place.odb
 	@$(call tile_check,$(TILE_DIR)/3_global_place.def)
+
+# metal-only change
+# a gate-level patch goes onto the spares of a routed base, whose cells all stay where they are
+ECO_BASE ?= $(TILE_DIR)
+ECO_DIR ?= $(BUILD)/tile_metal_eco
+ECO_PATHS ?=
+SPARE_PLAN := designs/spares.json
+
+tile-metal-eco: $(ECO_DIR)/final.gds
+
+$(ECO_DIR)/edits.tcl: $(ECO_BASE)/final.odb $(ECO_PATCH) $(SPARE_PLAN) scripts/spare_map.py
+	@test -n "$(ECO_PATCH)" || { echo "tile-metal-eco: give ECO_PATCH"; false; }
+	@mkdir -p $(ECO_DIR)/logs
+	@python3 scripts/spare_map.py --netlist $(ECO_BASE)/final.v --def $(ECO_BASE)/final.def \
+	  --lef $(CELL_LEFS) $(SRAM_LEFS) --liberty $(LIBS_SS) --spares $(SPARE_PLAN) --patch $(ECO_PATCH) \
+	  --edits $@ --table $(ECO_DIR)/spares.tsv > $(ECO_DIR)/logs/spare_map.log 2>&1 || { cat $(ECO_DIR)/logs/spare_map.log; false; }
+	@grep -v '^find' $(ECO_DIR)/logs/spare_map.log
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/edits.tcl $(TILE_SDC) $(TILE_FLOW) flow/lib/clock.tcl flow/tile/metal_eco.tcl scripts/rerouted_nets.py
+	@$(tile_env) $(tile_corners) CLOCK_TREE_BUILT=1 STAGE_DIR=$(ECO_DIR) INPUT_DB=$(ECO_BASE)/final.odb EDITS=$< \
+	  REPORT_DIR=$(ECO_DIR)/reports EXTRACTION_RULES=$(EXTRACTION_RULES) ECO_PATHS='$(ECO_PATHS)' \
+	  $(call run_pnr,flow/tile/metal_eco.tcl,$(ECO_DIR)/logs/metal_eco.log)
+	@python3 scripts/rerouted_nets.py $(ECO_BASE)/final.def $(ECO_DIR)/final.def --renamed $(ECO_DIR)/reports/metal_eco_renamed.txt \
+	  --list $(ECO_DIR)/reports/metal_eco_nets.txt >> $(ECO_DIR)/reports/metal_eco_summary.rpt
+	@cat $(ECO_DIR)/reports/metal_eco_summary.rpt
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/lib/stream_gds.py
+	@$(call stream_tile,$(ECO_DIR)/final.def,$@,$(ECO_DIR)/logs/stream.log)
+	@tail -3 $(ECO_DIR)/logs/stream.log
