@@ -336,6 +336,12 @@ class Patch:
         if len(set(names)) != len(names):
             raise PatchError("a patch cell name appears twice")
 
+        # netlist readers refuse a cell and a wire of one name
+        nets = {text for cell in self.cells for text in cell["pins"].values()}
+        for name in names:
+            if name in nets or name in base.drivers or name in base.loads:
+                raise PatchError(f"patch cell {name} has the name of a net")
+
     def kind_master(self, kind):
         master_kind = "sync" if kind.startswith("sync_") else kind
         return self.plan["masters"][master_kind]
@@ -420,16 +426,21 @@ def map_patch(patch, base, places, masters):
             raise PatchError(f"patch net {net} has no driver")
     nets_of = {cell["name"]: [net for net, member in members.items() if cell["name"] in member["cells"]] for cell in patch.cells}
 
+    # a cell on a tight path carries a weight, which its wires take over
+    weights = {cell["name"]: cell.get("weight", 1.0) for cell in patch.cells}
+    for member in members.values():
+        member["weight"] = max(weights[name] for name in member["cells"])
+
     def net_length(net, chosen):
         points = members[net]["points"] + [places[chosen[name]] for name in members[net]["cells"] if name in chosen]
         if len(points) < 2:
             return 0.0
         xs = [point[0] for point in points]
         ys = [point[1] for point in points]
-        return max(xs) - min(xs) + max(ys) - min(ys)
+        return members[net]["weight"] * (max(xs) - min(xs) + max(ys) - min(ys))
 
     def anchor_length(name, location):
-        return sum(min(distance(location, point) for point in points) for points in anchors[name])
+        return weights[name] * sum(min(distance(location, point) for point in points) for points in anchors[name])
 
     def cell_cost(name, chosen):
         return anchor_length(name, places[chosen[name]]) + sum(net_length(net, chosen) for net in nets_of[name])
