@@ -44,8 +44,13 @@ proc with_touch {inst net script} {
   }
 }
 
+# the database keeps bus brackets in instance names escaped, as the netlist reader left them
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 proc find_inst {name} {
-  set inst [[ord::get_db_block] findInst $name]
+  set inst [[ord::get_db_block] findInst [db_name $name]]
   if {$inst eq "NULL"} {
     error "no instance $name"
   }
@@ -66,10 +71,10 @@ proc take_spare {spare name} {
   if {![string match spare_* [$inst getName]]} {
     error "$spare is not a free spare"
   }
-  if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+  if {[[ord::get_db_block] findInst [db_name $name]] ne "NULL"} {
     error "instance $name exists already"
   }
-  $inst rename $name
+  $inst rename [db_name $name]
   incr ::spares_taken
 }
 
