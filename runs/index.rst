@@ -448,6 +448,17 @@ Overflow and DRC are given once global and detailed routing have run.
      -
      -
      -
+   * - :doc:`metal_eco_trial`
+     - 4ab1b1a
+     - tile
+     - trial of the metal-only change stage on the spares of the release 1.3 base, a change outside the release
+     - 0 (worst +44.8)
+     - 0
+     - +9.7 (FF)
+     -
+     - 0
+     - 40 spares taken
+     - 53.5%
 
 Engine utilization counts the four tiles and the PLL as macros. The flow's figure (81%) takes the core
 inside the rows' halo, and sign-off's (93%) the core of the final database. Flat timing over both levels

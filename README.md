@@ -147,5 +147,6 @@ command `signoff`, which the project needs for its checks and for CI.
     make signoff            # every level from a clean build, the sign-off command and the own checks
     make handoff            # both levels' views, the engine abstract and models, stand-alone SDC, flat report
     make sim                # both benches in both simulators and the four-state check
+    make tile-metal-eco ECO_PATCH=FILE   # a gate-level patch on the spares of the routed tile (runs/metal_eco_trial.rst)
 
 `make ci` is what `.ci/run` calls. Builds go to `build/`, which may be a link to a cache folder.
