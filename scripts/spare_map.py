@@ -336,8 +336,11 @@ class Patch:
         if len(set(names)) != len(names):
             raise PatchError("a patch cell name appears twice")
 
-        # netlist readers refuse a cell and a wire of one name
+        # netlist readers refuse a cell and a wire of one name, and parasitics files take brackets for a bus
         nets = {text for cell in self.cells for text in cell["pins"].values()}
+        for net in nets:
+            if ":" not in net and "/" not in net and re.search(r"[\[\]]", net):
+                raise PatchError(f"patch net {net} has brackets in its name")
         for name in names:
             if name in nets or name in base.drivers or name in base.loads:
                 raise PatchError(f"patch cell {name} has the name of a net")

@@ -57,11 +57,15 @@ proc find_inst {name} {
   return $inst
 }
 
-proc net_named {name} {
+# only drive makes nets, so a base net that is not found stops the stage rather than float
+proc find_net {name} {
   set block [ord::get_db_block]
   set net [$block findNet $name]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
+    set net [$block findNet [db_name $name]]
+  }
+  if {$net eq "NULL"} {
+    error "no net $name"
   }
   return $net
 }
@@ -96,7 +100,7 @@ proc drive {name pin net_name} {
   if {[[ord::get_db_block] findNet $net_name] ne "NULL"} {
     error "net $net_name exists already"
   }
-  set net [net_named $net_name]
+  set net [odb::dbNet_create [ord::get_db_block] $net_name]
   with_touch $inst NULL {
     $iterm connect $net
   }
@@ -109,7 +113,7 @@ proc attach {name pin net_name} {
   if {$iterm eq "NULL"} {
     error "$name has no pin $pin"
   }
-  set net [net_named $net_name]
+  set net [find_net $net_name]
   set old [$iterm getNet]
   touch $old
   with_touch $inst $old {
