@@ -93,8 +93,9 @@ Base
 The base is the development build of release 1.3 with spares, ``/var/cache/rel13-dev/tile``, made by the
 layout flow of commit 7b56480 (``final.odb`` with MD5 sum 1bdd323371dfccb5ef4402c7954fe6cc), copied to
 ``build/base``. It holds 402 spare cells in 26 groups, of which six are the writeback groups and one the
-ring group. The trial ran the stage of commit 4ab1b1a. Timed by the stage with an empty patch, the base
-has setup +50.4 ps at SS and hold +9.1 ps over both corners.
+ring group. The trial ran the stage of commit 4ab1b1a, and the stage of commit de1d10f writes the same DEF
+from the same base and patch. Timed by the stage with an empty patch, the base has setup +50.4 ps at SS
+and hold +9.1 ps over both corners.
 
 First form
 ----------
