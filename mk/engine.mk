@@ -120,7 +120,7 @@ $(ENGINE)/7_route.odb: $(ENGINE)/route.stamp
 
 # eco
 # the last repairs on the routed database, rerun whenever the route or this script changes
-$(ENGINE)/eco.stamp: $(ENGINE)/7_route.odb flow/engine/eco.tcl $(ENGINE_FLOW) FORCE
+$(ENGINE)/eco.stamp: $(ENGINE)/7_route.odb flow/engine/eco.tcl flow/engine/stream_hold.tcl $(ENGINE_FLOW) FORCE
 	$(write_stamp)
 
 $(ENGINE)/final.odb: private export INPUT_DB := $(ENGINE)/7_route.odb
