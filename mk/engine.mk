@@ -96,7 +96,7 @@ $(ENGINE)/4_place.odb: private export SCAN_EXEMPT := $(ENGINE_SCAN_EXEMPT)
 $(ENGINE)/4_place.odb: $(ENGINE)/place.stamp
 	$(call run_pnr,flow/engine/place.tcl,$(ENGINE)/4_place.log)
 
-$(ENGINE)/cts.stamp: $(ENGINE)/4_place.odb flow/engine/cts.tcl $(ENGINE_FLOW) $(ENGINE_MACRO_LIBS_FF) constraints/engine_shift.sdc FORCE
+$(ENGINE)/cts.stamp: $(ENGINE)/4_place.odb flow/engine/cts.tcl flow/engine/stream_hold.tcl $(ENGINE_FLOW) $(ENGINE_MACRO_LIBS_FF) constraints/engine_shift.sdc FORCE
 	$(write_stamp)
 
 $(ENGINE)/5_cts.odb: private export INPUT_DB := $(ENGINE)/4_place.odb

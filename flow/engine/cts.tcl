@@ -392,8 +392,17 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # repair at both corners in both modes
-# hold is padded with a margin for the routed wires and the flat timing across the tile boundary
 repair_timing -setup -setup_margin 10
+
+# stream input hold
+# each stream input is padded to its own need and its cone then held, so that neither the repair below nor the later
+# rounds pad it again to their wider margins
+source [file join [file dirname [info script]] stream_hold.tcl]
+set stream_hold_margin 10.0
+pad_stream_inputs $stream_hold_margin {detailed_placement; estimate_parasitics -placement} $::env(STAGE_DIR)/5_cts.stream_hold.rpt
+hold_stream_cones
+
+# hold is padded with a margin for the routed wires and the flat timing across the tile boundary
 repair_timing -hold -hold_margin 20
 detailed_placement
 check_placement -verbose
