@@ -459,6 +459,17 @@ Overflow and DRC are given once global and detailed routing have run.
      - 0
      - 40 spares taken
      - 53.5%
+   * - :doc:`stream_input_hold`
+     - 1c91d82
+     - engine
+     - stream inputs padded to their own hold need after the tree and in the routed round, timing and flat checks
+     - 0 (worst +66.1)
+     - 0
+     - +9.3 (shift, FF)
+     - 0
+     - 0
+     -
+     -
 
 Engine utilization counts the four tiles and the PLL as macros. The flow's figure (81%) takes the core
 inside the rows' halo, and sign-off's (93%) the core of the final database. Flat timing over both levels

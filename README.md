@@ -72,7 +72,9 @@ Open items and estimates:
 - The engine's worst setup path is a stream input (+39.5 ps at SS, +25.4 ps in the flat check,
   whose budget reference register differs from sign-off's). Hold repair puts more padding behind the
   pin buffers than hold needs: on the worst path of release 1.1, 93 ps at FF where 36 ps would meet
-  hold (`runs/stream_input_paths.rst`).
+  hold (`runs/stream_input_paths.rst`). The flow now pads each stream input to its own need with 10 ps of
+  margin and keeps the generic repair off it, and sign-off's timing check then read setup +66.1 ps and hold
+  +9.3 ps in the shift mode at FF (`runs/stream_input_hold.rst`, not yet a release).
 - The flat timing report shows each class's worst path only, does not split classes by clock, and
   times SS and FF only; its refusal of an unclassified path is tested on the session's figures, not
   on a path that the timer classes wrongly. The spliced scan segments start 15 to 64 um from their
