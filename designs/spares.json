@@ -40,26 +40,28 @@
     "tile": {
       "pitch_um": 30.0,
       "reach_um": 22.0,
-      "groups": 26,
+      "groups": 30,
       "core_clock": "clk",
       "ring_clock": "ring_clk",
       "clusters": {
         "writeback": {
-          "groups": 6,
+          "groups": 10,
+          "pitch_um": 20.0,
           "extra": {
             "xor": 1,
             "xnor": 1,
             "nor": 1,
-            "inv": 1,
-            "ff": 1
-          }
+            "inv": 1
+          },
+          "flops": 6
         },
         "ring": {
           "groups": 1,
           "extra": {
             "rff": 2,
             "ao": 1,
-            "nand": 1
+            "nand": 1,
+            "nor": 6
           },
           "syncs": [
             "c2r",
@@ -81,6 +83,7 @@
             "rff": 2,
             "ao": 1,
             "nand": 1,
+            "nor": 6,
             "ff": 1
           },
           "syncs": [

@@ -121,12 +121,12 @@ proc nearest_span_point {spans x y width} {
 }
 
 # group sites
-# a lattice at the pitch over the core, each point moved to the nearest row that can take a group,
-# and dropped where that is more than half a pitch away or beside a site already taken
-proc spare_sites {spans pitch anchors width} {
+# each lattice {name pitch box} puts its points over the box (the core if empty), each moved to the nearest row
+# that can take a group, and dropped where that is more than half its pitch away, outside the box, or within
+# half its pitch of a site already taken; anchors come first and the lattices follow in order
+proc spare_sites {spans anchors lattices width} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
-  set pitch [ord::microns_to_dbu $pitch]
   set width [ord::microns_to_dbu $width]
   set sites {}
   foreach anchor $anchors {
@@ -134,27 +134,38 @@ proc spare_sites {spans pitch anchors width} {
     set point [nearest_span_point $spans $x $y $width]
     lappend sites [list $name [lindex $point 1] [lindex $point 2]]
   }
-  set columns [expr {int(ceil(double([$core dx]) / $pitch))}]
-  set rows [expr {int(ceil(double([$core dy]) / $pitch))}]
-  set x_step [expr {double([$core dx]) / $columns}]
-  set y_step [expr {double([$core dy]) / $rows}]
-  for {set row 0} {$row < $rows} {incr row} {
-    for {set column 0} {$column < $columns} {incr column} {
-      set x [expr {[$core xMin] + ($column + 0.5) * $x_step}]
-      set y [expr {[$core yMin] + ($row + 0.5) * $y_step}]
-      set point [nearest_span_point $spans $x $y $width]
-      if {$point eq {} || [lindex $point 0] > $pitch / 2} {
-        continue
-      }
-      lassign $point distance px py
-      set crowded 0
-      foreach site $sites {
-        if {hypot([lindex $site 1] - $px, [lindex $site 2] - $py) < $pitch / 2} {
-          set crowded 1
+  foreach lattice $lattices {
+    lassign $lattice name pitch box
+    set pitch [ord::microns_to_dbu $pitch]
+    if {![llength $box]} {
+      set box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+    }
+    lassign $box bx0 by0 bx1 by1
+    set columns [expr {int(ceil(double($bx1 - $bx0) / $pitch))}]
+    set rows [expr {int(ceil(double($by1 - $by0) / $pitch))}]
+    set x_step [expr {double($bx1 - $bx0) / $columns}]
+    set y_step [expr {double($by1 - $by0) / $rows}]
+    for {set row 0} {$row < $rows} {incr row} {
+      for {set column 0} {$column < $columns} {incr column} {
+        set x [expr {$bx0 + ($column + 0.5) * $x_step}]
+        set y [expr {$by0 + ($row + 0.5) * $y_step}]
+        set point [nearest_span_point $spans $x $y $width]
+        if {$point eq {} || [lindex $point 0] > $pitch / 2} {
+          continue
         }
-      }
-      if {!$crowded} {
-        lappend sites [list lattice $px $py]
+        lassign $point distance px py
+        if {$px < $bx0 || $px > $bx1 || $py < $by0 || $py > $by1} {
+          continue
+        }
+        set crowded 0
+        foreach site $sites {
+          if {hypot([lindex $site 1] - $px, [lindex $site 2] - $py) < $pitch / 2} {
+            set crowded 1
+          }
+        }
+        if {!$crowded} {
+          lappend sites [list $name $px $py]
+        }
       }
     }
   }
@@ -290,8 +301,31 @@ proc insert_spares {level anchors exclusions writeback_box {core_port {}}} {
   set enable_net [[$block findBTerm scan_en] getNet]
 
   set spans [spare_spans $exclusions]
-  set sites [spare_sites $spans [dict get $settings pitch_um] $anchors 5.0]
   set clusters [dict get $settings clusters]
+  set lattices {}
+  if {[llength $writeback_box] && [dict exists $clusters writeback]} {
+    lappend lattices [list writeback [dict get $clusters writeback pitch_um] $writeback_box]
+  }
+  lappend lattices [list lattice [dict get $settings pitch_um] {}]
+  set sites [spare_sites $spans $anchors $lattices 5.0]
+
+  # core spare flops
+  # the chain bound leaves room for a few, spread along the writeback groups from south to north
+  set flop_sites {}
+  if {[dict exists $clusters writeback flops]} {
+    set writeback [lsort -integer -index 1 [lmap index [lsearch -all -index 0 $sites writeback] {
+      list $index [lindex $sites $index 2]
+    }]]
+    set flops [dict get $clusters writeback flops]
+    if {[llength $writeback] < $flops} {
+      error "[llength $writeback] writeback groups for $flops spare flops"
+    }
+    for {set flop 0} {$flop < $flops} {incr flop} {
+      set position [expr {$flops > 1 ? int(round(double($flop) * ([llength $writeback] - 1) / ($flops - 1))) : 0}]
+      lappend flop_sites [lindex $writeback $position 0]
+    }
+  }
+
   set counts {}
   set number 0
   foreach site $sites {
@@ -301,12 +335,9 @@ proc insert_spares {level anchors exclusions writeback_box {core_port {}}} {
     if {$name ne "lattice"} {
       set extras [dict get $clusters $name extra]
       dict incr counts $name
-    } elseif {[llength $writeback_box] && [dict exists $clusters writeback]} {
-      lassign $writeback_box bx0 by0 bx1 by1
-      if {$x >= $bx0 && $x <= $bx1 && $y >= $by0 && $y <= $by1} {
-        set extras [dict get $clusters writeback extra]
-        dict incr counts writeback
-      }
+    }
+    if {$number in $flop_sites} {
+      dict incr mix ff
     }
     dict for {kind count} $extras {
       dict incr mix $kind $count

@@ -209,7 +209,8 @@ set ring_anchor [list ring [expr {$ring_x / $ring_pins + [ord::microns_to_dbu 6.
 set accumulator_edge [lindex [lsort -integer [lmap inst [$block getInsts] {
   expr {[string match *accumulator* [$inst getName]] && [[$inst getMaster] isBlock] ? [[$inst getBBox] xMin] : [continue]}
 }]] 0]
-set writeback_box [list 0 0 $accumulator_edge [[$block getDieArea] yMax]]
+set core_box [$block getCoreArea]
+set writeback_box [list [$core_box xMin] [$core_box yMin] [expr {$accumulator_edge - [ord::microns_to_dbu $halo]}] [$core_box yMax]]
 insert_spares tile [list $ring_anchor] [pin_access_boxes 6.0] $writeback_box
 
 # power grid
