@@ -6,6 +6,9 @@ PNR_HOOKS := tools/hooks/pnr.tcl
 EQUIV := eqcheck
 EQUIV_SCRIPT := tools/equiv.sh
 
+# the tools' own names, which no base netlist may hold
+TOOL_NAMES := $(SYNTH) $(PNR) $(EQUIV) poppy
+
 # synthesis
 # $(call run_synthesis,top,sources,sdc,folder,macro libraries,black boxes)
 run_synthesis = $(SYNTH) $(SYNTH_SCRIPT) top=$(1) "sources=$(2)" sdc=$(3) \
