@@ -38,13 +38,14 @@ expect_fail = { $(1); status=$$?; } | tee $(CHECKS)/fault.out; \
 
 .PHONY: checks checks-faults signoff check-parasitics-tile check-parasitics-engine check-scan-tile check-scan-engine check-flat-timing check-tile-outline check-channels \
   check-slvt check-pll-ir check-pll-keepout check-scan-fault check-scan-bound-fault check-flat-timing-fault check-tile-outline-fault \
-  check-channels-fault check-slvt-fault check-pll-keepout-fault check-pll-ir-fault bumps check-bumps check-bumps-fault
+  check-channels-fault check-slvt-fault check-pll-keepout-fault check-pll-ir-fault bumps check-bumps check-bumps-fault \
+  check-spares check-spares-tile check-spares-engine check-spares-fault
 
 checks: check-scan-tile check-scan-engine check-flat-timing check-tile-outline check-channels check-slvt check-pll-ir check-pll-keepout pll-report \
-  check-bumps
+  check-bumps check-spares
 
 checks-faults: check-scan-fault check-scan-bound-fault check-flat-timing-fault check-tile-outline-fault check-channels-fault check-slvt-fault \
-  check-pll-keepout-fault check-pll-ir-fault pll-report-fault check-bumps-fault power-breakdown-fault
+  check-pll-keepout-fault check-pll-ir-fault pll-report-fault check-bumps-fault power-breakdown-fault check-spares-fault
 
 # scan shift
 # cell models come from the kit's Liberty
@@ -219,6 +220,29 @@ check-bumps-fault:
 	perl -pe 'if (/^sources\.VSS/) { $$vss = 1 } if ($$vss && !$$moved && s/\["M9", ([\d.]+),/"[\"M9\", " . ($$1 + 3.2) . ","/e) { $$moved = 1 }' \
 	  signoff/engine.toml > $(CHECKS)/faults/engine_bump.toml
 	@$(call expect_fail,$(call bump_sources,flow/engine/pdn.tcl,$(CHECKS)/faults/engine_bump.toml) --check --def $(CHECK_ENGINE_DEF),lies on no M9 strap of VSS)
+
+# spare cells
+# counts, ties, open outputs, fixed status, chains and reach against the plan
+SPARE_PLAN := designs/spares.json
+spares = $(PYTHON) scripts/check_spares.py --plan $(SPARE_PLAN) --level $(1) --def $(2) --lef $(TECH_LEF) $(CELL_LEFS) $(3) --report $(4)
+
+check-spares: check-spares-tile check-spares-engine
+
+check-spares-tile:
+	@$(call spares,tile,$(CHECK_TILE_DEF),$(SRAM_LEFS),$(CHECKS)/spares/tile.rpt)
+
+check-spares-engine:
+	@$(call spares,engine,$(CHECK_ENGINE_DEF),$(CHECK_TILE_LEF) $(PLL_LEF),$(CHECKS)/spares/engine.rpt)
+
+# a copy of the tile's layout with the first spare gate input taken off its tie net, and one with the first spare placed
+# but not fixed
+check-spares-fault:
+	@mkdir -p $(CHECKS)/faults
+	perl -pe 'if (!$$done && s/ \( spare_g\d+_(?:inv|buf|nand|nor|xor|xnor|ao|aoi|oai)\d+ \w+ \)//) { $$done = 1 }' \
+	  $(CHECK_TILE_DEF) > $(CHECKS)/faults/tile_spare_open.def
+	@$(call expect_fail,$(call spares,tile,$(CHECKS)/faults/tile_spare_open.def,$(SRAM_LEFS),$(CHECKS)/faults/spares_open.rpt),^  spare_g[0-9]*_[a-z]*[0-9]*/[A-Z0-9]* is open$$)
+	perl -pe 'if (!$$done && s/^(\s*- spare_\S+ \S+ .*\+ )FIXED /$${1}PLACED /) { $$done = 1 }' $(CHECK_TILE_DEF) > $(CHECKS)/faults/tile_spare_placed.def
+	@$(call expect_fail,$(call spares,tile,$(CHECKS)/faults/tile_spare_placed.def,$(SRAM_LEFS),$(CHECKS)/faults/spares_placed.rpt),^  spare_[a-z0-9_]* is not FIXED but PLACED$$)
 
 # whole sign-off
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run
