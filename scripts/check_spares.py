@@ -271,9 +271,10 @@ def check(arguments):
             return f"{name}/CLK is inverted from {root}"
         return None
 
+    # a chain neighbour may be on a gated branch of its domain
     def domain(instance):
-        source, _, gates = netlist.source(netlist.net(instance, "CLK"))
-        return source[1] if source and source[0] == "PIN" and not gates else None
+        source, _, _ = netlist.source(netlist.net(instance, "CLK"))
+        return source[1] if source and source[0] == "PIN" else None
 
     # flip-flops
     enables = ("PIN", arguments.scan_enable)
