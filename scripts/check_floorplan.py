@@ -19,7 +19,7 @@ COLUMNS = [
 ]
 UPRIGHT = {'N', 'S', 'FN', 'FS'}
 PLAIN_FLOPS = re.compile(r'^(DFFHQN|DFFLQN)x\d_ASAP7_75t_(L|R|SL)$')
-SYNC_STAGES = ['*.stage1_q*', '*.stage2_q*']
+SYNC_STAGES = ['*.stage1_q*', '*.stage2_q*', 'spare_sync_*_stage1', 'spare_sync_*_stage2']
 
 
 def read_lef_sizes(paths):
