@@ -39,7 +39,7 @@
   "levels": {
     "tile": {
       "pitch_um": 30.0,
-      "reach_um": 22.0,
+      "reach_um": 24.0,
       "groups": 30,
       "core_clock": "clk",
       "ring_clock": "ring_clk",
@@ -72,7 +72,7 @@
     },
     "engine": {
       "pitch_um": 30.0,
-      "reach_um": 22.0,
+      "reach_um": 24.0,
       "groups": 33,
       "core_clock": "clk_ref",
       "ring_clock": "ring_clk",

@@ -130,9 +130,10 @@ def read_plan(path, level):
             int(cluster["groups"])
             dict(cluster.get("extra", {}))
             list(cluster.get("syncs", []))
+            int(cluster.get("flops", 0))
     except (KeyError, TypeError, ValueError) as error:
         raise Failure(f"plan {path} lacks {error} for {level}")
-    for kind in list(mix) + [kind for cluster in clusters.values() for kind in cluster.get("extra", {})] + ["tie", "sync"]:
+    for kind in list(mix) + [kind for cluster in clusters.values() for kind in cluster.get("extra", {})] + ["ff", "tie", "sync"]:
         if kind not in masters:
             raise Failure(f"plan {path} names no master for {kind}")
     return masters, mix, reach_kinds, groups, reach, clocks, clusters
@@ -147,6 +148,7 @@ def planned_counts(mix, groups, clusters):
     for cluster in clusters.values():
         for kind, count in cluster.get("extra", {}).items():
             counts[kind] += int(cluster["groups"]) * count
+        counts["ff"] += int(cluster.get("flops", 0))
     counts["tie"] = groups
     counts["sync"] = 2 * sum(len(cluster.get("syncs", [])) for cluster in clusters.values())
     return counts
@@ -331,6 +333,8 @@ def check(arguments):
             problem = tied(name, "D", ring_groups)
             if problem:
                 problems.append(problem)
+            # hold repair may buffer the link, which still feeds the second stage alone
+            loads = netlist.sinks(output) if output else []
             partner = f"spare_sync_{direction}_stage2"
             if loads != [(partner, "D")]:
                 problems.append(f"{name}/QN feeds {', '.join('/'.join(load) for load in loads) or 'nothing'}, not {partner}/D alone")
