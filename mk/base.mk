@@ -15,7 +15,7 @@ base-netlists:
 	$(tile_base_netlist) --write $(BASE)/tile.v
 	$(engine_base_netlist) --write $(BASE)/engine.v
 
-check-base-netlist:
+check-base-netlist: $(CHECK_TILE_SYNTH) $(CHECK_ENGINE_SYNTH)
 	@$(tile_base_netlist) --check $(BASE)/tile.v
 	@$(engine_base_netlist) --check $(BASE)/engine.v
 

@@ -72,10 +72,12 @@ $(ENGINE_TREE_STAGES): private export SHIFT_SDC := constraints/engine_shift.sdc
 $(wordlist 5,7,$(ENGINE_STAGES)): private export CLOCK_TREE_BUILT := 1
 
 $(ENGINE)/floorplan.stamp: stamp_settings = $(ENGINE_SCAN_EXEMPT)
-$(ENGINE)/floorplan.stamp: $(ENGINE)/synth.v flow/engine/floorplan.tcl $(ENGINE_FLOW) $(ENGINE_MACRO_LEFS) $(ENGINE_MACRO_LIBS) $(ENGINE_SDC) FORCE
+# the layout starts from the committed base netlist, and check-base-netlist holds it to this checkout's synthesis
+ENGINE_BASE_NETLIST := base/engine.v
+$(ENGINE)/floorplan.stamp: $(ENGINE_BASE_NETLIST) flow/engine/floorplan.tcl $(ENGINE_FLOW) $(ENGINE_MACRO_LEFS) $(ENGINE_MACRO_LIBS) $(ENGINE_SDC) FORCE
 	$(write_stamp)
 
-$(ENGINE)/2_floorplan.odb: private export NETLIST := $(ENGINE)/synth.v
+$(ENGINE)/2_floorplan.odb: private export NETLIST := $(ENGINE_BASE_NETLIST)
 $(ENGINE)/2_floorplan.odb: private export SCAN_EXEMPT := $(ENGINE_SCAN_EXEMPT)
 $(ENGINE)/2_floorplan.odb: $(ENGINE)/floorplan.stamp
 	$(call run_pnr,flow/engine/floorplan.tcl,$(ENGINE)/2_floorplan.log)

@@ -50,13 +50,15 @@ $(TILE_DIR)/synth.v: $(TILE_DIR)/synth.sum
 	@cat $(TILE_DIR)/synth_counts.txt
 
 # floorplan
+# the layout starts from the committed base netlist, and check-base-netlist holds it to this checkout's synthesis
+TILE_BASE_NETLIST := base/tile.v
 $(TILE_DIR)/floorplan.sum: stamp_settings = $(LIBS_SS) $(PNR_DONT_USE)
-$(TILE_DIR)/floorplan.sum: $(TILE_DIR)/synth.v $(TILE_SDC) $(TILE_FLOW) flow/tile/floorplan.tcl flow/tile/pdn.tcl FORCE
+$(TILE_DIR)/floorplan.sum: $(TILE_BASE_NETLIST) $(TILE_SDC) $(TILE_FLOW) flow/tile/floorplan.tcl flow/tile/pdn.tcl FORCE
 	$(write_stamp)
 
 $(TILE_DIR)/2_floorplan.odb: $(TILE_DIR)/floorplan.sum
 	@mkdir -p $(TILE_LOGS)
-	@$(tile_env) LIBS="$(LIBS_SS)" NETLIST=$(TILE_DIR)/synth.v $(call run_pnr,flow/tile/floorplan.tcl,$(TILE_LOGS)/2_floorplan.log)
+	@$(tile_env) LIBS="$(LIBS_SS)" NETLIST=$(TILE_BASE_NETLIST) $(call run_pnr,flow/tile/floorplan.tcl,$(TILE_LOGS)/2_floorplan.log)
 
 # global placement
 $(TILE_DIR)/global_place.sum: stamp_settings = $(LIBS_SS) $(PNR_DONT_USE)

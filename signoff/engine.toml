@@ -3,7 +3,7 @@ design = "designs/engine.json"
 patience = 3
 
 [files]
-synth = "build/engine/synth.v"
+synth = "base/engine.v"
 def = "build/engine/final.def"
 gds = "build/engine/final.gds"
 

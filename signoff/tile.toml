@@ -2,7 +2,7 @@ include = "signoff/tile.limits.toml"
 design = "designs/tile.json"
 
 [files]
-synth = "build/tile/synth.v"
+synth = "base/tile.v"
 def = "build/tile/final.def"
 gds = "build/tile/final.gds"
 
