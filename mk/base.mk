@@ -27,3 +27,31 @@ check-base-netlist-fault:
 	perl -pe 'if (!$$done && s/^(\s+\w+_ASAP7_75t_)R /$${1}L /) { $$done = 1 }' $(CHECKS)/base/tile.v > $(CHECKS)/base/tile_lvt.v
 	@$(call expect_fail,$(tile_base_netlist) --check $(CHECKS)/base/tile_lvt.v,^BASE NETLIST FAIL: tile. .* differs at line)
 
+# base layer digests
+# every layer but M2 and up and V1 and up, digested over its geometry, so that the dates and cell order of a GDS do not count
+CHECK_TILE_GDS ?= $(BUILD)/tile/final.gds
+CHECK_ENGINE_GDS ?= $(BUILD)/engine/final.gds
+KIT_LAYERS := $(PLATFORM_DIR)/KLayout/asap7.lyp $(PLATFORM_DIR)/KLayout/asap7.lyt
+# one site of the kit's rows
+SITE_UM := 0.054
+base_digest = $(KLAYOUT_PYTHON) scripts/base_digest.py --layers $(KIT_LAYERS) --level $(1) --gds $(2)
+
+.PHONY: base-digests check-base-digest check-base-digest-fault
+base-digests:
+	$(call base_digest,tile,$(CHECK_TILE_GDS)) --write $(BASE)/tile.digest
+	$(call base_digest,engine,$(CHECK_ENGINE_GDS)) --write $(BASE)/engine.digest
+
+check-base-digest:
+	@$(call base_digest,tile,$(CHECK_TILE_GDS)) --check $(BASE)/tile.digest
+	@$(call base_digest,engine,$(CHECK_ENGINE_GDS)) --check $(BASE)/engine.digest
+
+# a digest of the tile written afresh, against which a copy of its GDS written in reverse cell order must pass and a copy with
+# one kit cell moved a site east must fail
+check-base-digest-fault:
+	@mkdir -p $(CHECKS)/base
+	@$(call base_digest,tile,$(CHECK_TILE_GDS)) --write $(CHECKS)/base/tile.digest > /dev/null
+	@$(call base_digest,tile,$(CHECK_TILE_GDS)) --copy $(CHECKS)/base/tile_reordered.gds
+	@$(call base_digest,tile,$(CHECKS)/base/tile_reordered.gds) --check $(CHECKS)/base/tile.digest
+	@$(call base_digest,tile,$(CHECK_TILE_GDS)) --copy $(CHECKS)/base/tile_moved.gds --shift $(SITE_UM)
+	@$(call expect_fail,$(call base_digest,tile,$(CHECKS)/base/tile_moved.gds) --check $(CHECKS)/base/tile.digest,^BASE DIGEST FAIL)
+	@rm -f $(CHECKS)/base/tile_reordered.gds $(CHECKS)/base/tile_moved.gds
