@@ -448,6 +448,17 @@ Overflow and DRC are given once global and detailed routing have run.
      -
      -
      -
+   * - :doc:`spare_base_checks`
+     - 8fbe637
+     - both
+     - spare check, base netlists and base digests on release 1.2 and the spare build
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - :doc:`metal_eco_trial`
      - 4ab1b1a
      - tile
