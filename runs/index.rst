@@ -460,16 +460,17 @@ Overflow and DRC are given once global and detailed routing have run.
      -
      -
    * - :doc:`metal_eco_trial`
-     - 4ab1b1a
+     - d96795e
      - tile
-     - trial of the metal-only change stage on the spares of the release 1.3 base, a change outside the release
-     - 0 (worst +44.8)
+     - trial of the metal-only change stage on the spares of the release 1.3 base of 119f35c, a change
+       outside the release
+     - 0 (worst +63.2)
      - 0
-     - +9.7 (FF)
+     - +9.9 (FF)
      -
      - 0
      - 40 spares taken
-     - 53.5%
+     - 53.6%
    * - :doc:`stream_input_hold`
      - 1c91d82
      - engine
