@@ -167,3 +167,55 @@ review's 13, so rows 14 to 16 below are not the cases 14 to 16 of the table abov
      - low
      - the tile's target is (210 - 12) / 4 = 49.5 mW
      - sign-off's ``power_mw`` goals at both levels
+
+Spare cells
+-----------
+
+The spare cells of release 1.3, and the first metal-only change planned on them, were reviewed by a
+reviewer who had only the requirements and the plan's section on them. Its rows continue the
+numbering of the power review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - the base is rebuilt after the RTL has moved on and judged by file checksums, but a GDS carries
+       dates, so a correct rebuild reads as a mismatch, and a committed netlist whose header names the
+       synthesis tool breaks the rule that only ``tools/`` names it
+     - high
+     - the base netlists are committed without any tool's name or header, the layout is built from
+       them, digests are taken over each base layer's geometry, and a rebuild that differs falls back
+       to kept routed databases and is listed
+     - ``make check-base-digest`` and ``make check-base-netlist`` in ``make signoff``, each seen to fail
+       on a bad input; the release record compares a rebuild from a clean checkout with the committed
+       digests
+   * - 18
+     - the spares have no RTL register, so a register-by-register comparison could fail on them, and
+       in a metal-only change the new RTL registers sit on spares with unrelated names
+     - medium
+     - the unused spares are listed outside the comparison with their reason, and a used spare is
+       renamed to the register or net it implements
+     - sign-off's ``equiv`` and ``rtl`` on the release 1.3 layouts; the metal-only change trial
+   * - 19
+     - the four accumulate adders sit along the accumulator column, where no group may stand, and their
+       eight exclusive-OR cells could come from groups 40 to 85 um apart, with no slack figure
+     - medium
+     - denser groups in the link strip beside the adders and at the ring node, and the planned change
+       tried on a scratch copy of the base, with its worst path from the adders at SS
+     - the record "Metal-only change on the spares"
+   * - 20
+     - four of the six new flip-flops of release 1.4 are synchronizer stages; built from stitched scan
+       spares they would put synchronizer stages on the chains, and in full-scan capture the first
+       stage would sample a bit launched on the other clock
+     - medium
+     - two spare synchronizers beside each ring node and the ring head, one in each direction, off the
+       chains; stitched spares serve only the sticky bit and ``CLEAR`` bit 2
+     - ``make check-spares`` (synchronizers off the chains) and ``make check-scan-tile`` and
+       ``check-scan-engine`` (chain count and bound) in ``make signoff``; the metal-only change trial
+

@@ -158,16 +158,17 @@ Scan
 ``test_mode`` at 1 forces the PLL into bypass with the divider at 10, so ``clk_ref`` clocks the core
 domain, and takes every reset synchronizer out of the path. With ``scan_en`` at 1 each chain shifts
 one bit a cycle of its clock. Chain 3t holds tile t's core chain 0 and chain 3t + 1 its core chain 1,
-each followed by a segment of 275 spine core flip-flops on ``clk_ref``. Chain 3t + 2 holds tile t's
-ring chain on ``ring_clk``, chain 12 the other 2,825 spine core flip-flops and chain 13 the spine's
-ring domain. Every flip-flop is on a chain except the synchronizer stages and the core-run flip-flop.
-The order of the flip-flops along each chain is that of the final netlist (``engine/engine.v``).
+each followed by a segment of 272 spine core flip-flops on ``clk_ref``. Chain 3t + 2 holds tile t's
+ring chain on ``ring_clk``, chain 12 the other 2,850 spine core flip-flops and chain 13 the spine's
+ring domain. Every flip-flop is on a chain except the synchronizer stages (the spare synchronizers
+among them) and the core-run flip-flop. The spare flip-flops are on the chains like any other. The
+order of the flip-flops along each chain is that of the final netlist (``engine/engine.v``).
 
-The 25,621 core flip-flops make about 2,847 a chain over the nine core chains. A tile core chain
-holds 2,575 or 2,574, so each is followed by 275 of the spine core flip-flops nearest its tile's scan
-output, and a pattern needs 2,850 shift cycles of the test clock, set by the longest core chain.
-The segments lie in the spine beside their tiles, those of tiles 0 and 1 between y = 285 and 339 um
-and those of tiles 2 and 3 between y = 139 and 204 um (R0). The lengths below come from the scan
+The 25,646 core flip-flops make about 2,850 a chain over the nine core chains. A tile core chain
+holds 2,578 or 2,577, so each is followed by 272 of the spine core flip-flops nearest its tile's scan
+output, and a pattern needs 2,850 shift cycles of the test clock, set by the longest core chains.
+The segments lie in the spine beside their tiles, those of tiles 0 and 1 between y = 286 and 380 um
+and those of tiles 2 and 3 between y = 139 and 191 um (R0). The lengths below come from the scan
 shift check of the whole run.
 
 .. list-table::
@@ -178,19 +179,33 @@ shift check of the whole run.
      - Length (flip-flops)
    * - 0, 3, 6, 9 (tile chain 0 and a spine segment)
      - ``clk_ref``
-     - 2,850 (2,575 + 275)
+     - 2,850 (2,578 + 272)
    * - 1, 4, 7, 10 (tile chain 1 and a spine segment)
      - ``clk_ref``
-     - 2,849 (2,574 + 275)
+     - 2,849 (2,577 + 272)
    * - 2, 5, 8, 11 (tiles)
      - ``ring_clk``
-     - 22
+     - 24
    * - 12 (spine)
      - ``clk_ref``
-     - 2,825
+     - 2,850
    * - 13 (spine)
      - ``ring_clk``
-     - 60
+     - 62
+
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry spare cells in their base layers: 480 in each tile (30 groups) and 477 in the spine
+(33 groups), all named ``spare_*`` and fixed, with their inputs tied low and their outputs open (plan,
+section "Spare cells"). They are counted in the cell, area, power and drop figures of the hand-off.
+A later logic fix is made in the metal and via layers alone by ``make tile-metal-eco`` on the release's
+routed tile (record "Metal-only change on the spares"). Such a change rewires and renames spares only,
+so every cell, the tile's and the engine's outlines, pins, pin order and abstract stay as delivered,
+and the chip's placement, grid and routing over the engine need no change. The engine's timing models
+are written again after such a change, and only their figures can move. The base of each release is
+kept as its committed base netlists and base-layer digests (``base/``), from which the layout is rebuilt
+exactly.
 
 Tile budgets
 ------------

@@ -458,6 +458,220 @@ compiled SRAM's view usually charges little for an edge with the chip enable low
 the SRAM part of the saving would be smaller, while the saving in the registers, clock tree and logic
 would stand.
 
+Spare cells
+-----------
+
+The engine is placed 256 times on the chip, so once its base layers are made a logic fix must be
+possible in the metal and via layers alone. Both levels therefore carry spare cells in their base
+layers. A metal-only change uses them by rewiring and renaming, and changes no cell, place, port, pin
+or outline.
+
+A group is a fixed set of spares placed together, with one tie-low cell (``TIELOx1``) whose output ties
+every data input of the group. Outputs are left open. The mix covers the common fixes (an inversion, a
+buffer, a gated enable, a two-way select, a compare) and the planned change of release 1.4 below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In every group
+     - Writeback groups add
+     - Ring group adds
+   * - inverter
+     - ``INVx2``
+     - 2
+     - 1
+     -
+   * - buffer
+     - ``BUFx2``
+     - 2
+     -
+     -
+   * - NAND
+     - ``NAND2x1``
+     - 2
+     -
+     - 1
+   * - NOR
+     - ``NOR2x1``
+     - 2
+     - 1
+     - 6
+   * - exclusive-OR
+     - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - 1 each
+     -
+   * - AND-OR (a select with an inverter)
+     - ``AO22x1``
+     - 1
+     -
+     - 1
+   * - AOI and OAI
+     - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     -
+     -
+   * - core scan flip-flop
+     - ``SDFHx1``
+     -
+     - six in all, spread over them
+     - 1 (spine only)
+   * - ring scan flip-flop
+     - ``SDFHx1``
+     -
+     -
+     - 2
+   * - synchronizer (two stages)
+     - ``DFFHQNx1``
+     -
+     -
+     - 2
+
+The groups stand on a lattice of 30 um over the core. Each lattice point moves to the nearest row piece
+that can take a group 5 um wide and is dropped where that lies more than half a pitch away or within
+half a pitch of a group already placed. The tile's link strip, west of the accumulator column, has a
+lattice of its own at 20 um, placed first, whose groups are the writeback groups. The rows already end
+2 um from every macro, and the tile's SRAM pin edges and the engine's tile pin edges are kept clear to
+6 um beyond the macro over the span of their pins. The engine's rowless channels and the PLL keep-out
+have no rows, so no spare can stand there. A standard cell can then lie up to the lattice's half
+diagonal (21.2 um) from a group's centre and half a group's width more from a given spare, so the reach
+bound is 24 um from each cell's centre to the nearest spare of each kind. The plan's figures are in
+``designs/spares.json``, which the floorplan reads and ``make check-spares`` compares with the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare cells
+     - Writeback groups
+     - Ring group
+   * - tile
+     - 30
+     - 480
+     - 10, in the link strip west of the accumulator column, 18.4 um apart
+     - at the ring pins, beside the ring node
+   * - spine
+     - 33
+     - 477
+     -
+     - in the spine, level with tile 0's ring pins, beside the ring head
+
+The accumulate adders and their registers are placed in and beside the link strip, along the
+accumulator column, with the ends of their carry chains between 13 and 160 um up the strip. In the
+trial of the planned change every new cell but six took a spare within the 22 um reach of its nets. The ring group's site is the mean of the ring pins, 6 um into the core, and
+its six extra NOR cells give the spare synchronizers the synchronous reset that the ring node's own
+synchronizers have. The worst reach measured on the layouts is 22.4 um in the tile and 22.9 um in the
+spine (``make check-spares``).
+
+Spare flip-flops
+~~~~~~~~~~~~~~~~
+
+A spare flip-flop is a scan flip-flop of one clock domain, clocked from that domain's tree and
+stitched into that domain's chains, with its data input tied, so a metal change moves only its data
+input and output. Core-domain spares sit only in the writeback groups and in the spine's ring group,
+not in every group, because of the chain bound. Nine core chains of at most 2,850 flip-flops hold
+25,650, and release 1.2 had 25,621 core flip-flops, so only 29 more fit. Each tile takes six, spread
+from south to north over the writeback groups (its core chains hold 2,578 and 2,577 flip-flops), the
+spine one, and the spine's splice into each tile chain shrinks from 275 to 272 flip-flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flip-flops
+     - Spares on it
+   * - tile core chains, with the spine's splice (8)
+     - 2,850 and 2,849
+     - 3 a tile chain
+   * - spine core chain (``scan_out[12]``)
+     - 2,850
+     - 1
+   * - tile ring chains (4)
+     - 24
+     - 2
+   * - spine ring chain (``scan_out[13]``)
+     - 62
+     - 2
+
+Beside the ring node and beside the ring head stand two spare synchronizers, one in each direction
+(core to ring on the ring clock, ring to core on the core clock). Each is two plain flip-flops, the
+first with its input tied and its output into the second alone, and neither is on a chain, like every
+other synchronizer stage. A new crossing is built from these, never from stitched spares.
+
+Protection and cost
+~~~~~~~~~~~~~~~~~~~
+
+The spares are inserted after the floorplan's taps and pins and before any logic is placed, and are
+fixed, so the placer and the legalizer work round them. Gates and tie cells are marked dont-touch, so
+repair and buffer removal leave them and their tie nets alone. The spare flip-flops are fixed but not
+dont-touch, because the tree builder rejects a dont-touch sink. Fill only takes empty sites. The spares
+count in the cell, area, utilization, SLVT, power and drop figures like any cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile figure
+     - Release 1.2
+     - With spares
+   * - placed cells
+     - 24,682
+     - 25,246
+   * - cell area (um2)
+     - 3,802.6
+     - 3,864.7
+   * - utilization
+     - 53.4%
+     - 53.6%
+   * - power at TT (mW)
+     - 44.10
+     - 43.96
+   * - static drop, VDD and VSS
+     - 0.46% and 0.40%
+     - 0.34% and 0.40%
+
+The spares take about 53 um2 of a tile, 0.2% of its core, and the rest of the growth is hold and
+repair buffers. On the first layout with spares (26 groups) the tile's VSS drop rose to 0.47%, with its
+peak at a leaf clock buffer where the two activation banks meet and no spare near it. Moving the SRAM
+gates' tap buffers beside their gates was tried on that layout and raised the drop to 0.53%, so the
+taps stay beside the tree's drivers (record "Spare cells of release 1.3").
+
+Planned change of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 is to add a sticky ``sum_overflow`` bit to each tile's ``STATUS`` register (bit 4), set when
+an accumulating run's write wraps an INT32 sum, cleared by the core reset and held at 0 while
+``CLEAR`` bit 2 is set, with a two-stage synchronizer each way. A lane's sum cannot wrap within a
+vector (at most 1,024 products of magnitude 2^14), so the detection sits at the writeback's four
+accumulate adders: two exclusive-OR cells, a NOR and an inverter for each, a few gates for the sticky
+bit and the register reads, the sticky bit and ``CLEAR`` bit 2 on stitched spare flip-flops, and one
+spare synchronizer in each direction. The writeback groups carry the extra exclusive-OR, NOR, inverter
+and flip-flop for this, and a detection one cycle later from registered sign bits can use the
+remaining core spares at the writeback. The metal-only stage was tried once with this change on a
+scratch copy of the tile's base (record "Metal-only change on the spares"). The base that such a change starts
+from is kept as described under "The base" below.
+
+The base
+~~~~~~~~
+
+A metal-only change starts from the release's own routed databases, and a clean checkout must rebuild
+that start exactly after the RTL has moved on. Each level's netlist as it entered layout is therefore
+committed as its base netlist (``base/tile.v``, ``base/engine.v``), written by
+``scripts/base_netlist.py`` from the synthesis of the named commit, without any tool's header or name.
+Both floorplans read these files, not the build's synthesis, and the layout is rebuilt from them at the
+pinned thread count (``THREADS=10``). ``make check-base-netlist`` synthesizes the checkout and compares
+the result with the committed files, so it holds while the RTL is that of the base.
+
+A GDS carries dates, so the base is compared by its geometry and not by its file. For each level, a
+digest of every base layer (every layer below M2 and V1, which a metal-only change leaves alone) is
+taken over the shapes of the whole hierarchy and committed (``base/tile.digest``,
+``base/engine.digest``). ``make check-base-digest`` computes the digests of the build's GDS files and
+compares them with the committed ones, layer by layer. If a rebuild on another machine differs, the
+routed databases of the release are kept instead, compressed, with the commit that made them, and the
+difference is listed in the release record.
+
 PLL views
 ---------
 

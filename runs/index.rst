@@ -482,6 +482,17 @@ Overflow and DRC are given once global and detailed routing have run.
      - 0
      -
      -
+   * - :doc:`spares_release_1.3`
+     - 8fbe637
+     - tile
+     - sign-off of the tile with spares, first layout (26 groups) and second layout (30 groups), and the tap buffers tried beside their gates
+     - 0 (worst +63.2)
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 25,246
+     - 53.6%
 
 Engine utilization counts the four tiles and the PLL as macros. The flow's figure (81%) takes the core
 inside the rows' halo, and sign-off's (93%) the core of the final database. Flat timing over both levels
