@@ -50,8 +50,20 @@ report_parasitic_annotation -report_unannotated > $out.annotation.rpt
 set channel [open $out.annotation.rpt]
 set annotation [read $channel]
 close $channel
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
   error "annotation report not understood, see $out.annotation.rpt"
+}
+
+# a driver whose net has no load, such as a spare cell's open output, has no wire to extract
+set unannotated 0
+foreach line [split $annotation "\n"] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects [get_pins $name]]
+  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    incr unannotated
+  }
 }
 figure unannotated_drivers $unannotated
 
