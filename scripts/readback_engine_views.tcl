@@ -127,22 +127,22 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
-# each input's own worst hold path in the routed engine, from the session with the same constraints
+# each input's own worst setup and hold path in the routed engine, from the session with the same constraints
 set channel [open $::env(OWN_PATHS)]
 array set own {}
 while {[gets $channel line] >= 0} {
-  if {![regexp {^(\S+)\t(\S+)\thold\t(-?[0-9]+\.[0-9])\t(\S+)$} $line -> group name slack endpoint]} {
+  if {![regexp {^(\S+)\t(\S+)\t(setup|hold)\t(-?[0-9]+\.[0-9])\t(\S+)$} $line -> group name side slack endpoint]} {
     close $channel
     stop "own path line not understood: $line"
   }
-  set own($name) $slack
+  set own($name,$side) $slack
 }
 close $channel
 
 # port by port
 # a positive difference is an optimistic model
-# sign-off keeps each endpoint's worst path only, so its hold figure at an input can belong to a path that is not
-# the port's worst, and input hold is compared with the port's own worst path instead
+# sign-off keeps each endpoint's worst path only, so its figure at an input can belong to a path that is not the
+# port's worst, and every input is compared with the port's own worst paths instead
 set optimistic {}
 set pessimistic {}
 set above {}
@@ -150,7 +150,7 @@ set details [open $work/ports_$corner.tsv w]
 say [format "%-10s %-6s %-8s %9s %10s %10s %10s %-18s %10s %s" group check against compared reference model optimistic "" pessimistic ""]
 foreach {group clock budget direction patterns} $groups {
   foreach {side delay} {setup max hold min} {
-    set against [expr {$direction eq "input" && $side eq "hold" ? "own" : "sign-off"}]
+    set against [expr {$direction eq "input" ? "own" : "sign-off"}]
     set worst_reference ""
     set worst_model ""
     set high ""
@@ -162,14 +162,14 @@ foreach {group clock budget direction patterns} $groups {
       set signoff_slack [expr {[info exists signoff($name,$side)] ? $signoff($name,$side) : ""}]
       set own_slack ""
       if {$against eq "own"} {
-        if {![info exists own($name)]} {
-          stop "no own hold path of $name in $::env(OWN_PATHS)"
+        if {![info exists own($name,$side)]} {
+          stop "no own $side path of $name in $::env(OWN_PATHS)"
         }
-        set own_slack $own($name)
+        set own_slack $own($name,$side)
         set reference_slack $own_slack
         # a port's worst path can read no higher than any other path from it
         if {$signoff_slack ne "" && $own_slack - $signoff_slack > $tolerance} {
-          lappend above [format "%s %+.1f" $name [expr {$own_slack - $signoff_slack}]]
+          lappend above [format "%s %+.1f (%s)" $name [expr {$own_slack - $signoff_slack}] $side]
         }
       } elseif {$signoff_slack eq ""} {
         continue
@@ -242,7 +242,7 @@ if {[llength $bare]} {
 }
 say "other ports with arcs: [expr {[llength $bits] - [llength $compared] - 2}], test_mode and scan_en held by case analysis"
 
-say "limits: $tolerance ps optimistic and $tolerance ps pessimistic at every compared port, input hold against the port's own worst path"
+say "limits: $tolerance ps optimistic and $tolerance ps pessimistic at every compared port, inputs against the port's own worst paths"
 if {[llength $optimistic] || [llength $pessimistic] || [llength $above]} {
   foreach label $optimistic {
     say "  optimistic $label"
@@ -254,7 +254,7 @@ if {[llength $optimistic] || [llength $pessimistic] || [llength $above]} {
     say "  own path above sign-off $label"
   }
   say "ENGINE VIEWS $corner FAIL: [llength $optimistic] port figures more than $tolerance ps optimistic, [llength $pessimistic] more than $tolerance ps pessimistic,\
- [llength $above] own hold paths more than $tolerance ps above sign-off's figure of the port"
+ [llength $above] own paths more than $tolerance ps above sign-off's figure of the port"
   close $report
   exit 1
 }

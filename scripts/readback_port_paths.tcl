@@ -42,7 +42,7 @@ foreach clock {clk_core clk_ring} {
   }
 }
 
-# worst hold path from each input port
+# worst setup and hold path from each input port
 # a port may reach registers of several clocks, each a group of its own
 set channel [open $out.new w]
 foreach {group clock budget direction patterns} $groups {
@@ -51,18 +51,20 @@ foreach {group clock budget direction patterns} $groups {
   }
   foreach port [get_ports $patterns] {
     set name [get_full_name $port]
-    set worst ""
-    foreach path [find_timing_paths -path_delay min -from $port -group_path_count 1 -endpoint_path_count 1] {
-      set slack [get_property $path slack]
-      if {$worst eq "" || $slack < [lindex $worst 0]} {
-        set worst [list $slack [get_full_name [get_property $path endpoint]]]
+    foreach {side delay} {setup max hold min} {
+      set worst ""
+      foreach path [find_timing_paths -path_delay $delay -from $port -group_path_count 1 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < [lindex $worst 0]} {
+          set worst [list $slack [get_full_name [get_property $path endpoint]]]
+        }
       }
+      if {$worst eq ""} {
+        close $channel
+        stop "no $side path from $name"
+      }
+      puts $channel [format "%s\t%s\t%s\t%.1f\t%s" $group $name $side {*}$worst]
     }
-    if {$worst eq ""} {
-      close $channel
-      stop "no hold path from $name"
-    }
-    puts $channel [format "%s\t%s\thold\t%.1f\t%s" $group $name {*}$worst]
   }
 }
 close $channel
