@@ -5,7 +5,7 @@ The engine is a hard macro of 325.458 x 426.870 um (138,928 um2) on ASAP7, with 
 south-west corner. The chip places it 256 times from the hand-off that ``make handoff`` writes into
 ``build/handoff``. Nothing of the chip may be placed or routed inside the outline below M8, and the
 PLL's surroundings need no work at the chip. The figures below come from the whole sign-off run of
-commit 50cde71 (record "Release 1.2") unless a row names another run.
+commit 4466483 (record "Release 1.3") unless a row names another run.
 
 Placement
 ---------
@@ -73,16 +73,16 @@ generated from the grid (``make bumps``), and ``make check-bumps`` holds sign-of
      - Measured
    * - tile, from its M6 supply pins
      - 0.5%
-     - 0.46% VDD, 0.40% VSS
+     - 0.34% VDD, 0.40% VSS
    * - engine, from the bumps to the tiles' pins and the spine
      - 1.5%
-     - 0.96% VDD, 0.83% VSS
+     - 0.95% VDD, 0.83% VSS
    * - at the PLL's supply pins, worst of the 30 via stacks on each rail
      - 1%
      - 0.20% VDD, 0.50% VSS (``make check-pll-ir``)
 
-The subsystem therefore uses 1.41% on VDD and 1.23% on VSS of the 2% static drop from the bump to a
-cell in a tile, which leaves the rest to the chip's supply above M9. The engine draws 188.4 mW at TT
+The subsystem therefore uses 1.30% on VDD and 1.23% on VSS of the 2% static drop from the bump to a
+cell in a tile, which leaves the rest to the chip's supply above M9. The engine draws 187.8 mW at TT
 on the sustained workload (sign-off's power check), which is the figure for the chip's power budget.
 Of it, 112 mW is the requirements' fixed supply figure of the 32 SRAMs and 27.4 mW
 their clock pins, which the kit's SRAM views charge on every edge that the SRAMs' clock gates let
@@ -105,26 +105,26 @@ register differs from sign-off's by a few ps of latency.
      - SS
      - FF
    * - ``axis_clk`` at the pin, after the PLL output (early to late)
-     - 365.6 to 431.0 ps
-     - 243.6 to 288.4 ps
+     - 357.4 to 422.3 ps
+     - 238.0 to 282.3 ps
    * - offset of ``axis_clk`` from the stream registers' mean arrival, clock stage
-     - -11.0 ps
-     - +0.7 ps
+     - -14.5 ps
+     - -0.5 ps
    * - offset of ``axis_clk`` from the budget reference register, routed
-     - -6.8 ps
-     - +1.9 ps
+     - -10.1 ps
+     - +2.5 ps
    * - input valid, at the latest, after the launching edge
-     - 495.2 ps
-     - 708.0 ps
+     - 555.8 ps
+     - 728.3 ps
    * - input stable, at least, after that edge
-     - -150.5 ps
-     - -64.1 ps
+     - -67.2 ps
+     - -41.7 ps
    * - output changes, at the earliest, after an edge
-     - 145.4 ps
-     - 60.0 ps
+     - 147.7 ps
+     - 73.0 ps
    * - output valid, at the latest, after that edge
-     - 490.8 ps
-     - 234.0 ps
+     - 493.6 ps
+     - 232.3 ps
 
 An input meets setup if it is valid at the pin within the first figure after the edge that launches it
 (the next edge captures it), and it must not change before the second figure (a negative figure means
@@ -137,7 +137,7 @@ Ring
 The ring runs on ``ring_clk`` (100 MHz, asynchronous to the core). ``ring_in_data`` and
 ``ring_in_valid`` are inputs and ``ring_in_ready``, ``ring_out_data`` and ``ring_out_valid`` are
 outputs, each with a budget of 4.0 ns outside the engine against the mean arrival of ``ring_clk`` at the
-ring registers. That arrival is 338.0 ps (SS) and 223.8 ps (FF) after the ``ring_clk`` pin, in the
+ring registers. That arrival is 283.6 ps (SS) and 179.4 ps (FF) after the ``ring_clk`` pin, in the
 engine sign-off's clock arrival figures. The tiles' ring registers are balanced to the ring head's,
 so the budget holds flat over both levels.
 
@@ -281,57 +281,57 @@ in the functional mode at SS, and hold as the worst of both modes at SS and FF.
    * - input port
      - spine
      - data
-     - 25.4
-     - 23.8 (FF)
+     - 71.7
+     - 9.5 (FF)
    * - input port
      - tile
      - data
-     - 450.8
-     - 40.1 (shift, FF)
+     - 502.2
+     - 24.2 (shift, FF)
    * - input port
      - output port
      - data
-     - 156.1
+     - 128.5
      - no path
    * - spine
      - output port
      - data
-     - 80.8
-     - 57.0 (FF)
+     - 74.9
+     - 74.0 (FF)
    * - spine
      - tile
      - data
-     - 142.5
-     - 42.4 (FF)
+     - 68.9
+     - 52.8 (FF)
    * - tile
      - spine
      - data
-     - 319.4
-     - 49.7 (FF)
+     - 366.9
+     - 54.1 (FF)
    * - tile
      - other tile
      - data
-     - 9,119.8
-     - 41.9 (FF)
+     - 9,118.7
+     - 48.4 (FF)
    * - tile
      - output port
      - data
-     - 9,539.6
-     - 105.8 (shift, FF)
+     - 9,475.3
+     - 160.2 (shift, FF)
    * - input port
      - spine
      - reset
-     - 736.4
+     - 729.4
      - no path
    * - input port
      - tile
      - reset
-     - 616.3
+     - 627.2
      - no path
    * - spine
      - tile
      - reset
-     - 654.8
+     - 710.8
      - no path
 
 A tile's data paths into another tile are the ring links from one tile to the next. A tile's core
@@ -379,11 +379,10 @@ against it. Flat timing with the netlist and parasitics keeps the PLL as a view 
 Each stream input drives one BUFx4 in the row under its pin, so the chip's driver sees about 2 um of
 wire and one buffer pin, and the wire to the registers lies inside the models' arcs. The hand-off
 reads each model back port by port at the stream and ring ports and holds it to 3 ps both ways at
-every compared port, corner and check. Setup at the inputs and both checks at the outputs are
-compared with sign-off's slack at the ports where sign-off kept a path (every stream port, the ring
-outputs, and 1 of the 9 ring inputs at setup). Hold at the inputs is compared at all 131 stream and 9
-ring inputs with each port's own worst hold path, timed on the routed engine with sign-off's
-parasitics, because sign-off keeps only each endpoint's worst path. The models read at most 0.2 ps
-optimistic and 0.9 ps pessimistic. The engine's own worst slack on the stream inputs is +39.5 ps
-setup at SS and +57.3 ps hold at FF in the functional mode, and +24.5 ps hold at FF in the shift
-mode.
+every compared port, corner and check. Setup and hold at the inputs are compared at all 131 stream and
+9 ring inputs with each port's own worst paths, timed on the routed engine with sign-off's parasitics,
+because sign-off keeps only each endpoint's worst path, and both checks at the outputs with sign-off's
+slack at the ports. The models read at most 0.2 ps optimistic and 0.9 ps pessimistic. The engine's own
+worst slack on the stream inputs is +85.2 ps setup at SS, +40.5 ps hold at FF in the functional mode
+and +7.7 ps hold at FF in the shift mode (sign-off's figure, at ``s_axis_tdata[77]``). The ring inputs'
+worst flat hold is +9.5 ps at FF (``ring_in_valid``).

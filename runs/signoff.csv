@@ -1,29 +1,29 @@
 name,figure,value
 engine,bench_lane_busy_pct,97.76
-engine,cell_area_um2,3628.36
+engine,cell_area_um2,3678.11
 engine,core_area_um2,121824
 engine,die_area_um2,138928
 engine,excepted_endpoints,4574
 engine,exceptions,33
-engine,hold_slack_ns,0.024498
+engine,hold_slack_ns,0.007658
 engine,max_delays_ns,11
 engine,period_ns,1
-engine,power_mw,188.391
-engine,setup_slack_ns,0.039539
-engine,synth_cells,15585
-engine,timed_endpoints,21850
-engine,wire_length_um,220541
+engine,power_mw,187.806
+engine,setup_slack_ns,0.065435
+engine,synth_cells,15610
+engine,timed_endpoints,21860
+engine,wire_length_um,218362
 tile,bench_lane_busy_pct,98.23
-tile,cell_area_um2,3802.61
+tile,cell_area_um2,3864.71
 tile,core_area_um2,25777.4
 tile,die_area_um2,27195.8
 tile,excepted_endpoints,80
 tile,exceptions,24
-tile,hold_slack_ns,0.009339
+tile,hold_slack_ns,0.009888
 tile,max_delays_ns,11
 tile,period_ns,1
-tile,power_mw,44.0946
-tile,setup_slack_ns,0.053928
+tile,power_mw,43.9556
+tile,setup_slack_ns,0.063181
 tile,synth_cells,19990
-tile,timed_endpoints,23072
-tile,wire_length_um,273907
+tile,timed_endpoints,23092
+tile,wire_length_um,271550
