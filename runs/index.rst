@@ -496,7 +496,7 @@ Overflow and DRC are given once global and detailed routing have run.
    * - :doc:`release_1.3`
      - 4466483
      - both
-     - whole make signoff from a clean checkout, base netlists and digests matched, hand-off, SIGNOFF PASS
+     - whole make signoff from a clean checkout, again of 91e3f3b on a second host, base netlists and digests matched, hand-off, release runs, SIGNOFF PASS
      - 0 (worst +63.2)
      - 0
      - +7.7 (engine, shift, FF)

@@ -240,6 +240,51 @@ pictures are in the integration notes, ``runs/power_breakdown_*.csv`` and the RE
 puts the worst hold over both levels at a ring input (``ring_in_valid`` into the ring head, +9.5 ps at
 FF, +23.8 ps in release 1.2).
 
+Release runs
+------------
+
+The build host of the whole run above was replaced before the release runs on it had ended, and its
+build folder was lost with it. Every result was therefore built again on the new host from a clean
+clone of 91e3f3b, the commit that first carries the release 1.3 README, whose design inputs are those
+of 4466483:
+
+* ``make signoff THREADS=10 SIGNOFF_FLAGS=--record`` from an empty build folder, 12:36:49 to 13:35:16
+  (58 min 27 s, with CI beside it on four threads; the engine's design rule deck took 1,795 s), exit
+  status 0. It gave the same two verdicts and the same own check lines as the first whole run, and
+  ``--record`` left ``runs/signoff.csv`` unchanged, so every recorded figure is equal. The base
+  netlist and base digest checks passed on the second host:
+
+  .. code-block:: text
+
+     SIGNOFF PASS tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+     SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+     BASE NETLIST PASS: tile, base/tile.v (commit c45a837) equals build/tile/synth.v of commit 91e3f3b
+     BASE NETLIST PASS: engine, base/engine.v (commit c45a837) equals build/engine/synth.v of commit 91e3f3b
+     BASE DIGEST PASS: tile, 21 base layers equal to base/tile.digest (22.2 s)
+     BASE DIGEST PASS: engine, 22 base layers equal to base/engine.digest (39.6 s)
+
+* ``make handoff THREADS=4`` on that build, 13:37:24 to 13:53:37 beside the release runs: every
+  read-back passed as listed under "Hand-off", the models again at most 0.2 ps optimistic and 0.9 ps
+  pessimistic, and the flat report names the checkout as 91e3f3b without changes.
+* ``make doc-images`` on that build drew pictures equal byte for byte to the committed ones.
+* ``signoff run signoff/tile.toml --release --out build/signoff/tile_release -j 4`` and
+  ``signoff run signoff/engine.toml --release --out build/signoff/engine_release -j 7``, side by side
+  from 13:37:24, on that build at 91e3f3b. The tile's run ended at 14:02:55 (25 min 31 s), the
+  engine's at 14:22:33 (45 min 9 s, of which its design rule deck took 2,703 s), both with exit status
+  0. The ``record`` check, which compares each run's main figures with ``runs/signoff.csv``, passed in
+  both:
+
+  .. code-block:: text
+
+     SIGNOFF PASS tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+     SIGNOFF PASS engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+* CI, ``.ci/run`` on another fresh clone of 91e3f3b with an empty ``HOME``, 12:36:53 to 12:55:33
+  (18 min 40 s), exit status 0.
+
+``make checks-faults`` was not run again on the new host; its 19 expected failures are those of the
+first build, above.
+
 What is signed off
 ------------------
 
@@ -262,8 +307,8 @@ What is open or estimated
 * The trial's patch is written by hand and proved only by sign-off's rtl check against the changed
   RTL; no bench exercises the trial's new register bits, and the trial was not run through the
   function checks, drop, power or the engine.
-* The base was rebuilt and compared on this machine only. The digests are hierarchical, and the
-  SRAMs and the PLL are empty cells in the GDS.
+* The base was rebuilt and compared with this machine's tools only, at ``THREADS=10``, on two build
+  hosts in turn. The digests are hierarchical, and the SRAMs and the PLL are empty cells in the GDS.
 * The engine's shift-mode hold margin at FF is +7.7 ps, at a stream input.
 * Hold repair buffers the link between the stages of each spare synchronizer in the engine.
 * The SRAMs have typical timing views only, and the PLL's views are written from the requirements'

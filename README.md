@@ -51,9 +51,12 @@ goals of 49.5 mW and 210 mW.
 `make handoff` on the build of the whole run wrote every hand-off view, and its read-backs of the
 constraints and of the engine's models passed; the models are within 3 ps of the engine's timing both
 ways at every compared port, inputs against each port's own worst paths. Release 1.3 stands on the
-commit that first carries this README; the verdicts of `signoff run --release` on each level at that
-commit, on the build of the whole run, are in `runs/release_1.3.rst`. The commits between 4466483 and
-it change the records, the documents, the pictures and the model read-back only. Release 1.2 stands on commit eaa87d3
+commit that first carries this README, 91e3f3b. A second whole `make signoff` of 91e3f3b from an empty
+build on a new build host gave the same verdicts, own check lines and recorded figures, and its base
+layers equal the committed digests; on that build, `make handoff` passed its read-backs and
+`signoff run --release` gave SIGNOFF PASS for the tile and for the engine (`runs/release_1.3.rst`,
+section "Release runs"). The commits between 4466483 and
+91e3f3b change the records, the documents, the pictures and the model read-back only. Release 1.2 stands on commit eaa87d3
 (`runs/release_1.2.rst`), release 1.1 on commit 5fc5510 and release 1.0 on commit 5067ba6. The RTL,
 frozen at commit 733b776, was changed for the power recovery of release 1.2 alone.
 
@@ -69,7 +72,8 @@ Open items and estimates:
   result was not run through the function checks, the drop or power analysis, or the engine.
 - The base digests cover the base layers hierarchically: the same geometry written flat, or a change
   in the kit's cell layouts, would read as a difference. The SRAMs and the PLL are empty in the GDS,
-  so only their names and places are digested. The rebuild was compared on this machine only.
+  so only their names and places are digested. The rebuild was compared with this machine's tools
+  only, at 10 threads, on two build hosts in turn.
 - `make check-base-netlist` holds the base netlists to this checkout's synthesis, so it will fail by
   design once the RTL moves on to a metal-only change, and the engine's base netlist follows the
   tile's timing views.
