@@ -36,7 +36,8 @@ PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL* DLL*
 export FLOW_HOME PLATFORM_DIR THREADS
 
 include tools/tools.mk
--include mk/*.mk
+# the change's rules build on the levels' own, so they come last
+-include $(filter-out mk/eco%.mk,$(wildcard mk/*.mk)) $(wildcard mk/eco*.mk)
 
 .PHONY: all ci FORCE
 FORCE:

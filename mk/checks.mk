@@ -207,9 +207,11 @@ bump_sources = $(PYTHON) scripts/bump_sources.py --pdn $(1) --config $(or $(2),s
 
 bumps:
 	$(call bump_sources,flow/engine/pdn.tcl)
+	$(call bump_sources,flow/engine/pdn.tcl,signoff/engine_sum_overflow.toml)
 
 check-bumps:
 	$(call bump_sources,flow/engine/pdn.tcl) --check --def $(CHECK_ENGINE_DEF)
+	$(call bump_sources,flow/engine/pdn.tcl,signoff/engine_sum_overflow.toml) --check --def $(CHECK_ENGINE_DEF)
 
 # a copy of the grid script with the M9 straps 1 um further east, and a copy of the configuration whose first VSS point is moved
 # onto the VDD strap 3.2 um east of it
@@ -228,8 +230,11 @@ spares = $(PYTHON) scripts/check_spares.py --plan $(SPARE_PLAN) --level $(1) --d
 
 check-spares: check-spares-tile check-spares-engine
 
+# after a metal-only change the tile's spares are judged with the change's table of used spares and the base's layout
+SPARES_USED ?=
+SPARES_BASE ?=
 check-spares-tile:
-	@$(call spares,tile,$(CHECK_TILE_DEF),$(SRAM_LEFS),$(CHECKS)/spares/tile.rpt)
+	@$(call spares,tile,$(CHECK_TILE_DEF),$(SRAM_LEFS) $(if $(SPARES_USED),--used $(SPARES_USED) --base-def $(SPARES_BASE)),$(CHECKS)/spares/tile.rpt)
 
 check-spares-engine:
 	@$(call spares,engine,$(CHECK_ENGINE_DEF),$(CHECK_TILE_LEF) $(PLL_LEF),$(CHECKS)/spares/engine.rpt)
@@ -250,14 +255,24 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_TILE_TARGETS ?= tile tile-eco tile-gds tile-views
 SIGNOFF_ENGINE_TARGETS ?= engine engine-eco engine-gds
 
+SIGNOFF_CHANGE_TARGETS ?= sum-overflow sum-overflow-synth sum-overflow-src
+
+# the base and the change of each level are signed off side by side, each run on half the threads
 # the sign-off runs stand on lines of their own, so that make -n prints them and runs nothing
+SIGNOFF_JOBS ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 signoff:
 	$(MAKE) $(SIGNOFF_TILE_TARGETS)
 	$(MAKE) $(SIGNOFF_ENGINE_TARGETS)
+	$(MAKE) $(SIGNOFF_CHANGE_TARGETS)
 	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/signoff.failed
-	$(SIGNOFF) run signoff/tile.toml --out $(SIGNOFF_TILE) -j $(THREADS) $(SIGNOFF_FLAGS) || echo "sign-off of the tile" >> $(CHECKS)/signoff.failed
-	$(SIGNOFF) run signoff/engine.toml --out $(SIGNOFF_ENGINE) -j $(THREADS) $(SIGNOFF_FLAGS) || echo "sign-off of the engine" >> $(CHECKS)/signoff.failed
+	{ $(SIGNOFF) run signoff/tile.toml --out $(SIGNOFF_TILE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(CHECKS)/signoff_tile.log 2>&1 || echo "sign-off of the tile" >> $(CHECKS)/signoff.failed; } & \
+	  { $(SIGNOFF) run signoff/tile_sum_overflow.toml --out $(BUILD)/signoff_sum_overflow/tile -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(CHECKS)/signoff_tile_sum_overflow.log 2>&1 || echo "sign-off of the tile's change" >> $(CHECKS)/signoff.failed; } & wait
+	@cat $(CHECKS)/signoff_tile.log $(CHECKS)/signoff_tile_sum_overflow.log
+	{ $(SIGNOFF) run signoff/engine.toml --out $(SIGNOFF_ENGINE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(CHECKS)/signoff_engine.log 2>&1 || echo "sign-off of the engine" >> $(CHECKS)/signoff.failed; } & \
+	  { $(SIGNOFF) run signoff/engine_sum_overflow.toml --out $(BUILD)/signoff_sum_overflow/engine -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(CHECKS)/signoff_engine_sum_overflow.log 2>&1 || echo "sign-off of the engine's change" >> $(CHECKS)/signoff.failed; } & wait
+	@cat $(CHECKS)/signoff_engine.log $(CHECKS)/signoff_engine_sum_overflow.log
 	$(MAKE) -k checks || echo "own checks" >> $(CHECKS)/signoff.failed
+	$(MAKE) -k checks-sum-overflow || echo "own checks of the change" >> $(CHECKS)/signoff.failed
 	@if [ -s $(CHECKS)/signoff.failed ]; then echo "failed:"; cat $(CHECKS)/signoff.failed; false; fi
 
 # stream port timing against axis_clk as it leaves the engine, for the integration notes

@@ -1,8 +1,11 @@
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CONSTRAINTS ?= constraints
-HANDOFF_TILE_VIEWS := $(BUILD)/tile/views
-HANDOFF_ENGINE_DB := $(BUILD)/engine/final.odb
+# the layouts handed off, which make handoff sets to the release's (mk/eco.mk)
+HANDOFF_TILE_DIR ?= $(BUILD)/tile
+HANDOFF_ENGINE_DIR ?= $(BUILD)/engine
+HANDOFF_TILE_VIEWS := $(HANDOFF_TILE_DIR)/views
+HANDOFF_ENGINE_DB := $(HANDOFF_ENGINE_DIR)/final.odb
 HANDOFF_PLL_VIEWS ?= views/pll
 HANDOFF_TOLERANCE_PS := 3
 HANDOFF_VIEW_HOOKS ?= tools/hooks/views.tcl
@@ -204,16 +207,16 @@ handoff-sdc-fault: $(HANDOFF)/engine/engine_func_ss.sdc scripts/readback_sdc.tcl
 # copies of the sign-off run's views
 .PHONY: handoff-copies
 handoff-copies:
-	$(call require,$(BUILD)/tile/final.gds $(HANDOFF_TILE_VIEWS)/tile.lef $(foreach corner,ss tt ff,$(HANDOFF_TILE_VIEWS)/tile_$(corner).lib) \
-	  $(SIGNOFF_TILE)/layout/final.v $(SIGNOFF_ENGINE)/layout/final.v $(BUILD)/engine/final.gds \
+	$(call require,$(HANDOFF_TILE_DIR)/final.gds $(HANDOFF_TILE_VIEWS)/tile.lef $(foreach corner,ss tt ff,$(HANDOFF_TILE_VIEWS)/tile_$(corner).lib) \
+	  $(SIGNOFF_TILE)/layout/final.v $(SIGNOFF_ENGINE)/layout/final.v $(HANDOFF_ENGINE_DIR)/final.gds \
 	  $(foreach corner,SS TT FF,$(SIGNOFF_TILE)/parasitics/$(corner).spef $(SIGNOFF_ENGINE)/parasitics/$(corner).spef) \
 	  $(HANDOFF_PLL_VIEWS)/pll.lef $(foreach corner,ss tt ff,$(HANDOFF_PLL_VIEWS)/pll_$(corner).lib))
 	@mkdir -p $(HANDOFF)/tile $(HANDOFF)/engine $(HANDOFF)/pll
-	cp -u $(BUILD)/tile/final.gds $(HANDOFF)/tile/tile.gds
+	cp -u $(HANDOFF_TILE_DIR)/final.gds $(HANDOFF)/tile/tile.gds
 	cp -u $(HANDOFF_TILE_VIEWS)/tile.lef $(HANDOFF_TILE_VIEWS)/tile_ss.lib $(HANDOFF_TILE_VIEWS)/tile_tt.lib $(HANDOFF_TILE_VIEWS)/tile_ff.lib $(HANDOFF)/tile/
 	cp -u $(SIGNOFF_TILE)/layout/final.v $(HANDOFF)/tile/tile.v
 	for corner in SS TT FF; do cp -u $(SIGNOFF_TILE)/parasitics/$$corner.spef $(HANDOFF)/tile/tile_$$corner.spef; done
-	cp -u $(BUILD)/engine/final.gds $(HANDOFF)/engine/engine.gds
+	cp -u $(HANDOFF_ENGINE_DIR)/final.gds $(HANDOFF)/engine/engine.gds
 	cp -u $(SIGNOFF_ENGINE)/layout/final.v $(HANDOFF)/engine/engine.v
 	for corner in SS TT FF; do cp -u $(SIGNOFF_ENGINE)/parasitics/$$corner.spef $(HANDOFF)/engine/engine_$$corner.spef; done
 	cp -u $(HANDOFF_PLL_VIEWS)/pll.lef $(HANDOFF_PLL_VIEWS)/pll_ss.lib $(HANDOFF_PLL_VIEWS)/pll_tt.lib $(HANDOFF_PLL_VIEWS)/pll_ff.lib $(HANDOFF)/pll/
@@ -265,8 +268,8 @@ handoff-flat-fault: $(HANDOFF_FLAT) $(FLAT_FIGURES) scripts/flat_report.py
 	@$(call expect_fail,$(call flat_report,$(HANDOFF_FLAT_FAULTS)/worst,$(HANDOFF_FLAT_FAULTS)/worst/report.txt),^FLAT REPORT FAIL)
 
 # hand-off
-.PHONY: handoff
-handoff: handoff-copies $(HANDOFF_SDC) $(HANDOFF)/readback_sdc.txt $(HANDOFF)/engine/readback_views.txt $(HANDOFF)/flat_timing/report.txt
+.PHONY: handoff-views
+handoff-views: handoff-copies $(HANDOFF_SDC) $(HANDOFF)/readback_sdc.txt $(HANDOFF)/engine/readback_views.txt $(HANDOFF)/flat_timing/report.txt
 	$(file >$(HANDOFF)/README.rst,$(HANDOFF_README))
 	cd $(HANDOFF) && find . -type f -not -path './work/*' | sort > contents.txt
 

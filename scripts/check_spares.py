@@ -115,6 +115,17 @@ class Netlist:
         return found
 
 
+def clock_problem_of(netlist, name, root):
+    source, inversions, gates = netlist.source(netlist.net(name, "CLK"))
+    if source != ("PIN", root):
+        return f"{name}/CLK comes from {'/'.join(source) if source else 'no single driver'}, not from {root}"
+    if gates:
+        return f"{name}/CLK passes the clock gate {gates[0]}"
+    if inversions % 2:
+        return f"{name}/CLK is inverted from {root}"
+    return None
+
+
 def read_plan(path, level):
     plan = json.loads(Path(path).read_text())
     try:
@@ -161,6 +172,26 @@ def centre(component, macro, units):
     return component.x / units + width / 2, component.y / units + height / 2
 
 
+def read_used(path):
+    # the change's table of cells put on spares: cell, kind, spare, master, then figures
+    used = {}
+    with open(path) as stream:
+        header = stream.readline().rstrip("\n").split("\t")
+        if header[:4] != ["cell", "kind", "spare", "master"]:
+            raise Failure(f"{path} is not a table of used spares")
+        for number, line in enumerate(stream, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) < 4 or not fields[2].startswith("spare_"):
+                raise Failure(f"{path} line {number} is not a used spare: {line.strip()}")
+            cell, kind, spare, master = fields[:4]
+            if spare in used:
+                raise Failure(f"{path} gives {spare} twice")
+            used[spare] = (cell, kind, master)
+    if not used:
+        raise Failure(f"{path} lists no used spare")
+    return used
+
+
 def check(arguments):
     masters, mix, reach_kinds, groups, reach, clocks, clusters = read_plan(arguments.plan, arguments.level)
     planned = planned_counts(mix, groups, clusters)
@@ -172,6 +203,8 @@ def check(arguments):
     netlist = Netlist(design, macros)
     problems = []
     lines = []
+    patch_spares = read_used(arguments.used) if arguments.used else {}
+    base = def_reader.read_def(arguments.base_def) if arguments.base_def else None
 
     # spares by name
     cells = defaultdict(list)
@@ -180,6 +213,9 @@ def check(arguments):
     members = defaultdict(Counter)
     for name, component in design.components.items():
         if not name.startswith("spare_"):
+            continue
+        if name in patch_spares:
+            problems.append(f"{name} is used by the change as {patch_spares[name][0]}, but keeps its spare name")
             continue
         match = GROUP_CELL.match(name)
         if match and match.group(2) in GATE_KINDS + FLOP_KINDS:
@@ -201,15 +237,57 @@ def check(arguments):
         if component.status != "FIXED":
             problems.append(f"{name} is not FIXED but {component.status}")
 
+    # spares taken by the change
+    # each stays where the base put it, with its master and fixed status, under the name of the cell that it implements
+    taken = Counter()
+    taken_places = defaultdict(list)
+    for spare, (cell, kind, master) in sorted(patch_spares.items()):
+        component = design.components.get(cell)
+        match = GROUP_CELL.match(spare)
+        if match:
+            plan_kind = match.group(2)
+            members[match.group(1)][plan_kind] += 1
+        elif SYNC_STAGE.match(spare):
+            plan_kind = "sync"
+        else:
+            problems.append(f"the change names {spare}, which follows no spare naming")
+            continue
+        taken[plan_kind] += 1
+        if component is None:
+            problems.append(f"{cell}, on {spare}, is not in the layout")
+            continue
+        if component.master != masters[plan_kind] or component.master != master:
+            problems.append(f"{cell}, on {spare}, is {component.master}, planned {masters[plan_kind]}")
+        if component.status != "FIXED":
+            problems.append(f"{cell}, on {spare}, is not FIXED but {component.status}")
+        if base is not None:
+            original = base.components.get(spare)
+            if original is None:
+                problems.append(f"{spare} is not in the base")
+            elif (original.x, original.y, original.orient) != (component.x, component.y, component.orient):
+                problems.append(f"{cell} does not stand where {spare} stood in the base")
+        root = clocks.get(plan_kind)
+        if plan_kind == "sync":
+            root = clocks["rff"] if SYNC_STAGE.match(spare).group(1) == "c2r" else clocks["ff"]
+        if root:
+            problem = clock_problem_of(netlist, cell, root)
+            if problem:
+                problems.append(problem)
+        taken_places[plan_kind].append(cell)
+    if base is not None:
+        for name in sorted(base.components):
+            if name.startswith("spare_") and name not in design.components and name not in patch_spares:
+                problems.append(f"{name} of the base is gone, and the change names no cell for it")
+
     # counts
     found = Counter({kind: len(names) for kind, names in cells.items()})
     found["tie"] = len(ties)
     found["sync"] = len(syncs)
-    lines.append(f"{'kind':<6} {'master':<22} {'planned':>8} {'found':>7}")
+    lines.append(f"{'kind':<6} {'master':<22} {'planned':>8} {'free':>7} {'used':>7}")
     for kind in GATE_KINDS + FLOP_KINDS + ["tie", "sync"]:
-        lines.append(f"{kind:<6} {masters.get(kind, '-'):<22} {planned[kind]:>8} {found[kind]:>7}")
-        if planned[kind] != found[kind]:
-            problems.append(f"{found[kind]} {kind} spares, planned {planned[kind]}")
+        lines.append(f"{kind:<6} {masters.get(kind, '-'):<22} {planned[kind]:>8} {found[kind]:>7} {taken[kind]:>7}")
+        if planned[kind] != found[kind] + taken[kind]:
+            problems.append(f"{found[kind]} free and {taken[kind]} used {kind} spares, planned {planned[kind]}")
     numbers = sorted(set(members) | set(ties), key=int)
     expected = [f"{index:02d}" for index in range(groups)]
     if numbers != expected:
@@ -264,14 +342,7 @@ def check(arguments):
 
     # clock domains
     def clock_problem(name, root):
-        source, inversions, gates = netlist.source(netlist.net(name, "CLK"))
-        if source != ("PIN", root):
-            return f"{name}/CLK comes from {'/'.join(source) if source else 'no single driver'}, not from {root}"
-        if gates:
-            return f"{name}/CLK passes the clock gate {gates[0]}"
-        if inversions % 2:
-            return f"{name}/CLK is inverted from {root}"
-        return None
+        return clock_problem_of(netlist, name, root)
 
     # a chain neighbour may be on a gated branch of its domain
     def domain(instance):
@@ -361,16 +432,8 @@ def check(arguments):
     if not logic:
         raise Failure("the layout holds no standard cells")
     points = numpy.array(logic)
-    lines.append("")
-    lines.append(f"reach from {len(names)} standard cells to the nearest spare of each kind, at most {reach:.1f} um")
-    lines.append(f"{'kind':<6} {'worst um':>9}  {'cell':<50} nearest")
-    worst_all = (0.0, None)
-    for kind in reach_kinds:
-        spares = sorted(cells.get(kind, []))
-        if not spares:
-            lines.append(f"{kind:<6} {'-':>9}")
-            problems.append(f"no {kind} spare to reach")
-            continue
+
+    def nearest_of(spares):
         targets = numpy.array([centre(design.components[name], macros[design.components[name].master], units) for name in spares])
         nearest = numpy.full(len(points), numpy.inf)
         choice = numpy.zeros(len(points), dtype=int)
@@ -380,14 +443,32 @@ def check(arguments):
             nearest[closer] = distance[closer]
             choice[closer] = index
         far = int(numpy.argmax(nearest))
-        distance = float(nearest[far])
-        lines.append(f"{kind:<6} {distance:>9.2f}  {names[far]:<50} {spares[choice[far]]}")
+        return float(nearest[far]), names[far], spares[choice[far]]
+
+    # the base's sites are judged, the used ones counted where they stand, and the free ones are shown beside them
+    lines.append("")
+    lines.append(f"reach from {len(names)} standard cells to the nearest spare site of each kind, at most {reach:.1f} um")
+    header = f"{'kind':<6} {'worst um':>9}  {'cell':<50} nearest"
+    lines.append(header + ("                      free only" if patch_spares else ""))
+    worst_all = (0.0, None)
+    for kind in reach_kinds:
+        free = sorted(cells.get(kind, []))
+        sites = free + sorted(taken_places.get(kind, []))
+        if not sites:
+            lines.append(f"{kind:<6} {'-':>9}")
+            problems.append(f"no {kind} spare to reach")
+            continue
+        distance, far, spare = nearest_of(sites)
+        line = f"{kind:<6} {distance:>9.2f}  {far:<50} {spare:<30}"
+        if patch_spares:
+            line += f" {nearest_of(free)[0]:>8.2f}" if free else "        -"
+        lines.append(line.rstrip())
         if distance > reach:
-            problems.append(f"{names[far]} lies {distance:.2f} um from the nearest {kind} spare, over {reach:.1f} um")
+            problems.append(f"{far} lies {distance:.2f} um from the nearest {kind} spare, over {reach:.1f} um")
         if distance > worst_all[0]:
             worst_all = (distance, kind)
 
-    spares = sum(found.values())
+    spares = f"{sum(found.values())} spares" + (f" free and {sum(taken.values())} used by the change" if patch_spares else "")
     return lines, problems, spares, len(numbers), worst_all, reach
 
 
@@ -401,11 +482,13 @@ def main():
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--report")
+    parser.add_argument("--used", help="table of the spares that a change has taken")
+    parser.add_argument("--base-def", help="layout of the base that the change was made on")
     arguments = parser.parse_args()
 
     output = [f"spares of {arguments.level} in {arguments.def_path}, planned in {arguments.plan}"]
     try:
-        for path in [arguments.plan, arguments.def_path] + arguments.lef:
+        for path in [arguments.plan, arguments.def_path] + arguments.lef + [path for path in (arguments.used, arguments.base_def) if path]:
             if not Path(path).is_file():
                 raise Failure(f"missing input {path}")
         lines, problems, spares, groups, worst, reach = check(arguments)
@@ -422,7 +505,7 @@ def main():
                 output.append(f"  and {len(problems) - SHOWN} more")
         verdict = "FAIL" if problems else "PASS"
         reach_text = f"worst reach {worst[0]:.2f} um ({worst[1]})" if worst[1] else "no reach"
-        output.append(f"SPARES {verdict}: {arguments.level}, {spares} spares in {groups} groups, {reach_text} against {reach:.1f} um")
+        output.append(f"SPARES {verdict}: {arguments.level}, {spares} in {groups} groups, {reach_text} against {reach:.1f} um")
     text = "\n".join(output) + "\n"
     print(text, end="")
     if arguments.report:
