@@ -638,20 +638,12 @@ peak at a leaf clock buffer where the two activation banks meet and no spare nea
 gates' tap buffers beside their gates was tried on that layout and raised the drop to 0.53%, so the
 taps stay beside the tree's drivers (record "Spare cells of release 1.3").
 
-Planned change of release 1.4
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Use in release 1.4
+~~~~~~~~~~~~~~~~~~
 
-Release 1.4 is to add a sticky ``sum_overflow`` bit to each tile's ``STATUS`` register (bit 4), set when
-an accumulating run's write wraps an INT32 sum, cleared by the core reset and held at 0 while
-``CLEAR`` bit 2 is set, with a two-stage synchronizer each way. A lane's sum cannot wrap within a
-vector (at most 1,024 products of magnitude 2^14), so the detection sits at the writeback's four
-accumulate adders: two exclusive-OR cells, a NOR and an inverter for each, a few gates for the sticky
-bit and the register reads, the sticky bit and ``CLEAR`` bit 2 on stitched spare flip-flops, and one
-spare synchronizer in each direction. The writeback groups carry the extra exclusive-OR, NOR, inverter
-and flip-flop for this, and a detection one cycle later from registered sign bits can use the
-remaining core spares at the writeback. The metal-only stage was tried once with this change on a
-scratch copy of the tile's base (record "Metal-only change on the spares"). The base that such a change starts
-from is kept as described under "The base" below.
+Release 1.4 uses 45 of a tile's spares for the status bit ``sum_overflow`` (section "Status overflow"
+below). The spine's spares are all left free. The metal-only stage was first tried on a scratch copy of
+the tile's base (record "Metal-only change on the spares").
 
 The base
 ~~~~~~~~
@@ -665,12 +657,126 @@ pinned thread count (``THREADS=10``). ``make check-base-netlist`` synthesizes th
 the result with the committed files, so it holds while the RTL is that of the base.
 
 A GDS carries dates, so the base is compared by its geometry and not by its file. For each level, a
-digest of every base layer (every layer below M2 and V1, which a metal-only change leaves alone) is
-taken over the shapes of the whole hierarchy and committed (``base/tile.digest``,
+digest of every base layer (every layer below M2 and V1) is taken over the shapes of the whole
+hierarchy and committed (``base/tile.digest``,
 ``base/engine.digest``). ``make check-base-digest`` computes the digests of the build's GDS files and
 compares them with the committed ones, layer by layer. If a rebuild on another machine differs, the
 routed databases of the release are kept instead, compressed, with the commit that made them, and the
 difference is listed in the release record.
+
+A metal-only change leaves every base layer alone except M1.drawing. The kit's cell pins are on M1,
+and the router lands a via on each rewired spare pin, whose enclosure is drawn on M1. The change's own
+check (``make check-change-base-layers``) therefore compares the changed layouts with the committed
+digests and accepts a difference in M1.drawing alone.
+
+Status overflow
+---------------
+
+Release 1.4 adds the sticky bit ``sum_overflow`` to each tile's ``STATUS`` register (bit 4), with its
+clear in ``CLEAR`` bit 2, as a change in the metal and via layers of the tile alone. The interface
+document specifies the bit. This section covers where it is detected, its timing and the spares it
+takes.
+
+Detection
+~~~~~~~~~
+
+A lane's sum within one vector has at most 1,024 products of magnitude 2^14, so it stays within 2^24
+and the lane array's adders never wrap. An INT32 sum can wrap only where the writeback adds the old
+sum of an accumulating run, in its four 32-bit accumulate adders, one for each sum of a 128-bit word.
+A sum wraps where the old sum and the vector sum have one sign and the stored result has the other.
+With both operand signs equal, the result's sign is the carry into bit 31, so each adder's wrap is the
+equality of its operand signs and a carry into the sign bit that differs from them. Words 0 to 3 of a
+vector are added and stored back to back, one a cycle.
+
+Each word's four wrap flags are formed from that word's own three signs in the cycle of its add, ANDed
+with the accumulating-write qualifier (``writing_q`` and ``write_accumulate_q``), and registered
+(``u_writeback.wrapped_q[3:0]``, no reset). The sticky bit ``u_ring.sum_overflow_q`` is set in the next
+cycle from the OR of these four registers, so a flag always belongs to one stored word of an
+accumulating run. A replacing run, a drain and a fence never write with the qualifier. The release 1.3
+fallback, which registered the result signs and compared them a cycle later with the next word's
+operands, would mix two words, and a wrap in the last word would wait for a store that never comes (design
+review, section "Release 1.4").
+
+Timing
+~~~~~~
+
+The carries into the sign bits end the slowest paths of the writeback, so the qualifier joins each
+slice on the side of its operand signs, which come straight from registers. Per slice the patch has an
+XNOR of the operand signs, a NAND with the qualifier, an XNOR of the result sign's carry against the
+operand sign, and a NOR into the wrap register. The figures below are from the change's layout stage
+at SS, beside the trial's, whose flags carried no qualifier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path at SS
+     - Trial
+     - Release 1.4
+   * - carry of slice 0, 1, 2, 3 to its wrap register
+     - +62.9, +54.4, +94.3, +79.4 ps
+     - +108.9, +70.9, +96.0, +77.7 ps
+   * - wrap registers to the sticky bit
+     - +574.6 ps
+     - +506.2 ps
+   * - worst of the tile
+     - +53.0 ps
+     - +53.0 ps (``u_skip.popcount_q[5]``, the base's own)
+
+The qualifier reaches the four slices from two NOR gates, one at each end of the link strip, because
+one net along the whole strip missed the slew limit (0.324 ns against 0.32 ns) at two of its NAND
+inputs in the first sign-off run.
+
+Spares
+~~~~~~
+
+The gate patch (``eco/sum_overflow/gates.toml``) names 45 cells. Each flip-flop is given its spare,
+which the sign-off configuration's frozen exceptions name, and the gates are mapped by wire length.
+Every used spare takes the name of the register or net it implements.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Planned a tile
+     - Used
+     - Left
+   * - NOR2
+     - 76
+     - 15
+     - 61
+   * - XNOR2
+     - 40
+     - 8
+     - 32
+   * - NAND2
+     - 61
+     - 7
+     - 54
+   * - INV, AO22, AOI22
+     - 70, 31, 30
+     - 1, 2, 2
+     - 69, 29, 28
+   * - BUF, XOR2, OAI22
+     - 60, 40, 30
+     - none
+     - 60, 40, 30
+   * - core flip-flops
+     - 6
+     - 5 (four wrap registers and the sticky bit)
+     - 1 (group g10)
+   * - ring flip-flops
+     - 2
+     - 1 (``CLEAR`` bit 2)
+     - 1
+   * - synchronizers
+     - 2
+     - 2 (``STATUS`` bit 4 into the ring, ``CLEAR`` bit 2 into the core)
+     - none
+
+After the change the writeback strip has no free XNOR2 within reach of some cells (27.3 um at worst,
+against 24 um for the base's sites), and a further change that needs a new crossing or more than one
+core register has no spare for it. Such a change needs a new base with more spare flip-flops and
+synchronizers.
 
 PLL views
 ---------

@@ -41,11 +41,15 @@ expect_fail = { $(1); status=$$?; } | tee $(CHECKS)/fault.out; \
   check-channels-fault check-slvt-fault check-pll-keepout-fault check-pll-ir-fault bumps check-bumps check-bumps-fault \
   check-spares check-spares-tile check-spares-engine check-spares-fault
 
-checks: check-scan-tile check-scan-engine check-flat-timing check-tile-outline check-channels check-slvt check-pll-ir check-pll-keepout pll-report \
-  check-bumps check-spares check-base-netlist check-base-digest
+# the checks of a layout, and those of the base that the release keeps
+LAYOUT_CHECKS := check-scan-tile check-scan-engine check-flat-timing check-tile-outline check-channels check-slvt check-pll-ir \
+  check-pll-keepout pll-report check-bumps check-spares
+LAYOUT_FAULTS := check-scan-fault check-scan-bound-fault check-flat-timing-fault check-tile-outline-fault check-channels-fault check-slvt-fault \
+  check-pll-keepout-fault check-pll-ir-fault pll-report-fault check-bumps-fault power-breakdown-fault check-spares-fault
 
-checks-faults: check-scan-fault check-scan-bound-fault check-flat-timing-fault check-tile-outline-fault check-channels-fault check-slvt-fault \
-  check-pll-keepout-fault check-pll-ir-fault pll-report-fault check-bumps-fault power-breakdown-fault check-spares-fault check-base-netlist-fault check-base-digest-fault
+checks: $(LAYOUT_CHECKS) check-base-netlist check-base-digest
+
+checks-faults: $(LAYOUT_FAULTS) check-base-netlist-fault check-base-digest-fault
 
 # scan shift
 # cell models come from the kit's Liberty

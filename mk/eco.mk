@@ -99,9 +99,31 @@ sum_overflow_vars = SIGNOFF_RUNS=$(SUM_OVERFLOW_SIGNOFF) \
 sum_overflow_checks = $(MAKE) --no-print-directory CHECKS=$(SUM_OVERFLOW_CHECKS) $(sum_overflow_vars) \
   SPARES_USED=$(SUM_OVERFLOW_TILE)/spares.tsv SPARES_BASE=$(TILE_DIR)/final.def
 
-.PHONY: checks-sum-overflow checks-faults-sum-overflow check-spares-sum-overflow-fault xcheck-sum-overflow
-checks-sum-overflow: xcheck-sum-overflow
-	$(sum_overflow_checks) -k checks
+.PHONY: checks-sum-overflow checks-faults-sum-overflow check-spares-sum-overflow-fault xcheck-sum-overflow check-change-base-layers \
+  check-change-base-layers-fault
+checks-sum-overflow: xcheck-sum-overflow check-change-base-layers
+	$(sum_overflow_checks) -k $(LAYOUT_CHECKS)
+
+# base layers of the changed layouts
+# the router lands its vias on the rewired spare pins, whose enclosures are drawn on M1, so M1.drawing may differ and no
+# other base layer
+change_base_layers = { $(call base_digest,$(1),$(2)) --check $(BASE)/$(1).digest; true; } > $(3); \
+  cat $(3); grep -q '^BASE DIGEST' $(3) && ! grep -v '^M1.drawing ' $(3) | grep -q ' differs$$' && \
+  echo "CHANGE BASE LAYERS PASS: $(1), every base layer but M1.drawing equal to $(BASE)/$(1).digest" || \
+  { echo "CHANGE BASE LAYERS FAIL: $(1), a base layer other than M1.drawing differs, or no digest was read"; false; }
+
+check-change-base-layers:
+	@mkdir -p $(SUM_OVERFLOW_CHECKS)/base
+	@$(call change_base_layers,tile,$(SUM_OVERFLOW_TILE)/final.gds,$(SUM_OVERFLOW_CHECKS)/base/tile.out)
+	@$(call change_base_layers,engine,$(SUM_OVERFLOW_ENGINE)/final.gds,$(SUM_OVERFLOW_CHECKS)/base/engine.out)
+
+# a copy of the changed tile's GDS with one kit cell moved a site east must fail
+check-change-base-layers-fault: CHECKS := $(SUM_OVERFLOW_CHECKS)
+check-change-base-layers-fault:
+	@mkdir -p $(SUM_OVERFLOW_CHECKS)/base
+	@$(call base_digest,tile,$(SUM_OVERFLOW_TILE)/final.gds) --copy $(SUM_OVERFLOW_CHECKS)/base/tile_moved.gds --shift $(SITE_UM)
+	@$(call expect_fail,$(call change_base_layers,tile,$(SUM_OVERFLOW_CHECKS)/base/tile_moved.gds,$(SUM_OVERFLOW_CHECKS)/base/tile_moved.out),^CHANGE BASE LAYERS FAIL)
+	@rm -f $(SUM_OVERFLOW_CHECKS)/base/tile_moved.gds
 
 # the change's table of used spares without its first row must fail
 check-spares-sum-overflow-fault: CHECKS := $(SUM_OVERFLOW_CHECKS)
@@ -110,8 +132,8 @@ check-spares-sum-overflow-fault:
 	sed -e 2d $(SUM_OVERFLOW_TILE)/spares.tsv > $(SUM_OVERFLOW_CHECKS)/faults/spares_short.tsv
 	@$(call expect_fail,$(call spares,tile,$(SUM_OVERFLOW_TILE)/final.def,$(SRAM_LEFS) --used $(SUM_OVERFLOW_CHECKS)/faults/spares_short.tsv --base-def $(TILE_DIR)/final.def,$(SUM_OVERFLOW_CHECKS)/faults/spares_short.rpt),^  spare_[a-z0-9_]* of the base is gone, and the change names no cell for it$$)
 
-checks-faults-sum-overflow: check-spares-sum-overflow-fault
-	$(sum_overflow_checks) -k checks-faults
+checks-faults-sum-overflow: check-spares-sum-overflow-fault check-change-base-layers-fault
+	$(sum_overflow_checks) -k $(LAYOUT_FAULTS)
 
 # four-state reset check on the changed rtl
 SUM_OVERFLOW_XCHECK := $(SIM_BUILD)/four_state_sum_overflow
