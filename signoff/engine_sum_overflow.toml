@@ -34,6 +34,8 @@ name = "tile"
 lef = "build/sum_overflow/tile/views/tile.lef"
 gds = "build/sum_overflow/tile/final.gds"
 lib = { slow = "build/sum_overflow/tile/views/tile_ss.lib", typical = "build/sum_overflow/tile/views/tile_tt.lib", fast = "build/sum_overflow/tile/views/tile_ff.lib" }
+# the changed tile's own sign-off run
+report = "build/signoff_sum_overflow/tile/report.json"
 
 # bumps
 # 16 um pads on a 43.2 um grid for each rail, staggered by 21.6 um, each fed at three points along every M9 strap of its rail under it
@@ -301,9 +303,10 @@ text = ["default: begin"]
 reason = "the state register holds only the six named states from reset on, so the other two codes are never reached"
 
 # metal-only change inside the tiles
-# the tile keeps its abstract, so the spine and the tiles' placement are the base's
+# the tile keeps its abstract, so the engine's DEF is the base's byte for byte, which sign-off refuses as a start; the
+# start is therefore the base's routed layout as the base's own sign-off run wrote it out (build/signoff/engine)
 [frozen]
-start = "build/engine/final.def"
+start = "build/signoff/engine/layout/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree", "netlist", "placement"]
 
 [[goal]]
