@@ -415,12 +415,14 @@ module engine_tb;
     logic [7:0]  ring_byte0;
     logic [7:0]  ring_expected;
     logic [7:0]  ring_mask;
+    bit          in_cycles;
     resume = int'(data[15:0]);
     wait_index = int'(data[31:16]);
     hold = real'(data[47:32]) * 1ns;
     ring_byte0 = data[55:48];
     ring_expected = data[63:56];
     ring_mask = data[71:64];
+    in_cycles = data[73];
     wait_received(wait_index);
     if (kind == LockPulse) begin
       @(posedge ring_clk);
@@ -451,14 +453,22 @@ module engine_tb;
       s_axis_tvalid = 1'b0;
     end
     fork
-      #(hold);
+      if (in_cycles) begin
+        repeat (int'(data[47:32])) core_drive_point();
+      end else begin
+        #(hold);
+      end
       if (ring_mask != 8'h00) begin
         #(4 * RingPeriod);
         ring_frame(ring_byte0, 8'h00, ring_expected, ring_mask);
       end
     join
     offer_next();
-    if (kind == ResetCore) begin
+
+    // a hold in core cycles ends on a core drive point, so the pulse can be shorter than a clk_ref period
+    if (kind == ResetCore && in_cycles) begin
+      rst_n = 1'b1;
+    end else if (kind == ResetCore) begin
       @(posedge clk_ref);
       #(ref_period / 4.0);
       rst_n = 1'b1;
@@ -609,11 +619,15 @@ module engine_tb;
           end else begin
             core_reset(int'(arg[3:0]), data);
             after_reset = 1'b1;
+
+            // the next beat is offered through the reset, so one more edge here would send it twice
+            aligned = 1'b1;
           end
         end
         OpRestart: begin
           restart(int'(arg));
           after_reset = 1'b1;
+          aligned = 1'b1;
         end
         OpPll: begin
           pll_model_ctrl::never_lock = arg[0];
