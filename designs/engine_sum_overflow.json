@@ -44,17 +44,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=directed",
-      "+test=stall +seed=5",
-      "+test=random_1 +seed=1 +gap=30 +ready=60",
-      "+test=random_2 +seed=2 +gap=60 +ready=30",
-      "+test=reset_core +seed=3 +gap=20 +ready=70",
-      "+test=reset_ring +seed=4 +gap=20 +ready=80",
-      "+test=lock +seed=6 +gap=10 +ready=80",
-      "+test=apply",
-      "+test=bypass_start +never_lock=1",
-      "+test=workload",
-      "+test=reset_run +seed=9 +gap=20 +ready=70"
+      "+test=directed +cases=build/sum_overflow/src/tests/cases",
+      "+test=stall +seed=5 +cases=build/sum_overflow/src/tests/cases",
+      "+test=random_1 +seed=1 +gap=30 +ready=60 +cases=build/sum_overflow/src/tests/cases",
+      "+test=random_2 +seed=2 +gap=60 +ready=30 +cases=build/sum_overflow/src/tests/cases",
+      "+test=reset_core +seed=3 +gap=20 +ready=70 +cases=build/sum_overflow/src/tests/cases",
+      "+test=reset_ring +seed=4 +gap=20 +ready=80 +cases=build/sum_overflow/src/tests/cases",
+      "+test=lock +seed=6 +gap=10 +ready=80 +cases=build/sum_overflow/src/tests/cases",
+      "+test=apply +cases=build/sum_overflow/src/tests/cases",
+      "+test=bypass_start +never_lock=1 +cases=build/sum_overflow/src/tests/cases",
+      "+test=workload +cases=build/sum_overflow/src/tests/cases",
+      "+test=reset_run +seed=9 +gap=20 +ready=70 +cases=build/sum_overflow/src/tests/cases",
+      "+test=sum_overflow +cases=build/sum_overflow/src/tests/cases"
     ]
   },
   "spec": "doc/interface.rst",

@@ -42,17 +42,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=directed",
-      "+test=limits",
-      "+test=random_1 +seed=1 +gap=30 +ready=60",
-      "+test=random_2 +seed=2 +gap=60 +ready=30",
-      "+test=reset_core +seed=3 +gap=20 +ready=70",
-      "+test=reset_ring +seed=4 +gap=20 +ready=80",
-      "+test=overhead",
-      "+test=workload",
-      "+test=zero_first",
-      "+test=stall +seed=7 +ready=10",
-      "+test=reset_run +seed=8 +gap=20 +ready=70"
+      "+test=directed +cases=build/sum_overflow/src/tests/cases",
+      "+test=limits +cases=build/sum_overflow/src/tests/cases",
+      "+test=random_1 +seed=1 +gap=30 +ready=60 +cases=build/sum_overflow/src/tests/cases",
+      "+test=random_2 +seed=2 +gap=60 +ready=30 +cases=build/sum_overflow/src/tests/cases",
+      "+test=reset_core +seed=3 +gap=20 +ready=70 +cases=build/sum_overflow/src/tests/cases",
+      "+test=reset_ring +seed=4 +gap=20 +ready=80 +cases=build/sum_overflow/src/tests/cases",
+      "+test=overhead +cases=build/sum_overflow/src/tests/cases",
+      "+test=workload +cases=build/sum_overflow/src/tests/cases",
+      "+test=zero_first +cases=build/sum_overflow/src/tests/cases",
+      "+test=stall +seed=7 +ready=10 +cases=build/sum_overflow/src/tests/cases",
+      "+test=reset_run +seed=8 +gap=20 +ready=70 +cases=build/sum_overflow/src/tests/cases",
+      "+test=sum_overflow +cases=build/sum_overflow/src/tests/cases"
     ]
   },
   "spec": "doc/interface.rst",

@@ -278,7 +278,8 @@ with W the signed weight of lane *i* in the weight word, P its position in the p
 signed activation in the activation word. Products are 16-bit and sums are INT32, wrapping modulo 2^32.
 Lane *i* of vector *v* is stored in accumulator word (``acc_base`` + v x ``acc_stride`` + i / 4) modulo
 256, bits 32(i mod 4)+31 : 32(i mod 4). A replacing run writes sum(i, v); an accumulating run writes
-the stored value plus sum(i, v). A run with an empty mask writes zeros (replace) or leaves the stored
+the stored value plus sum(i, v), and sets the tile's ``sum_overflow`` bit where that addition wraps (see
+"Sum overflow"). A run with an empty mask writes zeros (replace) or leaves the stored
 values (accumulate), and still takes one cycle per vector.
 
 The run is rejected when ``n`` is 0 or above 16, when ``vectors`` is 0 or ``first_slot`` + ``vectors``
@@ -432,12 +433,14 @@ Tile registers:
      - read
      - 0
      - 0 ``run_rejected``, 1 ``bad_command``, 2 ``busy`` (a command is in progress), 3 ``core_reset``
-       (the core domain is in reset)
+       (the core domain is in reset), 4 ``sum_overflow`` (an accumulating run wrapped a sum; added in
+       release 1.4)
    * - 2
      - ``CLEAR``
      - read and write
      - 0
-     - 0 holds ``run_rejected`` at 0 while set, 1 holds ``bad_command`` at 0 while set
+     - 0 holds ``run_rejected`` at 0 while set, 1 holds ``bad_command`` at 0 while set, 2 holds
+       ``sum_overflow`` at 0 while set (added in release 1.4)
 
 Ring head registers:
 
@@ -480,9 +483,47 @@ Ring head registers:
      - 10
      - 5:0 divider at the PLL, 6 bypass at the PLL
 
-The status bits of the core domain (``run_rejected``, ``bad_command``, ``busy``, ``core_reset``) pass
-to the ring through two-stage synchronizers, so a read shows them two to three ring cycles late. The
-``CLEAR`` bits pass the other way in the same manner.
+The status bits of the core domain (``run_rejected``, ``bad_command``, ``busy``, ``core_reset``,
+``sum_overflow``) pass to the ring through two-stage synchronizers, so a read shows them two to three
+ring cycles late. The ``CLEAR`` bits pass the other way in the same manner.
+
+Sum overflow
+~~~~~~~~~~~~
+
+``sum_overflow`` is added in release 1.4. It is a sticky bit of the core domain, set when an
+accumulating run stores an accumulator word in which any of the four INT32 additions wraps: the stored
+sum and sum(i, v) have one sign and the written result has the other. The written value is the wrapped
+sum, as before. Each word is judged on its own operands, and the last word of a run's last vector sets
+the bit like any other, with no later store needed. A replacing run, a drain and a fence never set it,
+and neither does an accumulating store whose sums reach exactly 2^31 - 1 or -2^31. Because a vector has
+at most 255 steps of at most 2^14 each, sum(i, v) stays below 2^22 in magnitude and cannot wrap by
+itself.
+
+The bit is read in bit 4 of the tile's ``STATUS``. It is held at 0 while ``CLEAR`` bit 2 is set, and a
+wrap stored in that time is lost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``sum_overflow``
+     - Bit 4 of a ``STATUS`` read
+   * - core reset alone (``rst_n`` at the tile)
+     - cleared
+     - may show the old value for up to three ring cycles after ``rst_n`` falls, and 0 after that
+   * - ring reset alone (``ring_rst_n`` at the tile)
+     - kept; ``CLEAR`` bit 2 is cleared with the rest of ``CLEAR``
+     - 0 in the first two ring cycles after the tile's ring stage leaves reset (the third ``ring_clk``
+       edge after the release), the kept value from the third
+
+A read returns the value held in the ring cycle that ends with the edge on which the tile takes its data
+byte. After a core reset of three ring cycles or more, a read in the first ring cycle after the reset
+ends therefore returns 0 in bit 4. At the engine every core reset lasts far longer, because the core
+leaves reset only after the settling count. After a ring reset alone, a read whose first byte reaches the
+tile on the fourth edge after the release, the first it can take, returns 0 in bit 4, and a read whose
+first byte arrives on the fifth edge or later returns the kept bit. At the engine ``ring_in_ready`` stays
+low past that window, so a frame reaches tile 0 on the ninth edge after the release at the earliest and
+every read returns the kept bit. Outside these windows a read of bit 4 has one expected value.
 
 PLL control
 -----------
@@ -539,9 +580,9 @@ takes or offers a transfer while the logic behind it is in reset.
    * - apply
      - as ``lock`` falling, and the drive registers take the shadow values
 
-The core-domain sticky bits (``run_rejected``, ``bad_command``) are cleared by the core reset and not by
-the ring reset. After any core reset a packet may start at ``s_axis`` in the first cycle in which
-``s_axis_tready`` is high.
+The core-domain sticky bits (``run_rejected``, ``bad_command``, ``sum_overflow``) are cleared by the
+core reset and not by the ring reset. After any core reset a packet may start at ``s_axis`` in the
+first cycle in which ``s_axis_tready`` is high.
 
 ``test_mode`` forces bypass at the PLL with the divider held at 10, and takes every reset synchronizer
 out of the path so that resets come straight from the pins. Both resets must be asserted across every
