@@ -197,15 +197,26 @@ Spare cells and metal-only changes
 ----------------------------------
 
 Both levels carry spare cells in their base layers: 480 in each tile (30 groups) and 477 in the spine
-(33 groups), all named ``spare_*`` and fixed, with their inputs tied low and their outputs open (plan,
-section "Spare cells"). They are counted in the cell, area, power and drop figures of the hand-off.
-A later logic fix is made in the metal and via layers alone by ``make tile-metal-eco`` on the release's
-routed tile (record "Metal-only change on the spares"). Such a change rewires and renames spares only,
-so every cell, the tile's and the engine's outlines, pins, pin order and abstract stay as delivered,
-and the chip's placement, grid and routing over the engine need no change. The engine's timing models
-are written again after such a change, and only their figures can move. The base of each release is
-kept as its committed base netlists and base-layer digests (``base/``), from which the layout is rebuilt
-exactly.
+(33 groups), fixed, with their inputs tied low and their outputs open (plan, section "Spare cells").
+They are counted in the cell, area, power and drop figures of the hand-off. A logic fix is made in the
+metal and via layers alone on the release's routed tile, and rewires and renames spares only, so
+every cell, the tile's and the engine's outlines, pins, pin order and abstract stay as delivered, and
+the chip's placement, grid and routing over the engine need no change. The base of each release is
+kept as its committed base netlists and base-layer digests (``base/``), from which the layout is
+rebuilt exactly.
+
+Release 1.4 is the first such change. It adds one status bit, ``STATUS`` bit 4 (``sum_overflow``),
+with its clear in ``CLEAR`` bit 2, to each tile's ring registers (interface, section "Sum
+overflow"). No port, pin, transfer, outline or abstract changes: the tile's LEF is that of release
+1.3, the engine's DEF is that of release 1.3, and only the tile's GDS in the metal and via layers,
+the tile's timing views and the engine's timing models are new. The engine's GDS differs from release
+1.3's in the tiles' metal, via and M1 via-landing shapes alone.
+
+The change took 45 of each tile's 480 spares and none of the spine's. A tile keeps 435: every BUF,
+XOR2 and OAI22 spare, 69 INV, 61 NOR2, 54 NAND2, 32 XNOR2, 29 AO22, 28 AOI22, one core spare
+flip-flop (in the writeback group g10), one ring flip-flop and no spare synchronizer. A further change
+of the same size, or any change that needs a new crossing or more than one new core register in a
+tile, does not fit in the metal layers and needs a new base.
 
 Tile budgets
 ------------

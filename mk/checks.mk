@@ -259,7 +259,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_TILE_TARGETS ?= tile tile-eco tile-gds tile-views
 SIGNOFF_ENGINE_TARGETS ?= engine engine-eco engine-gds
 
-SIGNOFF_CHANGE_TARGETS ?= sum-overflow sum-overflow-synth sum-overflow-src
+SIGNOFF_CHANGE_TARGETS ?= sum-overflow sum-overflow-synth sum-overflow-cases
 
 # the base and the change are signed off side by side on a third of the threads each, the engine's change once the
 # tile's change has passed, because it takes that run's verdict, and once the engine's own run has written out its start

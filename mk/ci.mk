@@ -2,9 +2,11 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT := $(BUILD)/signoff
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci-function-tile ci-function-engine ci-early-tile ci-early-engine
+CI_CHANGE_CHECKS ?= lock,design,bench
 
-ci: model-test ci-function-tile ci-function-engine ci-early-tile ci-early-engine
+.PHONY: ci-function-tile ci-function-engine ci-early-tile ci-early-engine ci-change-tile ci-change-engine
+
+ci: model-test ci-function-tile ci-function-engine ci-early-tile ci-early-engine ci-change-tile ci-change-engine
 
 # function checks on the sources
 ci-function-tile:
@@ -12,6 +14,14 @@ ci-function-tile:
 
 ci-function-engine:
 	$(SIGNOFF) run signoff/engine.toml --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/engine_function -j $(THREADS)
+
+# the change's benches on its patched sources
+# its coverage and mutants run in the whole sign-off, to keep this run near 20 minutes
+ci-change-tile: sum-overflow-cases
+	$(SIGNOFF) run signoff/tile_sum_overflow.toml --only $(CI_CHANGE_CHECKS) --out $(SIGNOFF_OUT)/tile_sum_overflow_function -j $(THREADS)
+
+ci-change-engine: sum-overflow-cases
+	$(SIGNOFF) run signoff/engine_sum_overflow.toml --only $(CI_CHANGE_CHECKS) --out $(SIGNOFF_OUT)/engine_sum_overflow_function -j $(THREADS)
 
 # constraints and taps on the placed databases
 ci-early-tile: tile-global-place
