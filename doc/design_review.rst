@@ -219,3 +219,60 @@ numbering of the power review.
      - ``make check-spares`` (synchronizers off the chains) and ``make check-scan-tile`` and
        ``check-scan-engine`` (chain count and bound) in ``make signoff``; the metal-only change trial
 
+
+Status overflow
+---------------
+
+The change of release 1.4 (plan, section "Status overflow") was reviewed by a reviewer who had only the
+requirements and the plan's sections on it, working cases at limits, resets and mode changes and
+through the verification and sign-off arrangement. Its rows continue the numbering.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - registering the four result signs and checking them a cycle later compares word 0's result with
+       word 1's operands: word 0 (old -2,147,483,000, vector -16,000,000, wrapped positive) followed by
+       word 1 (+5, +5) is missed, word 0 (+100, -200) followed by word 1 (+5, +5) sets the bit falsely,
+       and a wrap in word 3 waits for a store that never comes; equivalence and mutants follow the same
+       RTL and pass
+     - high
+     - each sum's wrap flag is formed from its own word's three signs in the cycle of its add and
+       registered with that word's accumulating-write qualifier, and the sticky bit takes one word's
+       flags
+     - the ``sum_overflow`` runs of the change at the tile and the engine (a wrapping word 0 followed by
+       a small word 1 of one sign, a mixed-sign word 0 followed by the same word 1, a wrap in the last
+       word of the last vector); the timing of each slice's wrap register in the plan's section
+       "Status overflow"
+   * - 22
+     - a ring read in the first cycle after a ring reset alone finds the ring-side synchronizer still
+       refilling, and one after a four-cycle core reset may still see the old value, so a case either
+       fails on a correct design or, loosened to take both values, cannot fail
+     - medium
+     - bit 4 behaves as bits 0 to 3, and the interface states the windows in ring cycles; a read in the
+       first cycle after a reset expects the window's value and a later read the settled one
+     - the ``sum_overflow`` runs: reads in the first and second ring cycle after a ring reset alone at
+       the tile, and after the engine's first possible frame; reads after short core resets
+   * - 23
+     - a detector without the accumulate qualifier flags a replacing run whose stale old sums plus the
+       new sums wrap, and a replacing run after a reset or after small sums leaves the old sums small
+       and passes
+     - medium
+     - the replacing case runs straight after an accumulating run that left near-limit sums in the same
+       bank and lanes, with new sums of the same sign, and nothing between
+     - the ``sum_overflow`` runs at the tile and the engine
+   * - 24
+     - every spare flip-flop is stitched into a chain, so a spare check that calls a spare free only
+       when its inputs are tied and its output open fails on every unused spare flip-flop
+     - low
+     - free is judged by kind: gates tied with the output open, flip-flops with the data input tied and
+       the output reaching only a scan input, synchronizers tied with the output open; a used spare is
+       named by the change's table and stands where the base put it
+     - ``make check-spares`` on the changed layouts of both levels, and ``make
+       check-spares-sum-overflow-fault`` with a used spare left out of the table

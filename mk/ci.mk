@@ -46,10 +46,21 @@ $(BUILD)/engine/engine_routed.png: $(BUILD)/engine/final.gds $(BUILD)/engine/fin
 $(BUILD)/tile/tile_routed.png: $(BUILD)/tile/final.gds $(BUILD)/tile/final.def scripts/layout_picture.py
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py --gds $< --spares $(BUILD)/tile/final.def --layers $(LAYER_COLOURS) --out $@ --width $(ROUTED_IMAGE_WIDTH)
 
+# the release's routed pictures are the change's, with the spares it took in green
+CHANGE_IMAGES := $(BUILD)/sum_overflow/engine/engine_routed.png $(BUILD)/sum_overflow/tile/tile_routed.png
+
+$(BUILD)/sum_overflow/engine/engine_routed.png: $(BUILD)/sum_overflow/engine/final.gds $(BUILD)/sum_overflow/engine/final.def scripts/layout_picture.py
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py --gds $< --def $(BUILD)/sum_overflow/engine/final.def --spares $(BUILD)/sum_overflow/engine/final.def \
+	  --layers $(LAYER_COLOURS) --out $@ --width $(ROUTED_IMAGE_WIDTH)
+
+$(BUILD)/sum_overflow/tile/tile_routed.png: $(BUILD)/sum_overflow/tile/final.gds $(BUILD)/sum_overflow/tile/final.def scripts/layout_picture.py
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py --gds $< --spares $(BUILD)/sum_overflow/tile/final.def --used $(BUILD)/sum_overflow/tile/spares.tsv \
+	  --layers $(LAYER_COLOURS) --out $@ --width $(ROUTED_IMAGE_WIDTH)
+
 .PHONY: doc-images
-doc-images: $(BUILD)/tile/tile_placed.png $(BUILD)/engine/engine_placed.png $(BUILD)/engine/engine_routed.png $(BUILD)/tile/tile_routed.png
+doc-images: $(BUILD)/tile/tile_placed.png $(BUILD)/engine/engine_placed.png $(CHANGE_IMAGES)
 	@mkdir -p doc/images
 	cp $(BUILD)/tile/tile_placed.png doc/images/tile_placed.png
 	cp $(BUILD)/engine/engine_placed.png doc/images/engine_placed.png
-	cp $(BUILD)/engine/engine_routed.png doc/images/engine_routed.png
-	cp $(BUILD)/tile/tile_routed.png doc/images/tile_routed.png
+	cp $(BUILD)/sum_overflow/engine/engine_routed.png doc/images/engine_routed.png
+	cp $(BUILD)/sum_overflow/tile/tile_routed.png doc/images/tile_routed.png

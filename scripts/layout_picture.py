@@ -29,6 +29,7 @@ def main():
     parser.add_argument("--gds", required=True)
     parser.add_argument("--def", dest="def_path", help="marks the hand-placed clock cells of this layout")
     parser.add_argument("--spares", help="marks the spare groups of this layout")
+    parser.add_argument("--used", help="marks the spares that a change has taken, from its table")
     parser.add_argument("--layers", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1000)
@@ -91,12 +92,33 @@ def main():
     props.dither_pattern = 0
     view.insert_layer(view.end_layers(), props)
 
+    # spares taken by a change as green boxes
+    used = []
+    if arguments.used:
+        with open(arguments.used) as stream:
+            header = stream.readline().rstrip("\n").split("\t")
+            for line in stream:
+                row = dict(zip(header, line.rstrip("\n").split("\t")))
+                used.append((float(row["x_um"]), float(row["y_um"])))
+        if not used:
+            raise SystemExit("no used spares in " + arguments.used)
+    used_marker = layout.layer(db.LayerInfo(1002, 0))
+    for x, y in used:
+        top.shapes(used_marker).insert(db.DBox(x - 1.0, y - 1.0, x + 2.0, y + 1.5))
+    props = lay.LayerPropertiesNode()
+    props.source = "1002/0@1"
+    props.fill_color = 0x00b000
+    props.frame_color = 0x00b000
+    props.dither_pattern = 0
+    view.insert_layer(view.end_layers(), props)
+
     view.max_hier()
     view.zoom_fit()
     bbox = top.dbbox()
     height = int(arguments.width * bbox.height() / bbox.width())
     view.save_image(arguments.out, arguments.width, height)
-    print(f"{arguments.out}: {len(cells)} clock cells and {len(groups)} spare groups marked, {arguments.width} x {height} pixels")
+    print(f"{arguments.out}: {len(cells)} clock cells, {len(groups)} spare groups and {len(used)} used spares marked, "
+          f"{arguments.width} x {height} pixels")
 
 
 main()
