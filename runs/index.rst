@@ -504,6 +504,17 @@ Overflow and DRC are given once global and detailed routing have run.
      - 0
      - 127,491 in all
      -
+   * - :doc:`sum_overflow_change`
+     - ecd6e17 to c141282
+     - both
+     - metal-only change on the rebuilt base of release 1.3: gate patch, tile and engine stages, development sign-off runs of the change
+     - 0 (worst +63.2)
+     - 0
+     - +9.9 (tile, FF)
+     - 0
+     - 0
+     - 25,246 (tile)
+     - 53.6%
 
 Engine utilization counts the four tiles and the PLL as macros. The flow's figure (81%) takes the core
 inside the rows' halo, and sign-off's (93%) the core of the final database. Flat timing over both levels
