@@ -261,21 +261,26 @@ SIGNOFF_ENGINE_TARGETS ?= engine engine-eco engine-gds
 
 SIGNOFF_CHANGE_TARGETS ?= sum-overflow sum-overflow-synth sum-overflow-cases
 
-# the base and the change are signed off side by side on a third of the threads each, the engine's change once the
-# tile's change has passed, because it takes that run's verdict, and once the engine's own run has written out its start
+# the tiles are signed off first, the base's and the change's side by side, because each engine run takes its tile run's
+# verdict when it starts; the engine's change then waits, up to 15 minutes, for the engine's own run to write out its
+# layout, which is its frozen start
 # the sign-off runs stand on lines of their own, so that make -n prints them and runs nothing
-SIGNOFF_JOBS ?= $(shell echo $$(( ($(THREADS) + 2) / 3 )))
+SIGNOFF_JOBS ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 SIGNOFF_FAILED = echo "sign-off of $(1)" >> $(CHECKS)/signoff.failed
+ENGINE_EXPORT_LOG := $(SIGNOFF_ENGINE)/layout/export.log
 signoff:
 	$(MAKE) $(SIGNOFF_TILE_TARGETS)
 	$(MAKE) $(SIGNOFF_ENGINE_TARGETS)
 	$(MAKE) $(SIGNOFF_CHANGE_TARGETS)
 	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/signoff.failed
 	{ $(SIGNOFF) run signoff/tile.toml --out $(SIGNOFF_TILE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(CHECKS)/signoff_tile.log 2>&1 || $(call SIGNOFF_FAILED,the tile); } & \
-	  { $(SIGNOFF) run signoff/engine.toml --out $(SIGNOFF_ENGINE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(CHECKS)/signoff_engine.log 2>&1 || $(call SIGNOFF_FAILED,the engine); } & \
-	  { $(SIGNOFF) run signoff/tile_sum_overflow.toml --out $(BUILD)/signoff_sum_overflow/tile -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(CHECKS)/signoff_tile_sum_overflow.log 2>&1 || $(call SIGNOFF_FAILED,the tile's change); \
+	  { $(SIGNOFF) run signoff/tile_sum_overflow.toml --out $(BUILD)/signoff_sum_overflow/tile -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(CHECKS)/signoff_tile_sum_overflow.log 2>&1 || $(call SIGNOFF_FAILED,the tile's change); } & wait
+	@cat $(CHECKS)/signoff_tile.log $(CHECKS)/signoff_tile_sum_overflow.log
+	rm -f $(ENGINE_EXPORT_LOG)
+	{ $(SIGNOFF) run signoff/engine.toml --out $(SIGNOFF_ENGINE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(CHECKS)/signoff_engine.log 2>&1 || $(call SIGNOFF_FAILED,the engine); } & \
+	  { for wait in $$(seq 90); do grep -qs '^SCRIPT FINISHED' $(ENGINE_EXPORT_LOG) && break; sleep 10; done; \
 	    $(SIGNOFF) run signoff/engine_sum_overflow.toml --out $(BUILD)/signoff_sum_overflow/engine -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(CHECKS)/signoff_engine_sum_overflow.log 2>&1 || $(call SIGNOFF_FAILED,the engine's change); } & wait
-	@cat $(CHECKS)/signoff_tile.log $(CHECKS)/signoff_engine.log $(CHECKS)/signoff_tile_sum_overflow.log $(CHECKS)/signoff_engine_sum_overflow.log
+	@cat $(CHECKS)/signoff_engine.log $(CHECKS)/signoff_engine_sum_overflow.log
 	$(MAKE) -k checks || echo "own checks" >> $(CHECKS)/signoff.failed
 	$(MAKE) -k checks-sum-overflow || echo "own checks of the change" >> $(CHECKS)/signoff.failed
 	@if [ -s $(CHECKS)/signoff.failed ]; then echo "failed:"; cat $(CHECKS)/signoff.failed; false; fi
