@@ -13,6 +13,20 @@ engine,setup_slack_ns,0.065435
 engine,synth_cells,15610
 engine,timed_endpoints,21860
 engine,wire_length_um,218362
+engine_sum_overflow,bench_lane_busy_pct,97.76
+engine_sum_overflow,cell_area_um2,3678.11
+engine_sum_overflow,core_area_um2,121824
+engine_sum_overflow,die_area_um2,138928
+engine_sum_overflow,excepted_endpoints,4574
+engine_sum_overflow,exceptions,33
+engine_sum_overflow,hold_slack_ns,0.007658
+engine_sum_overflow,max_delays_ns,11
+engine_sum_overflow,period_ns,1
+engine_sum_overflow,power_mw,187.808
+engine_sum_overflow,setup_slack_ns,0.065424
+engine_sum_overflow,synth_cells,15610
+engine_sum_overflow,timed_endpoints,21860
+engine_sum_overflow,wire_length_um,218362
 tile,bench_lane_busy_pct,98.23
 tile,cell_area_um2,3864.71
 tile,core_area_um2,25777.4
@@ -27,3 +41,17 @@ tile,setup_slack_ns,0.063181
 tile,synth_cells,19990
 tile,timed_endpoints,23092
 tile,wire_length_um,271550
+tile_sum_overflow,bench_lane_busy_pct,98.23
+tile_sum_overflow,cell_area_um2,3864.71
+tile_sum_overflow,core_area_um2,25777.4
+tile_sum_overflow,die_area_um2,27195.8
+tile_sum_overflow,excepted_endpoints,88
+tile_sum_overflow,exceptions,24
+tile_sum_overflow,hold_slack_ns,0.009888
+tile_sum_overflow,max_delays_ns,11
+tile_sum_overflow,period_ns,1
+tile_sum_overflow,power_mw,43.9561
+tile_sum_overflow,setup_slack_ns,0.063181
+tile_sum_overflow,synth_cells,19624
+tile_sum_overflow,timed_endpoints,23108
+tile_sum_overflow,wire_length_um,272198
