@@ -372,13 +372,20 @@ def main():
     configuration.write_text("`verilator_config\n" + "".join(f'hier_block -module "{block}"\n' for block in arguments.blocks))
     hierarchy = ["--hierarchical", str(configuration)] if arguments.blocks else []
     sources = [arguments.cells, *arguments.models, str(out / "extra_models.sv"), *copies, str(out / "scan_shift_tb.sv")]
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps",
-               "-j", "4", "--x-initial", "unique", "--x-assign", "unique", "--top-module", "scan_shift_tb",
-               "--Mdir", str(build), "-o", "Vscan_shift_tb", *hierarchy, *sources]
+    # verilation and compilation run as two steps: the simulator's own build step re-verilates a block from its
+    # generated makefile, whose rule names two targets, so a parallel make ran it twice at once and compiled the
+    # block's library twice in one folder, and the link then missed the block's model
+    verilate = ["verilator", "--main", "--exe", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps",
+                "-j", "4", "--x-initial", "unique", "--x-assign", "unique", "--top-module", "scan_shift_tb",
+                "--Mdir", str(build), "-o", "Vscan_shift_tb", *hierarchy, *sources]
+    compile_ = ["make", "-C", str(build), "-f", "Vscan_shift_tb.mk", "-j", "4"]
     with open(out / "build.log", "w") as log:
-        if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode:
-            print(f"SCAN FAIL {arguments.top}: the simulator did not build, see {out / 'build.log'}")
-            return 1
+        for command in (verilate, compile_):
+            log.write(" ".join(command) + "\n")
+            log.flush()
+            if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode:
+                print(f"SCAN FAIL {arguments.top}: the simulator did not build, see {out / 'build.log'}")
+                return 1
     with open(out / "run.log", "w") as log:
         run = subprocess.run([str(build / "Vscan_shift_tb"), "+verilator+rand+reset+2", f"+verilator+seed+{arguments.seed}"],
                              stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
