@@ -5,7 +5,10 @@ The engine is a hard macro of 325.458 x 426.870 um (138,928 um2) on ASAP7, with 
 south-west corner. The chip places it 256 times from the hand-off that ``make handoff`` writes into
 ``build/handoff``. Nothing of the chip may be placed or routed inside the outline below M8, and the
 PLL's surroundings need no work at the chip. The figures below come from the whole sign-off run of
-commit 4466483 (record "Release 1.3") unless a row names another run.
+commit 4466483 (record "Release 1.3") unless a row names another run. The whole run of release 1.4
+(commit c0de9e2, record "Release 1.4") gave the same sign-off, flat timing, hand-off read-back and PLL
+figures on the changed layouts, except the clock gate enables' worst setup margin, +153.2 ps at SS
+against +168.6 ps.
 
 Placement
 ---------
