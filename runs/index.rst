@@ -526,6 +526,17 @@ Overflow and DRC are given once global and detailed routing have run.
      - 0
      - 127,491 in all
      -
+   * - :doc:`release_1.4`
+     - a1a5a02
+     - both
+     - second whole make signoff from a clean checkout with the scan check's two-step build, and the faults of the own checks, SIGNOFF PASS at all four configurations
+     - 0 (worst +63.2)
+     - 0
+     - +7.7 (engine, shift, FF)
+     - 0
+     - 0
+     - 127,491 in all
+     -
 
 Engine utilization counts the four tiles and the PLL as macros. The flow's figure (81%) takes the core
 inside the rows' halo, and sign-off's (93%) the core of the final database. Flat timing over both levels

@@ -43,6 +43,15 @@ All 56 figures of the four configurations in ``runs/signoff.csv`` came out equal
 written there, to those of the run that recorded them. Every own check of the base and of the change
 passed; the lines are under "Own checks".
 
+A second whole run, ``make signoff THREADS=10 SIGNOFF_JOBS=7`` from an empty build folder on a clean
+clone of commit a1a5a02, whose only change to what runs is the scan check's two-step build (commit
+9d04c19, under "Own checks"), 23:33:35 to 01:09:42 (96 min 7 s), exit status 0, gave the same four
+verdict lines, all 56 recorded figures equal again, and every own check of the base and of the change
+passed; each engine scan build verilated the tile once. On its build ``make -k checks-faults``
+(01:09:42 to 01:21:56) and ``make -k checks-faults-sum-overflow`` (01:21:56 to 01:34:00) exited 0,
+with all 19 and all 19 checks failing on their bad inputs, as they must. No hand-off or release run
+was made on that build.
+
 The figures in ``runs/signoff.csv`` were written by ``--record`` in the whole run ``make signoff
 THREADS=10 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record`` of commit 071a884, 18:52:58 to 20:15:45 (82 min
 47 s), which gave the same four verdicts (the ``record`` checks not applicable, since it wrote them)
@@ -247,8 +256,8 @@ Open items
 
 * The scan shift check's simulator build raced in its own parallel step: the run of 071a884 lost the
   base engine's scan check to it, and the release's build the base's ``check-scan-bound-fault``. The
-  two-step build of commit 9d04c19 came after the release's whole run, and has not yet run in a whole
-  ``make signoff``.
+  two-step build of commit 9d04c19 came after the release's whole run; it has run clean in the second
+  whole run (a1a5a02) and its faults, but the hand-off and release runs stand on the build of c0de9e2.
 * A tile keeps one free core spare flip-flop (g10), one ring flip-flop and no spare synchronizer. The
   writeback strip has no free XNOR2 within 24 um of some cells (27.3 um at worst), so a change of this
   size, or one that needs a crossing or a second core register, needs a new base.

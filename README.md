@@ -26,12 +26,14 @@ rebuilds and signs off the base and the change at both levels. Release 1.4 stand
 threads (92 minutes, exit status 0) gave SIGNOFF PASS for the tile and the engine of the base and of
 the change, every recorded figure equal to `runs/signoff.csv`, and every own check passed. On that
 build `make handoff` wrote and read back the change's hand-off views, and `signoff run --release`
-gave SIGNOFF PASS for both change configurations (`runs/release_1.4.rst`). The pending list is
+gave SIGNOFF PASS for both change configurations (`runs/release_1.4.rst`). A second whole run, of
+commit a1a5a02 (96 minutes, exit status 0), gave the same verdicts and figures with the scan check's
+fixed build, and every own check failed on its planted fault there, as it must. The pending list is
 empty. Release 1.3 stands on 91e3f3b.
 
 Open items (details in `runs/release_1.4.rst`):
 
-- The scan check's simulator build raced twice (a whole run's engine check, a fault check of the release build); it builds in two steps since 9d04c19, not yet in a whole run.
+- The scan check's simulator build raced twice before its two-step build (9d04c19), which has run clean only in the second whole run, not under the release runs.
 - A tile keeps one core spare flip-flop, one ring flip-flop and no spare synchronizer, so a further change of this size needs a new base.
 - The engine's frozen comparison starts from the base sign-off run's export of its layout, because the engine's DEF is the base's byte for byte.
 - The changed layouts differ from the base-layer digests in M1.drawing, where the router lands vias on the rewired pins.
