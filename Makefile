@@ -36,8 +36,7 @@ PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL* DLL*
 export FLOW_HOME PLATFORM_DIR THREADS
 
 include tools/tools.mk
-# the change's rules build on the levels' own, so they come last
--include $(filter-out mk/eco%.mk,$(wildcard mk/*.mk)) $(wildcard mk/eco*.mk)
+-include $(wildcard mk/*.mk)
 
 .PHONY: all ci FORCE
 FORCE:

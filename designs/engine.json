@@ -54,7 +54,8 @@
       "+test=apply",
       "+test=bypass_start +never_lock=1",
       "+test=workload",
-      "+test=reset_run +seed=9 +gap=20 +ready=70"
+      "+test=reset_run +seed=9 +gap=20 +ready=70",
+      "+test=sum_overflow"
     ]
   },
   "spec": "doc/interface.rst",

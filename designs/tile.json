@@ -52,7 +52,8 @@
       "+test=workload",
       "+test=zero_first",
       "+test=stall +seed=7 +ready=10",
-      "+test=reset_run +seed=8 +gap=20 +ready=70"
+      "+test=reset_run +seed=8 +gap=20 +ready=70",
+      "+test=sum_overflow"
     ]
   },
   "spec": "doc/interface.rst",

@@ -433,14 +433,13 @@ Tile registers:
      - read
      - 0
      - 0 ``run_rejected``, 1 ``bad_command``, 2 ``busy`` (a command is in progress), 3 ``core_reset``
-       (the core domain is in reset), 4 ``sum_overflow`` (an accumulating run wrapped a sum; added in
-       release 1.4)
+       (the core domain is in reset), 4 ``sum_overflow`` (an accumulating run wrapped a sum)
    * - 2
      - ``CLEAR``
      - read and write
      - 0
      - 0 holds ``run_rejected`` at 0 while set, 1 holds ``bad_command`` at 0 while set, 2 holds
-       ``sum_overflow`` at 0 while set (added in release 1.4)
+       ``sum_overflow`` at 0 while set
 
 Ring head registers:
 
@@ -490,7 +489,7 @@ ring cycles late. The ``CLEAR`` bits pass the other way in the same manner.
 Sum overflow
 ~~~~~~~~~~~~
 
-``sum_overflow`` is added in release 1.4. It is a sticky bit of the core domain, set when an
+``sum_overflow`` is a sticky bit of the core domain, set when an
 accumulating run stores an accumulator word in which any of the four INT32 additions wraps: the stored
 sum and sum(i, v) have one sign and the written result has the other. The written value is the wrapped
 sum, as before. Each word is judged on its own operands, and the last word of a run's last vector sets

@@ -468,7 +468,7 @@ or outline.
 
 A group is a fixed set of spares placed together, with one tie-low cell (``TIELOx1``) whose output ties
 every data input of the group. Outputs are left open. The mix covers the common fixes (an inversion, a
-buffer, a gated enable, a two-way select, a compare) and the planned change of release 1.4 below.
+buffer, a gated enable, a two-way select, a compare) and a change of the size of ``sum_overflow``.
 
 .. list-table::
    :header-rows: 1
@@ -560,8 +560,9 @@ bound is 24 um from each cell's centre to the nearest spare of each kind. The pl
      - in the spine, level with tile 0's ring pins, beside the ring head
 
 The accumulate adders and their registers are placed in and beside the link strip, along the
-accumulator column, with the ends of their carry chains between 13 and 160 um up the strip. In the
-trial of the planned change every new cell but six took a spare within the 22 um reach of its nets. The ring group's site is the mean of the ring pins, 6 um into the core, and
+accumulator column, with the ends of their carry chains between 13 and 160 um up the strip. When release
+1.4 added ``sum_overflow`` to release 1.3's base as a metal-only change, every new cell but six took a
+spare within the 22 um reach of its nets. The ring group's site is the mean of the ring pins, 6 um into the core, and
 its six extra NOR cells give the spare synchronizers the synchronous reset that the ring node's own
 synchronizers have. The worst reach measured on the layouts is 22.4 um in the tile and 22.9 um in the
 spine (``make check-spares``).
@@ -638,23 +639,24 @@ peak at a leaf clock buffer where the two activation banks meet and no spare nea
 gates' tap buffers beside their gates was tried on that layout and raised the drop to 0.53%, so the
 taps stay beside the tree's drivers (record "Spare cells of release 1.3").
 
-Use in release 1.4
+Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
-Release 1.4 uses 45 of a tile's spares for the status bit ``sum_overflow`` (section "Status overflow"
-below). The spine's spares are all left free. The metal-only stage was first tried on a scratch copy of
-the tile's base (record "Metal-only change on the spares").
+Release 1.4 added ``sum_overflow`` to release 1.3's base in the metal and via layers alone, rewiring 45
+of a tile's spares, and is rebuilt from its own commit (record "Release 1.4"). From the next revision
+on, that logic is part of the RTL and every spare of a new base is free. The metal-only stage
+(``make tile-metal-eco``) stays in the flow for the next change on a base.
 
 The base
 ~~~~~~~~
 
 A metal-only change starts from the release's own routed databases, and a clean checkout must rebuild
-that start exactly after the RTL has moved on. Each level's netlist as it entered layout is therefore
-committed as its base netlist (``base/tile.v``, ``base/engine.v``), written by
-``scripts/base_netlist.py`` from the synthesis of the named commit, without any tool's header or name.
-Both floorplans read these files, not the build's synthesis, and the layout is rebuilt from them at the
-pinned thread count (``THREADS=10``). ``make check-base-netlist`` synthesizes the checkout and compares
-the result with the committed files, so it holds while the RTL is that of the base.
+that start exactly after the RTL has moved on. Each level's netlist enters layout cleared of every
+tool's name (``build/tile/base.v``, ``build/engine/base.v``, written by ``scripts/base_netlist.py``
+from the synthesis), and the layout is rebuilt from it at the pinned thread count (``THREADS=10``). No
+netlist is committed. Its digest is, beside the layer digests (``base/tile.netlist.digest``,
+``base/engine.netlist.digest``, written by ``make base-digests`` from the synthesis of the named
+commit), and ``make check-base-netlist`` compares the build's netlist with it.
 
 A GDS carries dates, so the base is compared by its geometry and not by its file. For each level, a
 digest of every base layer (every layer below M2 and V1) is taken over the shapes of the whole
@@ -665,17 +667,15 @@ routed databases of the release are kept instead, compressed, with the commit th
 difference is listed in the release record.
 
 A metal-only change leaves every base layer alone except M1.drawing. The kit's cell pins are on M1,
-and the router lands a via on each rewired spare pin, whose enclosure is drawn on M1. The change's own
-check (``make check-change-base-layers``) therefore compares the changed layouts with the committed
-digests and accepts a difference in M1.drawing alone.
+and the router lands a via on each rewired spare pin, whose enclosure is drawn on M1, so a change's
+layouts are compared with the committed digests with a difference in M1.drawing allowed.
 
 Status overflow
 ---------------
 
-Release 1.4 adds the sticky bit ``sum_overflow`` to each tile's ``STATUS`` register (bit 4), with its
-clear in ``CLEAR`` bit 2, as a change in the metal and via layers of the tile alone. The interface
-document specifies the bit. This section covers where it is detected, its timing and the spares it
-takes.
+Each tile's ``STATUS`` register holds the sticky bit ``sum_overflow`` (bit 4), with its clear in
+``CLEAR`` bit 2. The interface document specifies the bit. This section covers where it is detected
+and its timing.
 
 Detection
 ~~~~~~~~~
@@ -701,82 +701,10 @@ Timing
 ~~~~~~
 
 The carries into the sign bits end the slowest paths of the writeback, so the qualifier joins each
-slice on the side of its operand signs, which come straight from registers. Per slice the patch has an
+slice on the side of its operand signs, which come straight from registers. Per slice the logic is an
 XNOR of the operand signs, a NAND with the qualifier, an XNOR of the result sign's carry against the
-operand sign, and a NOR into the wrap register. The figures below are from the change's layout stage
-at SS, beside the trial's, whose flags carried no qualifier.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Path at SS
-     - Trial
-     - Release 1.4
-   * - carry of slice 0, 1, 2, 3 to its wrap register
-     - +62.9, +54.4, +94.3, +79.4 ps
-     - +108.9, +70.9, +96.0, +77.7 ps
-   * - wrap registers to the sticky bit
-     - +574.6 ps
-     - +506.2 ps
-   * - worst of the tile
-     - +53.0 ps
-     - +53.0 ps (``u_skip.popcount_q[5]``, the base's own)
-
-The qualifier reaches the four slices from two NOR gates, one at each end of the link strip, because
-one net along the whole strip missed the slew limit (0.324 ns against 0.32 ns) at two of its NAND
-inputs in the first sign-off run.
-
-Spares
-~~~~~~
-
-The gate patch (``eco/sum_overflow/gates.toml``) names 45 cells. Each flip-flop is given its spare,
-which the sign-off configuration's frozen exceptions name, and the gates are mapped by wire length.
-Every used spare takes the name of the register or net it implements.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Kind
-     - Planned a tile
-     - Used
-     - Left
-   * - NOR2
-     - 76
-     - 15
-     - 61
-   * - XNOR2
-     - 40
-     - 8
-     - 32
-   * - NAND2
-     - 61
-     - 7
-     - 54
-   * - INV, AO22, AOI22
-     - 70, 31, 30
-     - 1, 2, 2
-     - 69, 29, 28
-   * - BUF, XOR2, OAI22
-     - 60, 40, 30
-     - none
-     - 60, 40, 30
-   * - core flip-flops
-     - 6
-     - 5 (four wrap registers and the sticky bit)
-     - 1 (group g10)
-   * - ring flip-flops
-     - 2
-     - 1 (``CLEAR`` bit 2)
-     - 1
-   * - synchronizers
-     - 2
-     - 2 (``STATUS`` bit 4 into the ring, ``CLEAR`` bit 2 into the core)
-     - none
-
-After the change the writeback strip has no free XNOR2 within reach of some cells (27.3 um at worst,
-against 24 um for the base's sites), and a further change that needs a new crossing or more than one
-core register has no spare for it. Such a change needs a new base with more spare flip-flops and
-synchronizers.
+operand sign, and a NOR into the wrap register, as release 1.4 built it from spares (record "Release
+1.4"). Synthesis may now map it freely.
 
 PLL views
 ---------

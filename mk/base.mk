@@ -1,8 +1,8 @@
 BASE := base
 
 # base netlists
-# each level's netlist as it entered layout, cleared of every tool's name; the synthesis stamp beside it must hold this
-# checkout's sources
+# each level's netlist enters layout cleared of every tool's name, and only its digest is committed; the synthesis stamp beside
+# it must hold this checkout's sources
 CHECK_TILE_SYNTH ?= $(BUILD)/tile/synth.v
 CHECK_ENGINE_SYNTH ?= $(BUILD)/engine/synth.v
 BASE_TOOL_NAMES := $(TOOL_NAMES) yosys openroad
@@ -10,22 +10,20 @@ base_netlist = $(PYTHON) scripts/base_netlist.py --level $(1) --netlist $(2) --s
 tile_base_netlist = $(call base_netlist,tile,$(CHECK_TILE_SYNTH),$(dir $(CHECK_TILE_SYNTH))synth.sum)
 engine_base_netlist = $(call base_netlist,engine,$(CHECK_ENGINE_SYNTH),$(dir $(CHECK_ENGINE_SYNTH))synth.stamp)
 
-.PHONY: base-netlists check-base-netlist check-base-netlist-fault
-base-netlists:
-	$(tile_base_netlist) --write $(BASE)/tile.v
-	$(engine_base_netlist) --write $(BASE)/engine.v
+.PHONY: base-netlist-digests check-base-netlist check-base-netlist-fault
+base-netlist-digests: $(CHECK_TILE_SYNTH) $(CHECK_ENGINE_SYNTH)
+	$(tile_base_netlist) --write $(BASE)/tile.netlist.digest
+	$(engine_base_netlist) --write $(BASE)/engine.netlist.digest
 
 check-base-netlist: $(CHECK_TILE_SYNTH) $(CHECK_ENGINE_SYNTH)
-	@$(tile_base_netlist) --check $(BASE)/tile.v
-	@$(engine_base_netlist) --check $(BASE)/engine.v
+	@$(tile_base_netlist) --check $(BASE)/tile.netlist.digest
+	@$(engine_base_netlist) --check $(BASE)/engine.netlist.digest
 
-# a base netlist of the tile written afresh must pass, and a copy with its first RVT cell taken as LVT must fail
-check-base-netlist-fault:
+# a copy of the tile's synthesis with its first RVT cell taken as LVT must fail
+check-base-netlist-fault: $(CHECK_TILE_SYNTH)
 	@mkdir -p $(CHECKS)/base
-	@$(tile_base_netlist) --write $(CHECKS)/base/tile.v
-	@$(tile_base_netlist) --check $(CHECKS)/base/tile.v
-	perl -pe 'if (!$$done && s/^(\s+\w+_ASAP7_75t_)R /$${1}L /) { $$done = 1 }' $(CHECKS)/base/tile.v > $(CHECKS)/base/tile_lvt.v
-	@$(call expect_fail,$(tile_base_netlist) --check $(CHECKS)/base/tile_lvt.v,^BASE NETLIST FAIL: tile. .* differs at line)
+	perl -pe 'if (!$$done && s/^(\s+\w+_ASAP7_75t_)R /$${1}L /) { $$done = 1 }' $(CHECK_TILE_SYNTH) > $(CHECKS)/base/tile_lvt.v
+	@$(call expect_fail,$(call base_netlist,tile,$(CHECKS)/base/tile_lvt.v,$(dir $(CHECK_TILE_SYNTH))synth.sum) --check $(BASE)/tile.netlist.digest,^BASE NETLIST FAIL: tile, .* gives [0-9]* lines and sha256)
 
 # base layer digests
 # every layer but M2 and up and V1 and up, digested over its geometry, so that the dates and cell order of a GDS do not count
@@ -37,7 +35,7 @@ SITE_UM := 0.054
 base_digest = $(KLAYOUT_PYTHON) scripts/base_digest.py --layers $(KIT_LAYERS) --level $(1) --gds $(2)
 
 .PHONY: base-digests check-base-digest check-base-digest-fault
-base-digests:
+base-digests: base-netlist-digests
 	$(call base_digest,tile,$(CHECK_TILE_GDS)) --write $(BASE)/tile.digest
 	$(call base_digest,engine,$(CHECK_ENGINE_GDS)) --write $(BASE)/engine.digest
 

@@ -211,11 +211,9 @@ bump_sources = $(PYTHON) scripts/bump_sources.py --pdn $(1) --config $(or $(2),s
 
 bumps:
 	$(call bump_sources,flow/engine/pdn.tcl)
-	$(call bump_sources,flow/engine/pdn.tcl,signoff/engine_sum_overflow.toml)
 
 check-bumps:
 	$(call bump_sources,flow/engine/pdn.tcl) --check --def $(CHECK_ENGINE_DEF)
-	$(call bump_sources,flow/engine/pdn.tcl,signoff/engine_sum_overflow.toml) --check --def $(CHECK_ENGINE_DEF)
 
 # a copy of the grid script with the M9 straps 1 um further east, and a copy of the configuration whose first VSS point is moved
 # onto the VDD strap 3.2 um east of it
@@ -259,30 +257,19 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_TILE_TARGETS ?= tile tile-eco tile-gds tile-views
 SIGNOFF_ENGINE_TARGETS ?= engine engine-eco engine-gds
 
-SIGNOFF_CHANGE_TARGETS ?= sum-overflow sum-overflow-synth sum-overflow-cases
-
-# the tiles are signed off first, the base's and the change's side by side, because each engine run takes its tile run's
-# verdict when it starts; the engine's change then waits, up to 15 minutes, for the engine's own run to write out its
-# layout, which is its frozen start
+# the tile is signed off before the engine, because the engine's run takes the tile run's verdict when it starts
 # the sign-off runs stand on lines of their own, so that make -n prints them and runs nothing
 SIGNOFF_JOBS ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 SIGNOFF_FAILED = echo "sign-off of $(1)" >> $(CHECKS)/signoff.failed
-ENGINE_EXPORT_LOG := $(SIGNOFF_ENGINE)/layout/export.log
 signoff:
 	$(MAKE) $(SIGNOFF_TILE_TARGETS)
 	$(MAKE) $(SIGNOFF_ENGINE_TARGETS)
-	$(MAKE) $(SIGNOFF_CHANGE_TARGETS)
 	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/signoff.failed
-	{ $(SIGNOFF) run signoff/tile.toml --out $(SIGNOFF_TILE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(CHECKS)/signoff_tile.log 2>&1 || $(call SIGNOFF_FAILED,the tile); } & \
-	  { $(SIGNOFF) run signoff/tile_sum_overflow.toml --out $(BUILD)/signoff_sum_overflow/tile -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(CHECKS)/signoff_tile_sum_overflow.log 2>&1 || $(call SIGNOFF_FAILED,the tile's change); } & wait
-	@cat $(CHECKS)/signoff_tile.log $(CHECKS)/signoff_tile_sum_overflow.log
-	rm -f $(ENGINE_EXPORT_LOG)
-	{ $(SIGNOFF) run signoff/engine.toml --out $(SIGNOFF_ENGINE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(CHECKS)/signoff_engine.log 2>&1 || $(call SIGNOFF_FAILED,the engine); } & \
-	  { for wait in $$(seq 90); do grep -qs '^SCRIPT FINISHED' $(ENGINE_EXPORT_LOG) && break; sleep 10; done; \
-	    $(SIGNOFF) run signoff/engine_sum_overflow.toml --out $(BUILD)/signoff_sum_overflow/engine -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(CHECKS)/signoff_engine_sum_overflow.log 2>&1 || $(call SIGNOFF_FAILED,the engine's change); } & wait
-	@cat $(CHECKS)/signoff_engine.log $(CHECKS)/signoff_engine_sum_overflow.log
+	$(SIGNOFF) run signoff/tile.toml --out $(SIGNOFF_TILE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(CHECKS)/signoff_tile.log 2>&1 || $(call SIGNOFF_FAILED,the tile)
+	@cat $(CHECKS)/signoff_tile.log
+	$(SIGNOFF) run signoff/engine.toml --out $(SIGNOFF_ENGINE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(CHECKS)/signoff_engine.log 2>&1 || $(call SIGNOFF_FAILED,the engine)
+	@cat $(CHECKS)/signoff_engine.log
 	$(MAKE) -k checks || echo "own checks" >> $(CHECKS)/signoff.failed
-	$(MAKE) -k checks-sum-overflow || echo "own checks of the change" >> $(CHECKS)/signoff.failed
 	@if [ -s $(CHECKS)/signoff.failed ]; then echo "failed:"; cat $(CHECKS)/signoff.failed; false; fi
 
 # stream port timing against axis_clk as it leaves the engine, for the integration notes

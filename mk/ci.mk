@@ -2,26 +2,6 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT := $(BUILD)/signoff
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-CI_CHANGE_CHECKS ?= lock,design,bench
-
-.PHONY: ci-function-tile ci-function-engine ci-early-tile ci-early-engine ci-change-tile ci-change-engine
-
-ci: model-test ci-function-tile ci-function-engine ci-early-tile ci-early-engine ci-change-tile ci-change-engine
-
-# function checks on the sources
-ci-function-tile:
-	$(SIGNOFF) run signoff/tile.toml --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/tile_function -j $(THREADS)
-
-ci-function-engine:
-	$(SIGNOFF) run signoff/engine.toml --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/engine_function -j $(THREADS)
-
-# the change's benches on its patched sources
-# its coverage and mutants run in the whole sign-off, to keep this run near 20 minutes
-ci-change-tile: sum-overflow-cases
-	$(SIGNOFF) run signoff/tile_sum_overflow.toml --only $(CI_CHANGE_CHECKS) --out $(SIGNOFF_OUT)/tile_sum_overflow_function -j $(THREADS)
-
-ci-change-engine: sum-overflow-cases
-	$(SIGNOFF) run signoff/engine_sum_overflow.toml --only $(CI_CHANGE_CHECKS) --out $(SIGNOFF_OUT)/engine_sum_overflow_function -j $(THREADS)
 
 # constraints and taps on the placed databases
 ci-early-tile: tile-global-place
@@ -46,21 +26,10 @@ $(BUILD)/engine/engine_routed.png: $(BUILD)/engine/final.gds $(BUILD)/engine/fin
 $(BUILD)/tile/tile_routed.png: $(BUILD)/tile/final.gds $(BUILD)/tile/final.def scripts/layout_picture.py
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py --gds $< --spares $(BUILD)/tile/final.def --layers $(LAYER_COLOURS) --out $@ --width $(ROUTED_IMAGE_WIDTH)
 
-# the release's routed pictures are the change's, with the spares it took in green
-CHANGE_IMAGES := $(BUILD)/sum_overflow/engine/engine_routed.png $(BUILD)/sum_overflow/tile/tile_routed.png
-
-$(BUILD)/sum_overflow/engine/engine_routed.png: $(BUILD)/sum_overflow/engine/final.gds $(BUILD)/sum_overflow/engine/final.def scripts/layout_picture.py
-	$(KLAYOUT_PYTHON) scripts/layout_picture.py --gds $< --def $(BUILD)/sum_overflow/engine/final.def --spares $(BUILD)/sum_overflow/engine/final.def \
-	  --layers $(LAYER_COLOURS) --out $@ --width $(ROUTED_IMAGE_WIDTH)
-
-$(BUILD)/sum_overflow/tile/tile_routed.png: $(BUILD)/sum_overflow/tile/final.gds $(BUILD)/sum_overflow/tile/final.def scripts/layout_picture.py
-	$(KLAYOUT_PYTHON) scripts/layout_picture.py --gds $< --spares $(BUILD)/sum_overflow/tile/final.def --used $(BUILD)/sum_overflow/tile/spares.tsv \
-	  --layers $(LAYER_COLOURS) --out $@ --width $(ROUTED_IMAGE_WIDTH)
-
 .PHONY: doc-images
-doc-images: $(BUILD)/tile/tile_placed.png $(BUILD)/engine/engine_placed.png $(CHANGE_IMAGES)
+doc-images: $(BUILD)/tile/tile_placed.png $(BUILD)/engine/engine_placed.png $(BUILD)/engine/engine_routed.png $(BUILD)/tile/tile_routed.png
 	@mkdir -p doc/images
 	cp $(BUILD)/tile/tile_placed.png doc/images/tile_placed.png
 	cp $(BUILD)/engine/engine_placed.png doc/images/engine_placed.png
-	cp $(BUILD)/sum_overflow/engine/engine_routed.png doc/images/engine_routed.png
-	cp $(BUILD)/sum_overflow/tile/tile_routed.png doc/images/tile_routed.png
+	cp $(BUILD)/engine/engine_routed.png doc/images/engine_routed.png
+	cp $(BUILD)/tile/tile_routed.png doc/images/tile_routed.png

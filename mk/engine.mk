@@ -72,8 +72,11 @@ $(ENGINE_TREE_STAGES): private export SHIFT_SDC := constraints/engine_shift.sdc
 $(wordlist 5,7,$(ENGINE_STAGES)): private export CLOCK_TREE_BUILT := 1
 
 $(ENGINE)/floorplan.stamp: stamp_settings = $(ENGINE_SCAN_EXEMPT)
-# the layout starts from the committed base netlist, and check-base-netlist holds it to this checkout's synthesis
-ENGINE_BASE_NETLIST := base/engine.v
+# the layout starts from the netlist cleared of every tool's name, which check-base-netlist holds to the committed digest
+ENGINE_BASE_NETLIST := $(ENGINE)/base.v
+$(ENGINE_BASE_NETLIST): $(ENGINE)/synth.v scripts/base_netlist.py
+	@$(call base_netlist,engine,$<,$(ENGINE)/synth.stamp) --layout $@
+
 $(ENGINE)/floorplan.stamp: $(ENGINE_BASE_NETLIST) flow/engine/floorplan.tcl $(ENGINE_FLOW) $(ENGINE_MACRO_LEFS) $(ENGINE_MACRO_LIBS) $(ENGINE_SDC) FORCE
 	$(write_stamp)
 

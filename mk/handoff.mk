@@ -268,7 +268,9 @@ handoff-flat-fault: $(HANDOFF_FLAT) $(FLAT_FIGURES) scripts/flat_report.py
 	@$(call expect_fail,$(call flat_report,$(HANDOFF_FLAT_FAULTS)/worst,$(HANDOFF_FLAT_FAULTS)/worst/report.txt),^FLAT REPORT FAIL)
 
 # hand-off
-.PHONY: handoff-views
+.PHONY: handoff handoff-views
+handoff: handoff-views
+
 handoff-views: handoff-copies $(HANDOFF_SDC) $(HANDOFF)/readback_sdc.txt $(HANDOFF)/engine/readback_views.txt $(HANDOFF)/flat_timing/report.txt
 	$(file >$(HANDOFF)/README.rst,$(HANDOFF_README))
 	cd $(HANDOFF) && find . -type f -not -path './work/*' | sort > contents.txt

@@ -30,7 +30,8 @@ TILE_RUNS := \
   test=workload \
   test=zero_first \
   test=stall,seed=7,ready=10 \
-  test=reset_run,seed=8,gap=20,ready=70
+  test=reset_run,seed=8,gap=20,ready=70 \
+  test=sum_overflow
 
 ENGINE_RUNS := \
   test=directed \
@@ -43,7 +44,8 @@ ENGINE_RUNS := \
   test=apply \
   test=bypass_start,never_lock=1 \
   test=workload \
-  test=reset_run,seed=9,gap=20,ready=70
+  test=reset_run,seed=9,gap=20,ready=70 \
+  test=sum_overflow
 
 VERILATOR_BENCH = $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4
 

@@ -49,9 +49,13 @@ $(TILE_DIR)/synth.v: $(TILE_DIR)/synth.sum
 	@$(call run_synthesis,tile,$(TILE_SOURCES),$(TILE_SDC),$(TILE_DIR),$(SRAM_LIBS),)
 	@cat $(TILE_DIR)/synth_counts.txt
 
+# netlist for layout
+# cleared of every tool's name, and held to the committed digest by check-base-netlist
+TILE_BASE_NETLIST := $(TILE_DIR)/base.v
+$(TILE_BASE_NETLIST): $(TILE_DIR)/synth.v scripts/base_netlist.py
+	@$(call base_netlist,tile,$<,$(TILE_DIR)/synth.sum) --layout $@
+
 # floorplan
-# the layout starts from the committed base netlist, and check-base-netlist holds it to this checkout's synthesis
-TILE_BASE_NETLIST := base/tile.v
 $(TILE_DIR)/floorplan.sum: stamp_settings = $(LIBS_SS) $(PNR_DONT_USE)
 $(TILE_DIR)/floorplan.sum: $(TILE_BASE_NETLIST) $(TILE_SDC) $(TILE_FLOW) flow/tile/floorplan.tcl flow/tile/pdn.tcl FORCE
 	$(write_stamp)

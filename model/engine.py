@@ -15,6 +15,14 @@ class Engine:
         for tile in self.tiles:
             tile.reset(keep_memories)
 
+    def ring_reset(self):
+        for tile in self.tiles:
+            tile.ring_reset()
+
+    def ring_write(self, node, address, value):
+        for tile in self.tiles:
+            tile.ring_write(node, address, value)
+
     def packet(self, beats):
         header = beats[0]
         opcode = field(header, 3, 0)

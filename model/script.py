@@ -63,6 +63,7 @@ class Script:
     def ring_write(self, node, address, value, extra=None):
         arg, data = self.extra_byte(extra)
         self.emit(RING_WRITE, arg, data | (frame(1, node, address) << 8) | value)
+        self.target.ring_write(node, address, value)
 
     def ring_read(self, node, address, expected, mask=0xFF, sent=0, extra=None):
         arg, data = self.extra_byte(extra)
@@ -74,17 +75,23 @@ class Script:
             return 0, 0
         return 1 << 16, extra << 16
 
+    # with in_cycles the hold counts core clock cycles instead of nanoseconds, and a ring delay puts
+    # the read after a ring reset that many ring cycles later
     def reset(self, kind, hold_ns, wait_responses=None, cut=(), keep_memories=False,
-              ring_node=0, ring_address=0, ring_expected=0, ring_mask=0, test_mode=0):
+              ring_node=0, ring_address=0, ring_expected=0, ring_mask=0, test_mode=0,
+              in_cycles=False, ring_delay=0):
         for beat in cut:
             self.emit(BEAT, 0, beat & MASK128)
         wait_index = len(self.expected) if wait_responses is None else wait_responses
         data = (len(self.expected) | (wait_index << 16) | (hold_ns << 32)
                 | (frame(0, ring_node, ring_address) << 48) | (ring_expected << 56)
-                | (ring_mask << 64) | (test_mode << 72))
+                | (ring_mask << 64) | (test_mode << 72) | (int(in_cycles) << 73)
+                | (ring_delay << 80))
         self.emit(RESET, kind, data)
         if kind != RESET_RING:
             self.target.reset(keep_memories)
+        if kind in (RESET_RING, TEST_MODE):
+            self.target.ring_reset()
 
     def restart(self, period_ps, keep_memories=True):
         self.emit(RESTART, period_ps)

@@ -1,8 +1,13 @@
 from model.fields import (LOAD, RUN, DRAIN, FENCE, KIND_WEIGHT, KIND_POSITION,
-                          KIND_ACTIVATION, field, signed8, pack_words32)
+                          KIND_ACTIVATION, field, signed8, signed32, pack_words32)
 
 LANES = 16
 WORDS = 256
+INT32_MIN = -(1 << 31)
+INT32_MAX = (1 << 31) - 1
+CLEAR_REJECTED = 0x1
+CLEAR_BAD_COMMAND = 0x2
+CLEAR_SUM_OVERFLOW = 0x4
 
 
 class UnknownRead(Exception):
@@ -53,6 +58,8 @@ class Tile:
         self.accumulator = [Bank(128), Bank(128)]
         self.run_rejected = False
         self.bad_command = False
+        self.sum_overflow = False
+        self.clear = 0
         self.macs = 0
         self.runs = 0
 
@@ -62,12 +69,31 @@ class Tile:
     def reset(self, keep_memories=True):
         self.run_rejected = False
         self.bad_command = False
+        self.sum_overflow = False
         if not keep_memories:
             for bank in self.banks():
                 bank.forget()
 
+    # the ring reset clears CLEAR and leaves the sticky bits of the core domain
+    def ring_reset(self):
+        self.clear = 0
+
+    def write_clear(self, value):
+        self.clear = value & 0x7
+        if self.clear & CLEAR_REJECTED:
+            self.run_rejected = False
+        if self.clear & CLEAR_BAD_COMMAND:
+            self.bad_command = False
+        if self.clear & CLEAR_SUM_OVERFLOW:
+            self.sum_overflow = False
+
+    def ring_write(self, node, address, value):
+        if node == self.tile_id + 1 and address == 2:
+            self.write_clear(value)
+
     def status(self):
-        return int(self.run_rejected) | (int(self.bad_command) << 1)
+        return (int(self.run_rejected) | (int(self.bad_command) << 1)
+                | (int(self.sum_overflow) << 4))
 
     def packet(self, beats):
         header = beats[0]
@@ -83,7 +109,7 @@ class Tile:
             return self.drain(header)
         if opcode == FENCE:
             return [(FENCE | (self.tile_id << 4) | (field(header, 127, 112) << 112), True)]
-        self.bad_command = True
+        self.bad_command = not self.clear & CLEAR_BAD_COMMAND
         return []
 
     def load(self, header, payload):
@@ -91,7 +117,7 @@ class Tile:
         bank = field(header, 12, 12)
         address = field(header, 23, 16)
         if kind == 3:
-            self.bad_command = True
+            self.bad_command = not self.clear & CLEAR_BAD_COMMAND
             return
         target = {KIND_WEIGHT: self.weight, KIND_POSITION: self.position,
                   KIND_ACTIVATION: self.activation}[kind][bank]
@@ -123,7 +149,7 @@ class Tile:
         run = self.run_fields(header)
         mask = self.position[run["wp_bank"]].read(run["mask_address"], "mask")
         if self.rejected(run, mask):
-            self.run_rejected = True
+            self.run_rejected = not self.clear & CLEAR_REJECTED
             return
         n = run["n"]
         steps = weight_address_check(run["base"], n, mask)
@@ -152,7 +178,9 @@ class Tile:
                 lanes = sums[4 * word:4 * word + 4]
                 if run["accumulate"]:
                     stored = accumulator.read(address, "accumulator")
-                    lanes = [lanes[k] + ((stored >> (32 * k)) & 0xFFFFFFFF) for k in range(4)]
+                    lanes = [lanes[k] + signed32(stored >> (32 * k)) for k in range(4)]
+                    if any(not INT32_MIN <= value <= INT32_MAX for value in lanes):
+                        self.sum_overflow = not self.clear & CLEAR_SUM_OVERFLOW
                 accumulator.write(address, pack_words32(lanes))
 
     def drain(self, header):

@@ -3,7 +3,7 @@ design = "designs/engine.json"
 patience = 3
 
 [files]
-synth = "base/engine.v"
+synth = "build/engine/base.v"
 def = "build/engine/final.def"
 gds = "build/engine/final.gds"
 

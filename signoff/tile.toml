@@ -2,7 +2,7 @@ include = "signoff/tile.limits.toml"
 design = "designs/tile.json"
 
 [files]
-synth = "base/tile.v"
+synth = "build/tile/base.v"
 def = "build/tile/final.def"
 gds = "build/tile/final.gds"
 
@@ -62,7 +62,7 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains stit
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.bad_command_q", "u_ring.busy_q", "u_ring.run_rejected_q"]
+from = ["u_ring.bad_command_q", "u_ring.busy_q", "u_ring.run_rejected_q", "u_ring.sum_overflow_q"]
 reason = "status bits of the core domain, each read by the ring node through a two-stage synchroniser of its own"
 
 [[crossing]]

@@ -58,6 +58,7 @@ module engine_tb;
 
   // run settings
   string   test_name = "directed";
+  string   case_folder = "tests/cases";
   int      seed = 1;
   int      gap_percent = 0;
   int      ready_percent = 100;
@@ -687,6 +688,7 @@ module engine_tb;
   initial begin
     string case_name;
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_folder));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("gap=%d", gap_percent));
     void'($value$plusargs("ready=%d", ready_percent));
@@ -708,7 +710,7 @@ module engine_tb;
     for (int index = 0; index < ExpectedDepth; index++) begin
       expected_mem[index] = {4'hf, 128'h0};
     end
-    case_name = {"tests/cases/engine_", test_name};
+    case_name = {case_folder, "/engine_", test_name};
     $readmemh({case_name, ".script.hex"}, script_mem);
     $readmemh({case_name, ".expected.hex"}, expected_mem);
     if (script_mem[0] == '1) begin

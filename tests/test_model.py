@@ -207,3 +207,99 @@ def test_first_step_check_refuses_a_replay_that_differs_from_the_model():
     check.replays[1][None].fault = "stale_product"
     with pytest.raises(AssertionError, match="replay differs from the model"):
         check.run(build, n=2, vectors=3)
+
+
+def overflow_tile(start):
+    from model.generate import PALETTE
+    tile = Tile(0)
+    tile.packet([fields.load_header(fields.KIND_ACTIVATION, 0, 0)] + [fields.pack_bytes(PALETTE)] * 64)
+    for word in range(4):
+        tile.accumulator[0].write(word, fields.pack_words32(start[4 * word:4 * word + 4]))
+    return tile
+
+
+def add_sums(tile, sums, accumulate=1):
+    from model.generate import lane_program, program_steps
+    program = lane_program(tuple(sums), program_steps(sums))
+    install(tile, program, 0, 0, 255)
+    tile.packet([fields.run_header(0, 0, 255, program.n, 0, 0, 1, 0, 0, 4, accumulate)])
+    return [fields.signed32(tile.accumulator[0].words[lane // 4] >> (32 * (lane % 4)))
+            for lane in range(16)]
+
+
+def test_lane_program_gives_its_sums():
+    rng = np.random.default_rng(5)
+    sums = [int(value) for value in rng.integers(-4_000_000, 4_000_000, size=16)]
+    assert add_sums(overflow_tile([0] * 16), sums, accumulate=0) == sums
+
+
+@pytest.mark.parametrize("lane", range(16))
+@pytest.mark.parametrize("near, step", [((1 << 31) - 10, 11), (-(1 << 31) + 10, -11)])
+def test_a_wrap_in_any_sum_sets_sum_overflow(lane, near, step):
+    start = [0] * 16
+    start[lane] = near
+    sums = [0] * 16
+    sums[lane] = step
+    tile = overflow_tile(start)
+    stored = add_sums(tile, sums)
+    assert tile.sum_overflow
+    assert tile.status() == 0x10
+    assert stored[lane] == fields.signed32(near + step)
+
+
+def test_sums_that_reach_the_limits_do_not_set_sum_overflow():
+    tile = overflow_tile([(1 << 31) - 701, -(1 << 31) + 700] + [0] * 14)
+    stored = add_sums(tile, [700, -700] + [0] * 14)
+    assert stored[:2] == [(1 << 31) - 1, -(1 << 31)]
+    assert not tile.sum_overflow
+
+
+def test_mixed_signs_never_set_sum_overflow():
+    tile = overflow_tile([(1 << 31) - 10, -(1 << 31) + 10, 100] + [0] * 13)
+    add_sums(tile, [-4_000_000, 4_000_000, -200] + [0] * 13)
+    assert not tile.sum_overflow
+
+
+def test_a_replacing_run_never_sets_sum_overflow():
+    tile = overflow_tile([(1 << 31) - 10, -(1 << 31) + 10] * 8)
+    stored = add_sums(tile, [4_000_000, -4_000_000] * 8, accumulate=0)
+    assert stored == [4_000_000, -4_000_000] * 8
+    assert not tile.sum_overflow
+
+
+def test_clear_holds_sum_overflow_and_a_wrap_meanwhile_is_lost():
+    tile = overflow_tile([(1 << 31) - 10] * 16)
+    add_sums(tile, [20] + [0] * 15)
+    assert tile.sum_overflow
+    tile.ring_write(1, 2, 0x4)
+    assert not tile.sum_overflow
+    add_sums(tile, [0, 20] + [0] * 14)
+    assert not tile.sum_overflow
+    tile.ring_write(1, 2, 0x0)
+    assert not tile.sum_overflow
+    add_sums(tile, [0, 0, 20] + [0] * 13)
+    assert tile.sum_overflow
+
+
+def test_core_reset_clears_sum_overflow_and_ring_reset_keeps_it():
+    tile = overflow_tile([(1 << 31) - 10] * 16)
+    add_sums(tile, [20] + [0] * 15)
+    tile.ring_reset()
+    assert tile.sum_overflow
+    tile.ring_write(1, 2, 0x4)
+    tile.ring_reset()
+    assert tile.clear == 0
+    add_sums(tile, [0, 20] + [0] * 14)
+    assert tile.sum_overflow
+    tile.reset()
+    assert not tile.sum_overflow
+
+
+def test_clear_reaches_only_its_own_tile():
+    engine = Engine()
+    for tile in engine.tiles:
+        tile.sum_overflow = True
+    engine.ring_write(3, 2, 0x4)
+    assert [tile.sum_overflow for tile in engine.tiles] == [True, True, False, True]
+    engine.ring_reset()
+    assert [tile.clear for tile in engine.tiles] == [0, 0, 0, 0]

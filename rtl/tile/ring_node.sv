@@ -14,7 +14,8 @@ module ring_node (
   input  logic       run_rejected_event,
   input  logic       bad_command_event,
   input  logic       busy,
-  input  logic       core_reset
+  input  logic       core_reset,
+  input  logic       sum_overflow_event
 );
 
   localparam logic [3:0] ADDRESS_ID = 4'd0;
@@ -24,7 +25,8 @@ module ring_node (
   logic       run_rejected_q;
   logic       bad_command_q;
   logic       busy_q;
-  logic [1:0] clear_core;
+  logic       sum_overflow_q;
+  logic [2:0] clear_core;
 
   logic [1:0] id_q;
   logic       previous_valid_q;
@@ -32,13 +34,14 @@ module ring_node (
   logic       hit_q;
   logic       write_q;
   logic [3:0] register_q;
-  logic [1:0] clear_q;
+  logic [2:0] clear_q;
   logic [7:0] out_data_q;
   logic       out_valid_q;
   logic       run_rejected_ring;
   logic       bad_command_ring;
   logic       busy_ring;
   logic       core_reset_ring;
+  logic       sum_overflow_ring;
 
   logic       first_byte;
   logic       second_byte;
@@ -60,15 +63,24 @@ module ring_node (
     .q     (clear_core[1])
   );
 
+  sync_bit u_clear_overflow (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (clear_q[2]),
+    .q     (clear_core[2])
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       run_rejected_q <= 1'b0;
       bad_command_q <= 1'b0;
       busy_q <= 1'b0;
+      sum_overflow_q <= 1'b0;
     end else begin
       run_rejected_q <= ~clear_core[0] & (run_rejected_q | run_rejected_event);
       bad_command_q <= ~clear_core[1] & (bad_command_q | bad_command_event);
       busy_q <= busy;
+      sum_overflow_q <= ~clear_core[2] & (sum_overflow_q | sum_overflow_event);
     end
   end
 
@@ -99,6 +111,13 @@ module ring_node (
     .rst_n (ring_rst_n),
     .d     (core_reset),
     .q     (core_reset_ring)
+  );
+
+  sync_bit u_status_overflow (
+    .clk   (ring_clk),
+    .rst_n (ring_rst_n),
+    .d     (sum_overflow_q),
+    .q     (sum_overflow_ring)
   );
 
   // frame position
@@ -132,17 +151,17 @@ module ring_node (
   always_comb begin
     case (register_q)
       ADDRESS_ID: read_value = {6'd0, id_q};
-      ADDRESS_STATUS: read_value = {4'd0, core_reset_ring, busy_ring, bad_command_ring, run_rejected_ring};
-      ADDRESS_CLEAR: read_value = {6'd0, clear_q};
+      ADDRESS_STATUS: read_value = {3'd0, sum_overflow_ring, core_reset_ring, busy_ring, bad_command_ring, run_rejected_ring};
+      ADDRESS_CLEAR: read_value = {5'd0, clear_q};
       default: read_value = 8'd0;
     endcase
   end
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      clear_q <= 2'b00;
+      clear_q <= 3'b000;
     end else if (second_byte && hit_q && write_q && register_q == ADDRESS_CLEAR) begin
-      clear_q <= ring_in_data[1:0];
+      clear_q <= ring_in_data[2:0];
     end
   end
 

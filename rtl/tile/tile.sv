@@ -110,6 +110,7 @@ module tile #(
   logic         writeback_pending;
   logic [1:0]   writeback_accumulator;
   logic         old_ready;
+  logic         sum_overflow;
 
   logic         drain_start;
   logic         drain_bank;
@@ -352,7 +353,8 @@ module tile #(
     .accumulator_wdata   (writeback_wdata),
     .pending             (writeback_pending),
     .pending_accumulator (writeback_accumulator),
-    .old_ready           (old_ready)
+    .old_ready           (old_ready),
+    .sum_overflow        (sum_overflow)
   );
 
   tile_drain u_drain (
@@ -435,7 +437,8 @@ module tile #(
     .run_rejected_event (run_rejected),
     .bad_command_event  (bad_command),
     .busy               (busy),
-    .core_reset         (~port_rst_n)
+    .core_reset         (~port_rst_n),
+    .sum_overflow_event (sum_overflow)
   );
 
   // scan chains are stitched in the layout

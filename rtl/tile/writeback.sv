@@ -24,7 +24,8 @@ module writeback #(
 
   output logic                pending,
   output logic [1:0]          pending_accumulator,
-  output logic                old_ready
+  output logic                old_ready,
+  output logic                sum_overflow
 );
 
   localparam int WORDS = (LANES + 3) / 4;
@@ -56,6 +57,8 @@ module writeback #(
   logic                final_store;
   logic [WORDS*128-1:0] sum_words;
   logic [127:0]        added;
+  logic [3:0]          wrapped;
+  logic [3:0]          wrapped_q;
   logic                hold_clk;
   logic                old_clk;
 
@@ -175,7 +178,18 @@ module writeback #(
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_add
     assign added[32 * slice +: 32] = hold_q[0][32 * slice +: 32] + old_q[0][32 * slice +: 32];
+    // a sum wraps where the old sum and the vector sum share a sign and the result has the other
+    assign wrapped[slice] = (hold_q[0][32 * slice + 31] == old_q[0][32 * slice + 31])
+      & (added[32 * slice + 31] != hold_q[0][32 * slice + 31]);
   end
+
+  // each word's wrap flags are registered in the cycle of its add, together with that word's
+  // accumulating-write qualifier, so a set flag always belongs to one stored word of an accumulating run
+  always_ff @(posedge clk) begin
+    wrapped_q <= wrapped & {4{writing_q & write_accumulate_q}};
+  end
+
+  assign sum_overflow = |wrapped_q;
 
   // write data is registered because the adders cannot also drive both banks' pins in one cycle
   always_ff @(posedge hold_clk) begin

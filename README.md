@@ -17,26 +17,22 @@ up to M5. The routed tile, with its used and free spares, is in `doc/images/tile
 
 ## Status
 
-Release 1.4 adds a sticky `sum_overflow` bit to each tile's `STATUS` register, with its clear in
-`CLEAR` bit 2, as a change in the metal and via layers of release 1.3's base: 45 of a tile's spare
-cells are rewired and renamed, and no cell, pin, port, outline or abstract changes. The frozen sources
-stay those of release 1.3, the change is held as patches in `eco/sum_overflow/`, and `make signoff`
-rebuilds and signs off the base and the change at both levels. Release 1.4 stands on commit c0de9e2
-(design inputs those of 071a884). Its whole run from an empty build on a clean clone of c0de9e2 at 10
-threads (92 minutes, exit status 0) gave SIGNOFF PASS for the tile and the engine of the base and of
-the change, every recorded figure equal to `runs/signoff.csv`, and every own check passed. On that
-build `make handoff` wrote and read back the change's hand-off views, and `signoff run --release`
-gave SIGNOFF PASS for both change configurations (`runs/release_1.4.rst`). A second whole run, of
-commit a1a5a02 (96 minutes, exit status 0), gave the same verdicts and figures with the scan check's
-fixed build, and every own check failed on its planted fault there, as it must. The pending list is
-empty. Release 1.3 stands on 91e3f3b.
+Release 1.4 stands on commit c0de9e2. It added a sticky `sum_overflow` bit to each tile's `STATUS`
+register, with its clear in `CLEAR` bit 2, as a change in the metal and via layers of release 1.3's
+base, and its whole run from an empty build on a clean clone (92 minutes, exit status 0) gave SIGNOFF
+PASS for the tile and the engine of the base and of the change (`runs/release_1.4.rst`). It is rebuilt
+from its own commit: `git checkout c0de9e2`, then `make signoff THREADS=10` from an empty `build/`.
+Release 1.3 stands on 91e3f3b.
 
-Open items (details in `runs/release_1.4.rst`):
+Main is the next revision, release 2.0, which adds a 1.2 GHz speed grade (core clock period 833 ps)
+on a new base, signed off at both periods on one layout. Its sources now hold `sum_overflow` as
+ordinary RTL, the testbench and the speed grade's limits are the specification's, and the base
+netlists are no longer committed, only their digests. Nothing of release 2.0 is signed off yet. The
+figures below are release 1.4's, from the whole run of commit c0de9e2.
 
-- The scan check's simulator build raced twice before its two-step build (9d04c19), which has run clean only in the second whole run, not under the release runs.
-- A tile keeps one core spare flip-flop, one ring flip-flop and no spare synchronizer, so a further change of this size needs a new base.
-- The engine's frozen comparison starts from the base sign-off run's export of its layout, because the engine's DEF is the base's byte for byte.
-- The changed layouts differ from the base-layer digests in M1.drawing, where the router lands vias on the rewired pins.
+Open items of release 1.4 (details in `runs/release_1.4.rst`):
+
+- A tile of release 1.4 keeps one core spare flip-flop, one ring flip-flop and no spare synchronizer.
 - A wrap stored during a held clear that sets the bit for one core cycle is not caught by any bench.
 - SRAM views are typical only and the PLL views are estimates, so figures on paths through them are estimates.
 - Sign-off's design rule deck samples windows, and the kit has no LVS deck.
@@ -63,7 +59,7 @@ Open items (details in `runs/release_1.4.rst`):
 | scan chains | every chain shifts, core chains <= 2,850 flops | 14 chains, 25,804 flops, intact | `make check-scan-tile check-scan-engine` |
 | spare cells | groups as planned, free spares tied and open by kind, used ones named by the change | tile 435 free and 45 used, spine 477 free; reach of the base's sites 22.4 um | `make check-spares` |
 | metal-only change `sum_overflow` | no cell moved or resized, cells added equal to the patch's, abstract unchanged | tile 45 renamed spares, 0 moved or resized, LEF equal; engine 0 added, moved or resized | sign-off frozen and goals of the change |
-| base of release 1.3 | rebuild equals the committed base netlists and digests | both levels equal; the change differs in M1.drawing alone | `make check-base-netlist check-base-digest check-change-base-layers` |
+| base of release 1.3 | rebuild equals the committed base netlists and digests | both levels equal; the change differs in M1.drawing alone | `make check-base-netlist check-base-digest` and the change's layer check, at c0de9e2 |
 | lane utilization, sustained workload | >= 90% | 97.8% (engine), 98.2% (tile) | bench run `workload` |
 | cells | about 116,000 and 32 SRAMs | 127,491 placed, taps and fill aside, 32 SRAMs | `make check-slvt` |
 | coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% lines and branches, base and change; tile 29 of 30 and 20 of 20, engine 28 of 30 and 19 of 20 | sign-off |
@@ -80,8 +76,8 @@ The tools are listed in `tools/README.rst`, with the open tools of the ASAP7 flo
 command `signoff`, which the project needs for its checks and for CI.
 
     make ci                 # the test command: model tests, sign-off function checks, flows, early checks
-    make signoff            # base and change at both levels from a clean build, sign-off and own checks
-    make handoff            # the change's hand-off views, read-backs and flat report (make handoff-base for the base)
-    make sim sim-sum-overflow   # benches of the base and of the change in both simulators
+    make signoff            # both levels from a clean build, sign-off and own checks
+    make handoff            # hand-off views, read-backs and flat report
+    make sim                # benches in both simulators
 
 `make ci` is what `.ci/run` calls. Builds go to `build/`, which may be a link to a cache folder.
