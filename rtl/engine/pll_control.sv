@@ -16,16 +16,14 @@ module pll_control (
   output logic       lock_loss
 );
 
-  typedef enum logic [2:0] {
-    Running,
-    Prepare,
-    Settle,
-    WaitLock,
-    Count
-  } state_t;
+  // settle counter codes, 0 to 7 settling, 8 waiting for a good clock, 9 to 40 counting, 41 running
+  localparam logic [5:0] SettleWait = 6'd8;
+  localparam logic [5:0] SettleLast = 6'd40;
+  localparam logic [5:0] SettleDone = 6'd41;
 
-  state_t     state_q;
-  logic [4:0] count_q;
+  logic       preparing_q;
+  logic [1:0] prepare_count_q;
+  logic [5:0] settle_count_q;
   logic [5:0] drive_divider_q;
   logic       drive_bypass_q;
   logic       apply_busy_q;
@@ -33,7 +31,9 @@ module pll_control (
   logic       core_run_q;
 
   logic apply_start;
+  logic copy_slot;
   logic clock_good;
+  logic settle_release;
   logic run_clear_n;
   logic core_run_next;
 
@@ -50,59 +50,28 @@ module pll_control (
 
   assign clock_good = lock_synced | pll_bypass;
   assign apply_start = apply_request & ~apply_busy_q;
+  assign copy_slot = preparing_q & prepare_count_q == 2'd3;
 
-  // apply and start sequence
+  // apply sequence up to the copy
   always_ff @(posedge ring_clk) begin
     if (!rst_sync_n) begin
-      state_q <= Settle;
-      count_q <= 5'd0;
+      preparing_q <= 1'b0;
+      prepare_count_q <= 2'd0;
       apply_busy_q <= 1'b0;
     end else if (apply_start) begin
-      state_q <= Prepare;
-      count_q <= 5'd0;
+      preparing_q <= 1'b1;
+      prepare_count_q <= 2'd0;
       apply_busy_q <= 1'b1;
     end else begin
-      count_q <= count_q + 5'd1;
-      case (state_q)
-        Prepare: begin
-          if (count_q == 5'd3) begin
-            state_q <= Settle;
-            count_q <= 5'd0;
-          end
-        end
-        Settle: begin
-          if (count_q == 5'd7) begin
-            state_q <= WaitLock;
-            count_q <= 5'd0;
-          end
-        end
-        WaitLock: begin
-          count_q <= 5'd0;
-          if (clock_good) begin
-            state_q <= Count;
-          end
-        end
-        Count: begin
-          if (!clock_good) begin
-            state_q <= WaitLock;
-            count_q <= 5'd0;
-          end else if (count_q == 5'd31) begin
-            state_q <= Running;
-            apply_busy_q <= 1'b0;
-          end
-        end
-        default: begin
-          count_q <= 5'd0;
-          if (!core_run_q) begin
-            state_q <= WaitLock;
-          end
-        end
-      endcase
+      prepare_count_q <= prepare_count_q + 2'd1;
+      if (copy_slot) begin
+        preparing_q <= 1'b0;
+      end
+      if (settle_release) begin
+        apply_busy_q <= 1'b0;
+      end
     end
   end
-
-  assign lock_loss = rst_sync_n & ~apply_start & state_q == Running & ~core_run_q;
-  assign apply_busy = apply_busy_q;
 
   // a ring reset before the copy cancels it, so the drive registers keep their values
   always_ff @(posedge ring_clk) begin
@@ -110,8 +79,6 @@ module pll_control (
       copy_enable_q <= 1'b0;
     end else if (apply_start) begin
       copy_enable_q <= 1'b1;
-    end else if (state_q == Settle) begin
-      copy_enable_q <= 1'b0;
     end
   end
 
@@ -120,15 +87,36 @@ module pll_control (
     if (!rst_sync_n) begin
       drive_divider_q <= 6'd10;
       drive_bypass_q <= 1'b0;
-    end else if (state_q == Prepare && count_q == 5'd3 && copy_enable_q && !apply_start) begin
+    end else if (copy_slot && copy_enable_q) begin
       drive_divider_q <= shadow_divider;
       drive_bypass_q <= shadow_bypass;
     end
   end
 
+  // settle counter
+  // restarted by rst_n and at the copy slot of every apply, a cancelled copy included, and held at
+  // zero while an apply prepares. The ring reset does not reach it.
+  always_ff @(posedge ring_clk) begin
+    if (!rst_sync_n || apply_start || preparing_q) begin
+      settle_count_q <= 6'd0;
+    end else if (settle_count_q == SettleDone) begin
+      if (!core_run_q) begin
+        settle_count_q <= SettleWait;
+      end
+    end else if (settle_count_q >= SettleWait && !clock_good) begin
+      settle_count_q <= SettleWait;
+    end else begin
+      settle_count_q <= settle_count_q + 6'd1;
+    end
+  end
+
+  assign settle_release = settle_count_q == SettleLast & clock_good;
+  assign lock_loss = rst_sync_n & ~apply_start & settle_count_q == SettleDone & ~core_run_q;
+  assign apply_busy = apply_busy_q;
+
   // core-run, cleared at once by a fall of lock unless the pll is bypassed
   assign run_clear_n = rst_n & (lock | pll_bypass);
-  assign core_run_next = rst_sync_n & ~apply_start & (core_run_q | (state_q == Count & count_q == 5'd31 & clock_good));
+  assign core_run_next = rst_sync_n & ~apply_start & (core_run_q | settle_release);
 
   always_ff @(posedge ring_clk or negedge run_clear_n) begin
     if (!run_clear_n) begin
