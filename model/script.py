@@ -92,6 +92,8 @@ class Script:
             self.target.reset(keep_memories)
         if kind in (RESET_RING, TEST_MODE):
             self.target.ring_reset()
+        if hasattr(self.target, "pll_control"):
+            self.target.pll_control.reset_event(kind, test_mode)
 
     def restart(self, period_ps, keep_memories=True):
         self.emit(RESTART, period_ps)
@@ -99,6 +101,9 @@ class Script:
 
     def pll(self, never_lock=0, force_unlock=0):
         self.emit(PLL, never_lock | (force_unlock << 1))
+        if hasattr(self.target, "pll_control"):
+            self.target.pll_control.pll.never_lock = bool(never_lock)
+            self.target.pll_control.force_unlock(bool(force_unlock))
 
     def mark(self):
         slot = self.slots

@@ -2,7 +2,8 @@ import numpy as np
 import pytest
 
 from model import fields
-from model.engine import Engine
+from model.engine import HEAD_APPLY, HEAD_BYPASS, HEAD_DIVIDER, Engine, PllControl
+from model.script import RESET_CORE
 from model.sparse import prune, compress, random_dense, activation_words, dense_product
 from model.tile import Tile, UnknownRead, weight_address_check
 
@@ -303,3 +304,182 @@ def test_clear_reaches_only_its_own_tile():
     assert [tile.sum_overflow for tile in engine.tiles] == [True, True, False, True]
     engine.ring_reset()
     assert [tile.clear for tile in engine.tiles] == [0, 0, 0, 0]
+
+
+# pll control
+def booted(divider=10, bypass=0):
+    control = PllControl()
+    assert control.release() is not None
+    if (divider, bypass) != (10, 0):
+        control.write(HEAD_DIVIDER, divider)
+        control.write(HEAD_BYPASS, bypass)
+        control.write(HEAD_APPLY, 1)
+        assert control.release() is not None
+    return control
+
+
+def after_lock(control):
+    return control.edges - control.pll.rise_edge + 1
+
+
+def test_pll_relocks_on_the_101st_ring_edge_after_a_new_divider():
+    control = booted()
+    start = apply(control, 12)
+    control.release()
+    assert control.pll.rise_edge == start + 4 + 101
+
+
+def apply(control, divider, bypass=0):
+    control.write(HEAD_DIVIDER, divider)
+    control.write(HEAD_BYPASS, bypass)
+    control.write(HEAD_APPLY, 1)
+    control.step()
+    assert control.busy and not control.core_reset_n
+    return control.edges
+
+
+def test_boot_releases_35_ring_cycles_after_lock():
+    control = PllControl()
+    control.release()
+    assert after_lock(control) == 35
+    assert control.drive == 10 and control.period_ps == 1000
+
+
+def test_apply_keeping_divider_10_releases_45_ring_cycles_after_apply_busy():
+    control = booted()
+    start = apply(control, 10)
+    control.release()
+    assert control.edges - start == 45
+    assert not control.busy
+
+
+def test_apply_to_divider_12_releases_35_ring_cycles_after_lock():
+    control = booted()
+    start = apply(control, 12)
+    control.release()
+    assert control.pll.changed == start + 4
+    assert after_lock(control) == 35
+    assert control.drive == 12 and control.period_ps == 833
+
+
+def test_core_reset_at_divider_10_releases_43_ring_cycles_after_rst_n():
+    control = booted()
+    start = control.edges
+    control.pulse_rst_n()
+    assert not control.core_reset_n
+    control.release()
+    assert control.edges - start == 43
+    assert control.drive == 10
+
+
+def test_core_reset_at_divider_12_returns_to_divider_10_and_waits_for_lock():
+    control = booted(12)
+    start = control.edges
+    control.pulse_rst_n()
+    control.release()
+    assert control.pll.changed == start + 1
+    assert after_lock(control) == 35
+    assert control.drive == 10 and control.period_ps == 1000
+
+
+def test_ring_reset_after_the_copy_leaves_the_apply_running():
+    control = booted()
+    start = apply(control, 12)
+    control.run_until(lambda: control.pll.changed == start + 4)
+    control.ring_reset()
+    control.run_until(lambda: False, 20)
+    assert control.busy and not control.core_reset_n
+    control.release()
+    assert after_lock(control) == 35
+    assert control.drive == 12 and control.shadow_divider == 10
+
+
+def test_ring_reset_before_the_copy_cancels_it_and_keeps_the_timing():
+    control = booted()
+    start = apply(control, 12)
+    control.step()
+    control.ring_reset()
+    control.release()
+    assert control.edges - start == 45
+    assert control.drive == 10
+
+
+def test_lock_loss_releases_35_ring_cycles_after_lock():
+    control = booted(12)
+    control.force_unlock(True)
+    assert not control.core_reset_n
+    control.run_until(lambda: False, 5)
+    control.force_unlock(False)
+    control.release()
+    assert after_lock(control) == 35
+    assert control.drive == 12
+
+
+def test_lock_pulse_between_two_ring_edges_releases_34_ring_cycles_after_it():
+    control = booted()
+    start = control.edges
+    control.set_lock(False)
+    control.set_lock(True)
+    assert not control.core_reset_n
+    control.release()
+    assert control.edges - start == 34
+
+
+def test_lock_drop_in_the_count_starts_the_count_again():
+    control = booted()
+    start = apply(control, 12)
+    assert control.run_until(lambda: control.pll.rise_edge > start
+                             and control.edges == control.pll.rise_edge + 20)
+    assert not control.core_reset_n
+    control.force_unlock(True)
+    control.step()
+    control.force_unlock(False)
+    control.release()
+    assert after_lock(control) == 35
+
+
+def test_bypass_ignores_lock():
+    control = booted()
+    start = apply(control, 8, bypass=1)
+    control.release()
+    assert control.edges - start == 45
+    assert control.drive == 0x48 and control.period_ps == 10000
+    control.set_lock(False)
+    assert control.core_reset_n
+
+
+def test_core_reset_in_the_count_restarts_it():
+    control = booted()
+    applied = apply(control, 12)
+    assert control.run_until(lambda: control.pll.rise_edge > applied
+                             and control.edges == control.pll.rise_edge + 10)
+    assert not control.core_reset_n
+    start = control.edges
+    control.pulse_rst_n()
+    control.release()
+    assert control.edges - start > 43
+    assert after_lock(control) == 35
+    assert control.drive == 10
+
+
+def test_apply_is_ignored_while_busy():
+    control = booted()
+    start = apply(control, 12)
+    control.run_until(lambda: control.pll.changed == start + 4)
+    control.write(HEAD_DIVIDER, 8)
+    control.write(HEAD_APPLY, 1)
+    control.release()
+    assert after_lock(control) == 35
+    assert control.drive == 12 and control.shadow_divider == 8
+
+
+def test_engine_model_follows_the_ring_writes():
+    engine = Engine()
+    engine.ring_write(0, HEAD_DIVIDER, 12)
+    assert engine.pll_control.drive == 10
+    engine.ring_write(0, HEAD_APPLY, 1)
+    assert engine.pll_control.period_ps == 833
+    engine.ring_reset()
+    assert engine.pll_control.drive == 12 and engine.pll_control.shadow_divider == 10
+    engine.pll_control.reset_event(RESET_CORE)
+    assert engine.pll_control.period_ps == 1000
