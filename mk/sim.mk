@@ -45,7 +45,10 @@ ENGINE_RUNS := \
   test=bypass_start,never_lock=1 \
   test=workload \
   test=reset_run,seed=9,gap=20,ready=70 \
-  test=sum_overflow
+  test=sum_overflow \
+  test=speed_workload \
+  test=speed_reset_core \
+  test=speed_reset_ring
 
 VERILATOR_BENCH = $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4
 

@@ -6,7 +6,7 @@ import os
 import numpy as np
 
 from model import fields
-from model.engine import Engine
+from model.engine import COUNT, RELOCK, Engine
 from model.script import (Script, NO_SLOT, RESET_CORE, RESET_RING, LOCK_LOSS, LOCK_PULSE,
                           TEST_MODE)
 from model.sparse import WeightSet, compress, random_dense, activation_words
@@ -1278,6 +1278,106 @@ def engine_reset_run(rng):
     return script
 
 
+# speed grade
+# the core boots at divider 10, runs, and the ring's apply takes it to divider 12
+SPEED_DIVIDER = 12
+PERIOD_WAIT_NS = 2000
+
+
+def speed_boot(script, build, engine):
+    build.fence(tag=0x77)
+    script.sync()
+    script.ring_write(0, HEAD_DIVIDER, SPEED_DIVIDER)
+    script.ring_read(0, HEAD_DRIVE, engine.pll_control.drive)
+    script.ring_write(0, HEAD_APPLY, 1)
+    status_in_count(script)
+    script.restart(engine.pll_control.period_ps)
+    script.ring_read(0, HEAD_DRIVE, engine.pll_control.drive)
+
+
+# a status read this long after the apply frame lands in the middle of the settle count after
+# lock, where lock_synced is up and the apply still holds the core in reset
+def status_in_count(script):
+    script.wait(10 * (RELOCK + COUNT // 2))
+    script.ring_read(0, HEAD_STATUS, 0xD, 0xF)
+
+
+# a fence held at the output for a fixed time measures the clock in cycles, for a release that no
+# restart follows
+def period_check(script, build, engine, tag):
+    cycles = PERIOD_WAIT_NS * 1000 // engine.pll_control.period_ps
+    build.fence(tag=tag)
+    script.wait(PERIOD_WAIT_NS)
+    script.ready(100)
+    script.mark_end()
+    script.sync()
+    return cycles * 99 // 100, cycles * 101 // 100 + 4
+
+
+def engine_speed_workload(rng):
+    engine = Engine()
+    script = Script(engine, "model/generate.py engine_speed_workload")
+    build = Builder(script, rng, ALL_TILES)
+    speed_boot(script, build, engine)
+    workload(script, build, rng, [0, 1, 2, 3], 4)
+    return script
+
+
+def engine_speed_reset_core(rng):
+    engine = Engine()
+    script = Script(engine, "model/generate.py engine_speed_reset_core")
+    build = Builder(script, rng, ALL_TILES)
+    speed_boot(script, build, engine)
+    build.vectors(0, 0, 2)
+    build.weight_set(4, 16, bank=0, base=0, mask_address=255)
+    build.run(n=4, mask_address=255, vectors=2)
+    build.drain(0, 0, 7, tag=1)
+    script.sync()
+
+    # core reset of four cycles in a run, with a fence offered from the first cycle after it
+    build.run(n=4, mask_address=255, vectors=2, acc_base=16)
+    script.ready(0)
+    slot = script.mark()
+    script.reset(RESET_CORE, 3, keep_memories=True, in_cycles=True)
+    for tile in engine.tiles:
+        forget_accumulators(tile, 0, 16, 8)
+    low, high = period_check(script, build, engine, tag=2)
+    script.check_span(slot, NO_SLOT, low, high)
+    script.ring_read(0, HEAD_DRIVE, engine.pll_control.drive)
+
+    # traffic at the divider that rst_n left
+    build.run(n=4, mask_address=255, vectors=2, acc_base=32)
+    build.drain(0, 32, 7, tag=3)
+    script.sync()
+    engine_status_check(script, engine)
+    return script
+
+
+def engine_speed_reset_ring(rng):
+    engine = Engine()
+    script = Script(engine, "model/generate.py engine_speed_reset_ring")
+    build = Builder(script, rng, ALL_TILES)
+    build.vectors(0, 0, 2)
+    build.weight_set(4, 16, bank=0, base=0, mask_address=255)
+    script.sync()
+
+    # ring reset after the copy of the apply, while the loop relocks, then a run offered from the
+    # first cycle after the release. The apply must still be busy after the ring reset.
+    script.ring_write(0, HEAD_DIVIDER, SPEED_DIVIDER)
+    script.ring_write(0, HEAD_APPLY, 1)
+    script.reset(RESET_RING, 150, ring_node=0, ring_address=HEAD_STATUS, ring_expected=0xC,
+                 ring_mask=0xF)
+    status_in_count(script)
+    script.restart(engine.pll_control.period_ps)
+    build.run(n=4, mask_address=255, vectors=2)
+    build.drain(0, 0, 7, tag=1)
+    script.sync()
+    script.ring_read(0, HEAD_DIVIDER, engine.pll_control.shadow_divider)
+    script.ring_read(0, HEAD_DRIVE, engine.pll_control.drive)
+    engine_status_check(script, engine)
+    return script
+
+
 # sum overflow
 # every activation block holds one palette, so that each lane's sum is set by its own weights and
 # positions alone
@@ -1659,6 +1759,9 @@ CASES = {
     "engine_workload": engine_workload,
     "engine_reset_run": engine_reset_run,
     "engine_sum_overflow": engine_sum_overflow,
+    "engine_speed_workload": engine_speed_workload,
+    "engine_speed_reset_core": engine_speed_reset_core,
+    "engine_speed_reset_ring": engine_speed_reset_ring,
 }
 
 SEEDED = {"tile_random": tile_random, "engine_random": engine_random}

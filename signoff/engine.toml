@@ -304,3 +304,11 @@ reason = "the state register holds only the six named states from reset on, so t
 [[goal]]
 figure = "power_mw"
 max = 210
+
+# the speed grade's runs, for which the design's list of at most twelve runs has no room, so they
+# count in coverage and mutants and run in make sim-engine
+[[extra_bench]]
+top = "engine_tb"
+files = ["sim/models/pll_model_ctrl.sv", "tb/bench_pkg.sv", "tb/engine_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=speed_workload", "+test=speed_reset_core", "+test=speed_reset_ring"]
