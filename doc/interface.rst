@@ -527,27 +527,84 @@ every read returns the kept bit. Outside these windows a read of bit 4 has one e
 PLL control
 -----------
 
-The PLL multiplies ``clk_ref`` by its divider input (10 for 1.0 GHz) or, with bypass high, passes
-``clk_ref`` to its output. Its ``lock`` output is asynchronous. PLL control runs on ``ring_clk``, which
-does not depend on the PLL.
+The PLL multiplies ``clk_ref`` by its divider input (10 for 1.0 GHz, 12 for the 1.2 GHz grade) or, with
+bypass high, passes ``clk_ref`` to its output. Its ``lock`` output is asynchronous, and it falls when the
+divider changes. PLL control runs on ``ring_clk``, which does not depend on the PLL.
 
-A write to ``DIVIDER`` or ``BYPASS`` changes nothing until an apply. The apply sequence takes the core
-domain into reset, waits 4 ring cycles, copies the shadow registers to the drive registers, waits 8
-ring cycles, then waits for the synchronized ``lock``, waits 32 ring cycles more, and releases the core
-reset. With the bypass drive bit at 1 the wait for ``lock`` is skipped. ``apply_busy`` is high
-throughout. A write to ``APPLY`` during an apply is ignored, so an apply that waits for a ``lock`` that never
-comes is ended only by ``rst_n``. The start after ``rst_n`` and the recovery after a loss of lock are
-not applies, and take an ``APPLY`` write. A ring reset during an apply cancels the copy if it has not
-yet been made; the sequence still runs to the release of the core reset. The drive registers are reset by ``rst_n``
-alone, to divider 10 and bypass 0, and the sequence from "wait 8 ring cycles" runs after every release
-of ``rst_n``, so the core leaves reset only once the PLL is locked.
+A write to ``DIVIDER`` or ``BYPASS`` changes nothing until an apply. A write of 1 to ``APPLY`` takes the
+core domain into reset, waits 4 ring cycles and copies the shadow registers to the drive registers.
+``apply_busy`` is high from that write until the core reset is released, and a write to ``APPLY`` in
+that time is ignored, so an apply that waits for a ``lock`` that never comes is ended only by
+``rst_n``. The drive registers are reset by ``rst_n`` alone, to divider 10 and bypass 0. The 1.2 GHz
+grade therefore boots at divider 10 and reaches divider 12 by an apply, and every ``rst_n`` returns it
+to divider 10.
+
+The core reset is held by a settle counter. Like the drive registers it is reset by ``rst_n`` alone, so
+it restarts at every release of ``rst_n``, and it also restarts at the copy of every apply. From a
+restart it counts 8 ring cycles, waits for the synchronized ``lock``, counts 32 ring cycles with the
+synchronized ``lock`` high, and then releases the core reset. A fall of the synchronized ``lock``
+during the 32 cycles sends it back to the wait. With the bypass drive bit at 1 it does not wait for
+``lock``. A ring reset reaches neither the counter nor the apply sequence. During an apply it cancels
+the copy if the copy has not yet been made, and the counter still restarts at the point of the copy,
+so the release keeps its timing.
 
 With the bypass drive bit at 0, a fall of ``lock`` clears the core-run flip-flop asynchronously. That one
 flip-flop drives the reset of the spine and of all four tiles, so a lock pulse of any width resets the
-whole core domain, and the core stays in reset until the synchronized ``lock`` is high again and the
-32-cycle count has run. A loss while the core is running sets ``lock_lost``. With bypass high at the PLL
-(the drive bit, or ``test_mode``) ``lock`` is ignored. ``DRIVE`` reads the values at the PLL pins,
-including the ``test_mode`` override.
+whole core domain. The counter then waits for the synchronized ``lock`` and counts its 32 cycles, with
+the drive registers unchanged. A loss while the core is running sets ``lock_lost``. With bypass high at
+the PLL (the drive bit, or ``test_mode``) ``lock`` is ignored. ``DRIVE`` reads the values at the PLL
+pins, including the ``test_mode`` override.
+
+The table gives the rising edge of ``ring_clk`` that releases the core reset, counted from the first
+edge after the named event (edge 1). For an apply the count starts at the edge that sets
+``apply_busy``, which is edge 0. Where the drive divider changes, ``lock`` falls before the next ring
+edge and rises about 1 us later (in the simulation model, after 1 us of ``clk_ref``), and the release
+is counted from that rise. Outside ``test_mode``, ``axis_rst_n`` rises on the third ``axis_clk`` edge
+after the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Drive registers after it
+     - Core reset released
+   * - power-up or boot (``rst_n`` released)
+     - divider 10, bypass 0
+     - edge 35 after ``lock`` rises
+   * - apply at divider 10 (divider 10, bypass 0 kept)
+     - unchanged
+     - edge 45 after ``apply_busy`` is set
+   * - apply to divider 12 from divider 10
+     - divider 12
+     - edge 35 after ``lock`` rises
+   * - core reset (``rst_n``) at divider 10
+     - unchanged
+     - edge 43 after ``rst_n`` rises
+   * - core reset at divider 12
+     - divider 10, from the first ring edge of the reset
+     - edge 35 after ``lock`` rises
+   * - ring reset during an apply, after the copy
+     - as the apply
+     - as the apply without the ring reset
+   * - ring reset during an apply, before the copy
+     - unchanged, copy cancelled
+     - as an apply that keeps the drive registers
+   * - fall of ``lock`` with unchanged drive registers (bypass drive bit 0)
+     - unchanged
+     - edge 35 after ``lock`` rises, or edge 34 after a pulse that falls and rises between two ring edges
+   * - apply with the bypass drive bit at 1
+     - shadow values
+     - edge 45 after ``apply_busy`` is set, whatever ``lock`` does
+   * - fall of ``lock`` with bypass high at the PLL
+     - unchanged
+     - the core reset is not asserted
+   * - ``rst_n`` in ``test_mode``
+     - divider 10, bypass 0 (the pins stay at the override)
+     - with ``rst_n``, since ``core_reset_n`` follows the pin
+
+A cause that comes while the counter runs restarts it or sends it back to the wait, and the release is
+then counted from the last cause. At power-up ``lock`` rises well after edge 43 of ``rst_n``, and a
+release of ``rst_n`` after ``lock`` has risen follows the row of a core reset at divider 10.
 
 Resets
 ------
@@ -566,11 +623,12 @@ takes or offers a transfer while the logic behind it is in reset.
      - clears every core-domain register of the spine and the tiles, the PLL drive registers (divider 10,
        bypass 0) and the core-run flip-flop; a packet cut on ``s_axis`` is lost; a packet cut on
        ``m_axis`` ends without ``tlast``; SRAM contents are kept; ring registers and ring traffic are
-       not affected; the core leaves reset after lock and the settling count
+       not affected; the core leaves reset as the section "PLL control" gives
    * - ``ring_rst_n`` alone
      - clears the ring stages, the tile and ring head registers (shadow divider 10, bypass 0, the
-       ``CLEAR`` bits, ``lock_lost``) and the apply sequence's state between applies; the core domain,
-       the drive registers and the PLL inputs are not affected; a frame cut by it is lost;
+       ``CLEAR`` bits, ``lock_lost``) and cancels the copy of an apply that has not yet copied; the core
+       domain, the apply sequence, the settle counter, the drive registers and the PLL inputs are not
+       affected; a frame cut by it is lost;
        ``ring_in_ready`` stays low until 4 ring cycles after the head's synchronizer releases; a tile's
        ring stage leaves reset on the third ``ring_clk`` edge after the release (two synchronizer
        stages and a registered reset), so a byte may reach it from the fourth edge on
