@@ -537,6 +537,17 @@ Overflow and DRC are given once global and detailed routing have run.
      - 0
      - 127,491 in all
      -
+   * - :doc:`settle_counter`
+     - 9d00dcf to c70e8d3
+     - engine
+     - settle counter in PLL control: the divider 12 cases on release 1.4's block, the new block and three faulty copies, both simulators, sign-off function checks
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Engine utilization counts the four tiles and the PLL as macros. The flow's figure (81%) takes the core
 inside the rows' halo, and sign-off's (93%) the core of the final database. Flat timing over both levels
