@@ -41,9 +41,10 @@ drive registers, restarts at the copy slot of every apply, counts 8 ring cycles,
 synchronized ``lock`` and counts 32 cycles with it high, and the core reset is released when it runs
 out. The apply sequence keeps only the four cycles up to the copy. The counter replaces the
 ``Settle``, ``WaitLock``, ``Count`` and ``Running`` states, with their cycle timing unchanged, so every
-release of release 1.4 is kept. The equivalence checker found the new block equivalent to release 1.4's
-from a reset of two ring cycles (registers not paired), and a copy with the count shortened by one cycle
-was found different. ``core_run_q``, the synchronizers and the drive registers keep their names, so the
+release of release 1.4 is kept. The equivalence checker compared the synthesized new block with release
+1.4's RTL, from two ring cycles with ``rst_n``, its synchronized copy and the ring reset low and with
+registers not paired, and found them equivalent. A copy whose count was one cycle shorter was found
+different. Synthesized alone at SS, the block has 95 cells and 21 flip-flops, against 101 and 20. ``core_run_q``, the synchronizers and the drive registers keep their names, so the
 sign-off crossing entries and the constraints are unchanged. The specification, section "PLL control",
 gives the release for each cause, and the engine model steps the same counter ring edge by ring edge.
 
