@@ -543,15 +543,15 @@ The core reset is held by a settle counter. Like the drive registers it is reset
 it restarts at every release of ``rst_n``, and it also restarts at the copy of every apply. From a
 restart it counts 8 ring cycles, waits for the synchronized ``lock``, counts 32 ring cycles with the
 synchronized ``lock`` high, and then releases the core reset. A fall of the synchronized ``lock``
-during the 32 cycles sends it back to the wait. With the bypass drive bit at 1 it does not wait for
+during that count sends it back to the wait. With the bypass drive bit at 1 it does not wait for
 ``lock``. A ring reset reaches neither the counter nor the apply sequence. During an apply it cancels
 the copy if the copy has not yet been made, and the counter still restarts at the point of the copy,
 so the release keeps its timing.
 
 With the bypass drive bit at 0, a fall of ``lock`` clears the core-run flip-flop asynchronously. That one
 flip-flop drives the reset of the spine and of all four tiles, so a lock pulse of any width resets the
-whole core domain. The counter then waits for the synchronized ``lock`` and counts its 32 cycles, with
-the drive registers unchanged. A loss while the core is running sets ``lock_lost``. With bypass high at
+whole core domain. The counter then waits for the synchronized ``lock`` and counts again, with the
+drive registers unchanged. A loss while the core is running sets ``lock_lost``. With bypass high at
 the PLL (the drive bit, or ``test_mode``) ``lock`` is ignored. ``DRIVE`` reads the values at the PLL
 pins, including the ``test_mode`` override.
 
@@ -574,8 +574,8 @@ after the release.
    * - apply at divider 10 (divider 10, bypass 0 kept)
      - unchanged
      - edge 45 after ``apply_busy`` is set
-   * - apply to divider 12 from divider 10
-     - divider 12
+   * - apply to a new divider (12 from 10)
+     - the new divider
      - edge 35 after ``lock`` rises
    * - core reset (``rst_n``) at divider 10
      - unchanged
