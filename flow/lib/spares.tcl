@@ -124,13 +124,17 @@ proc nearest_span_point {spans x y width} {
 # each lattice {name pitch box} puts its points over the box (the core if empty), each moved to the nearest row
 # that can take a group, and dropped where that is more than half its pitch away, outside the box, or within
 # half its pitch of a site already taken; anchors come first and the lattices follow in order
+# a cluster lattice keeps a point a group's width from an anchor, because the anchor follows the placed pins and
+# would otherwise take a cluster group whenever the pins move
 proc spare_sites {spans anchors lattices width} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set width [ord::microns_to_dbu $width]
   set sites {}
+  set anchor_names {}
   foreach anchor $anchors {
     lassign $anchor name x y
+    lappend anchor_names $name
     set point [nearest_span_point $spans $x $y $width]
     lappend sites [list $name [lindex $point 1] [lindex $point 2]]
   }
@@ -159,7 +163,8 @@ proc spare_sites {spans anchors lattices width} {
         }
         set crowded 0
         foreach site $sites {
-          if {hypot([lindex $site 1] - $px, [lindex $site 2] - $py) < $pitch / 2} {
+          set spacing [expr {[lindex $site 0] in $anchor_names && $name ne "lattice" ? $width : $pitch / 2}]
+          if {hypot([lindex $site 1] - $px, [lindex $site 2] - $py) < $spacing} {
             set crowded 1
           }
         }
