@@ -21,6 +21,13 @@ PLL_LEF := views/pll/pll.lef
 # drop is taken at the typical corner, as sign-off computes it
 SUPPLY_VOLTS := 0.70
 
+# speed grade
+# the checks whose figures depend on the core period run once more on the same layouts with the 833 ps constraints
+# (FUNC_SUFFIX names them), the speed grade's sign-off runs and its limits; SPEED_GRADE is the grade's configuration name
+FUNC_SUFFIX ?=
+SPEED_GRADE := 1200mhz
+func_sdc = $(if $(filter func,$(2)),$(1)_func$(FUNC_SUFFIX).sdc,$(1)_$(2).sdc)
+
 check_lefs = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)"
 engine_lefs = $(check_lefs) MACRO_LEFS="$(CHECK_TILE_LEF) $(PLL_LEF)"
 
@@ -50,6 +57,22 @@ LAYOUT_FAULTS := check-scan-fault check-scan-bound-fault check-flat-timing-fault
 checks: $(LAYOUT_CHECKS) check-base-netlist check-base-digest
 
 checks-faults: $(LAYOUT_FAULTS) check-base-netlist-fault check-base-digest-fault
+
+# the speed grade's checks, on the same layouts with its constraints, sign-off runs and limits
+SIGNOFF_SPEED_TILE := $(SIGNOFF_RUNS)/tile_$(SPEED_GRADE)
+SIGNOFF_SPEED_ENGINE := $(SIGNOFF_RUNS)/engine_$(SPEED_GRADE)
+SPEED_CHECKS := check-flat-timing pll-report
+SPEED_FAULTS := check-flat-timing-fault pll-report-fault check-pll-ir-fault
+speed_checks = $(MAKE) --no-print-directory CHECKS=$(BUILD)/checks_$(SPEED_GRADE) FUNC_SUFFIX=_$(SPEED_GRADE) \
+  PLL_LIMITS=signoff/engine_$(SPEED_GRADE).limits.toml CHECK_POWER_ENGINE=$(SIGNOFF_SPEED_ENGINE)/power/instances.tsv \
+  CHECK_TILE_REPORT=$(SIGNOFF_SPEED_TILE)/report.json CHECK_IR_TILE=$(SIGNOFF_SPEED_TILE)/ir CHECK_IR_ENGINE=$(SIGNOFF_SPEED_ENGINE)/ir
+
+.PHONY: checks-speed checks-faults-speed
+checks-speed:
+	$(speed_checks) -k $(SPEED_CHECKS)
+
+checks-faults-speed:
+	$(speed_checks) -k $(SPEED_FAULTS)
 
 # scan shift
 # cell models come from the kit's Liberty
@@ -109,7 +132,7 @@ flat_corner = $(call upper,$(word 2,$(subst _, ,$(notdir $(basename $@)))))
 
 $(FLAT_FIGURES): FLAT_CONSTRAINTS := constraints
 $(FAULT_FIGURES): FLAT_CONSTRAINTS := $(FLAT)_fault/constraints
-$(FAULT_FIGURES): $(FLAT)_fault/constraints/engine_func.sdc $(FLAT)_fault/constraints/engine_shift.sdc
+$(FAULT_FIGURES): $(FLAT)_fault/constraints/engine_func$(FUNC_SUFFIX).sdc $(FLAT)_fault/constraints/engine_shift.sdc
 
 # a session that stops leaves its figures incomplete, which the summary refuses
 $(FLAT_FIGURES) $(FAULT_FIGURES): FORCE
@@ -118,7 +141,7 @@ $(FLAT_FIGURES) $(FAULT_FIGURES): FORCE
 	@MODE=$(flat_mode) CORNER=$(flat_corner) LIBS="$(LIBS_$(flat_corner))" MACRO_LIBS="$(SRAM_LIBS) views/pll/pll_$(call lower,$(flat_corner)).lib" \
 	  TILE_NETLIST=$(CHECK_TILE_NETLIST) ENGINE_NETLIST=$(CHECK_ENGINE_NETLIST) \
 	  TILE_SPEF=$(CHECK_PARASITICS_TILE)/$(flat_corner).spef ENGINE_SPEF=$(CHECK_PARASITICS_ENGINE)/$(flat_corner).spef \
-	  SDC="$(FLAT_CONSTRAINTS)/engine_$(flat_mode).sdc constraints/flat_$(flat_mode).sdc" FIGURES=$@ REPORT=$(basename $@) \
+	  SDC="$(call func_sdc,$(FLAT_CONSTRAINTS)/engine,$(flat_mode)) $(call func_sdc,constraints/flat,$(flat_mode))" FIGURES=$@ REPORT=$(basename $@) \
 	  $(PNR) $(PNR_FLAGS) -log $(basename $@).log scripts/flat_timing.tcl > /dev/null 2>&1 \
 	  || echo "$(flat_mode) $(flat_corner) stopped, see $(basename $@).log"
 
@@ -127,9 +150,9 @@ check-flat-timing: $(FLAT_FIGURES)
 
 # a copy of the constraints with a 300 ps core period and 700 ps of source latency, which setup, insertion and the
 # clock gate enables must refuse
-$(FLAT)_fault/constraints/engine_func.sdc: constraints/engine_func.sdc
+$(FLAT)_fault/constraints/engine_func$(FUNC_SUFFIX).sdc: constraints/engine_func$(FUNC_SUFFIX).sdc
 	@mkdir -p $(@D)
-	sed -e 's/-period 1000 /-period 300 /' $< > $@
+	sed -e 's/-period [0-9]* /-period 300 /' $< > $@
 	echo 'set_clock_latency -source 700 [get_clocks clk_core]' >> $@
 
 $(FLAT)_fault/constraints/engine_shift.sdc: constraints/engine_shift.sdc
@@ -257,7 +280,8 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_TILE_TARGETS ?= tile tile-eco tile-gds tile-views
 SIGNOFF_ENGINE_TARGETS ?= engine engine-eco engine-gds
 
-# the tile is signed off before the engine, because the engine's run takes the tile run's verdict when it starts
+# the tiles are signed off before the engines, at both periods side by side, because each engine run takes its tile run's
+# verdict when it starts
 # the sign-off runs stand on lines of their own, so that make -n prints them and runs nothing
 SIGNOFF_JOBS ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 SIGNOFF_FAILED = echo "sign-off of $(1)" >> $(CHECKS)/signoff.failed
@@ -265,11 +289,14 @@ signoff:
 	$(MAKE) $(SIGNOFF_TILE_TARGETS)
 	$(MAKE) $(SIGNOFF_ENGINE_TARGETS)
 	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/signoff.failed
-	$(SIGNOFF) run signoff/tile.toml --out $(SIGNOFF_TILE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(CHECKS)/signoff_tile.log 2>&1 || $(call SIGNOFF_FAILED,the tile)
-	@cat $(CHECKS)/signoff_tile.log
-	$(SIGNOFF) run signoff/engine.toml --out $(SIGNOFF_ENGINE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(CHECKS)/signoff_engine.log 2>&1 || $(call SIGNOFF_FAILED,the engine)
-	@cat $(CHECKS)/signoff_engine.log
+	{ $(SIGNOFF) run signoff/tile.toml --out $(SIGNOFF_TILE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(CHECKS)/signoff_tile.log 2>&1 || $(call SIGNOFF_FAILED,the tile); } & \
+	  { $(SIGNOFF) run signoff/tile_$(SPEED_GRADE).toml --out $(SIGNOFF_SPEED_TILE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(CHECKS)/signoff_tile_$(SPEED_GRADE).log 2>&1 || $(call SIGNOFF_FAILED,the tile at the speed grade); } & wait
+	@cat $(CHECKS)/signoff_tile.log $(CHECKS)/signoff_tile_$(SPEED_GRADE).log
+	{ $(SIGNOFF) run signoff/engine.toml --out $(SIGNOFF_ENGINE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(CHECKS)/signoff_engine.log 2>&1 || $(call SIGNOFF_FAILED,the engine); } & \
+	  { $(SIGNOFF) run signoff/engine_$(SPEED_GRADE).toml --out $(SIGNOFF_SPEED_ENGINE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(CHECKS)/signoff_engine_$(SPEED_GRADE).log 2>&1 || $(call SIGNOFF_FAILED,the engine at the speed grade); } & wait
+	@cat $(CHECKS)/signoff_engine.log $(CHECKS)/signoff_engine_$(SPEED_GRADE).log
 	$(MAKE) -k checks || echo "own checks" >> $(CHECKS)/signoff.failed
+	$(MAKE) -k checks-speed || echo "own checks at the speed grade" >> $(CHECKS)/signoff.failed
 	@if [ -s $(CHECKS)/signoff.failed ]; then echo "failed:"; cat $(CHECKS)/signoff.failed; false; fi
 
 # stream port timing against axis_clk as it leaves the engine, for the integration notes

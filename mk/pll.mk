@@ -10,7 +10,7 @@ PLL_TILE_VIEWS := $(dir $(CHECK_TILE_LEF))
 # the engine with the tile views, each mode and corner timed on its own
 $(PLL_FIGURES): PLL_CONSTRAINTS := constraints
 $(PLL_FAULT_FIGURES): PLL_CONSTRAINTS := $(PLL_REPORT)_fault/constraints
-$(PLL_FAULT_FIGURES): $(PLL_REPORT)_fault/constraints/engine_func.sdc $(PLL_REPORT)_fault/constraints/engine_shift.sdc
+$(PLL_FAULT_FIGURES): $(PLL_REPORT)_fault/constraints/engine_func$(FUNC_SUFFIX).sdc $(PLL_REPORT)_fault/constraints/engine_shift.sdc
 
 $(PLL_FIGURES) $(PLL_FAULT_FIGURES): FORCE
 	@echo "pll interface $(flat_mode) $(flat_corner)"
@@ -18,7 +18,7 @@ $(PLL_FIGURES) $(PLL_FAULT_FIGURES): FORCE
 	@MODE=$(flat_mode) CORNER=$(flat_corner) LIBS="$(LIBS_$(flat_corner))" \
 	  MACRO_LIBS="$(SRAM_LIBS) $(PLL_TILE_VIEWS)tile_$(call lower,$(flat_corner)).lib views/pll/pll_$(call lower,$(flat_corner)).lib" \
 	  NETLIST=$(CHECK_ENGINE_NETLIST) SPEF=$(CHECK_PARASITICS_ENGINE)/$(flat_corner).spef \
-	  SDC=$(PLL_CONSTRAINTS)/engine_$(flat_mode).sdc FIGURES=$@ REPORT=$(basename $@) \
+	  SDC=$(call func_sdc,$(PLL_CONSTRAINTS)/engine,$(flat_mode)) FIGURES=$@ REPORT=$(basename $@) \
 	  $(PNR) $(PNR_FLAGS) -log $(basename $@).log scripts/pll_report.tcl > /dev/null 2>&1 \
 	  || echo "$(flat_mode) $(flat_corner) stopped, see $(basename $@).log"
 
@@ -28,7 +28,8 @@ $(PLL_FIGURES) $(PLL_FAULT_FIGURES): FORCE
 pll_summary = \
   { $(MAKE) --no-print-directory -s check-pll-keepout CHECKS=$(1); echo "exit $$?"; } > $(1)/keepout.out 2>&1; \
   { $(MAKE) --no-print-directory -s check-pll-ir; echo "exit $$?"; } > $(1)/ir.out 2>&1; \
-  $(PYTHON) scripts/pll_report.py --dir $(1) --constraints $(2) --keepout $(1)/keepout.out --ir $(1)/ir.out --summary $(1)/summary.txt
+  $(PYTHON) scripts/pll_report.py --dir $(1) --constraints $(2) --func-suffix "$(FUNC_SUFFIX)" --keepout $(1)/keepout.out --ir $(1)/ir.out \
+    --summary $(1)/summary.txt
 
 # the grid's solutions are prerequisites too, so that a parallel make solves them once
 pll-report: $(PLL_FIGURES) $(PLL_NETS:%=$(PLL_GRID)/%.raw)
@@ -48,8 +49,10 @@ pll-report-fault: $(PLL_FAULT_FIGURES) $(PLL_NETS:%=$(PLL_GRID)/%.raw)
 # the engine's sign-off loads and bump sources go to the router's drop analysis, which writes the grid as a SPICE deck; ngspice solves
 # the deck again, because only its solution holds every node of the grid
 SPICE ?= ngspice
+# the engine's limits give the PLL's own power
+PLL_LIMITS ?= signoff/engine.limits.toml
 PLL_GRID_INPUTS = $(CHECK_ENGINE_DEF) $(CHECK_TILE_LEF) $(PLL_LEF) $(CHECK_POWER_ENGINE) $(CHECK_TILE_REPORT) signoff/engine.toml \
-  signoff/engine.limits.toml scripts/pll_grid_inputs.py scripts/pll_grid.tcl
+  $(PLL_LIMITS) scripts/pll_grid_inputs.py scripts/pll_grid.tcl
 PLL_SCALE :=
 $(PLL_GRID)_fault/powers.tsv: PLL_SCALE := --scale u_pll=10
 
@@ -61,7 +64,7 @@ $(PLL_GRID)/inputs.sum $(PLL_GRID)_fault/inputs.sum: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(PLL_GRID)/powers.tsv $(PLL_GRID)_fault/powers.tsv: %/powers.tsv: %/inputs.sum
-	$(PYTHON) scripts/pll_grid_inputs.py --config signoff/engine.toml --limits signoff/engine.limits.toml --power $(CHECK_POWER_ENGINE) \
+	$(PYTHON) scripts/pll_grid_inputs.py --config signoff/engine.toml --limits $(PLL_LIMITS) --power $(CHECK_POWER_ENGINE) \
 	  --block tile=$(CHECK_TILE_REPORT) --volts $(SUPPLY_VOLTS) $(PLL_SCALE) --out $(@D)
 
 # $(call pll_grid_rules,folder,net)

@@ -42,6 +42,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True, type=Path)
     parser.add_argument("--constraints", required=True, type=Path)
+    parser.add_argument("--func-suffix", default="", help="the suffix of the functional mode's constraints, such as a speed grade's")
     parser.add_argument("--keepout", required=True, type=Path)
     parser.add_argument("--ir", required=True, type=Path)
     parser.add_argument("--summary", required=True, type=Path)
@@ -65,7 +66,7 @@ def main():
         # lock bounds from the constraints
         bounds = {}
         for mode in ("func", "shift"):
-            path = arguments.constraints / f"engine_{mode}.sdc"
+            path = arguments.constraints / f"engine_{mode}{arguments.func_suffix if mode == 'func' else ''}.sdc"
             match = LOCK_BOUND.search(path.read_text())
             if not match or not NUMBER.match(match.group(1)):
                 raise Missing(f"{path}: no set_max_delay from u_pll/lock")
