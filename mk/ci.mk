@@ -2,6 +2,16 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT := $(BUILD)/signoff
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
+.PHONY: ci-function-tile ci-function-engine ci-early-tile ci-early-engine
+
+ci: model-test ci-function-tile ci-function-engine ci-early-tile ci-early-engine
+
+# function checks on the sources
+ci-function-tile:
+	$(SIGNOFF) run signoff/tile.toml --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/tile_function -j $(THREADS)
+
+ci-function-engine:
+	$(SIGNOFF) run signoff/engine.toml --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/engine_function -j $(THREADS)
 
 # constraints and taps on the placed databases
 ci-early-tile: tile-global-place
