@@ -128,6 +128,8 @@ Results
      - 15 of 15, 12 of 12, FOUR STATE PASS
    * - sign-off lock, design, bench (engine)
      - pass, 12 runs
+   * - engine synthesis, with the tile views of the build that gave the previous netlist digest
+     - 15,590 cells and 5,101 flip-flops (15,546 and 5,100 before), netlist digest rewritten
    * - sign-off coverage (engine)
      - 100% of lines and branches
    * - sign-off mutants (engine)
@@ -144,4 +146,4 @@ coverage and mutants, but not in the bench check and not at a release. A fault t
 after ``lock`` only after a core reset would pass, because the status read that catches a missing count
 sits in the apply cases alone. The simulation model drops ``lock`` within one ``clk_ref`` period of a new
 divider, and a loop whose lock detector falls later than the 8-cycle settle was not simulated. Gate-level
-simulation, synthesis and layout were not run for this change.
+simulation and layout were not run for this change.
