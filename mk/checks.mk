@@ -209,11 +209,14 @@ check-pll-keepout-fault:
 # the sign-off configuration's feed points are written from the M9 straps of the grid script
 bump_sources = $(PYTHON) scripts/bump_sources.py --pdn $(1) --config $(or $(2),signoff/engine.toml)
 
+# both speed grades judge the same layout, so both configurations carry the same points
 bumps:
 	$(call bump_sources,flow/engine/pdn.tcl)
+	$(call bump_sources,flow/engine/pdn.tcl,signoff/engine_1200mhz.toml)
 
 check-bumps:
 	$(call bump_sources,flow/engine/pdn.tcl) --check --def $(CHECK_ENGINE_DEF)
+	$(call bump_sources,flow/engine/pdn.tcl,signoff/engine_1200mhz.toml) --check --def $(CHECK_ENGINE_DEF)
 
 # a copy of the grid script with the M9 straps 1 um further east, and a copy of the configuration whose first VSS point is moved
 # onto the VDD strap 3.2 um east of it
