@@ -4,7 +4,8 @@ ENGINE_PLL_VIEWS := views/pll
 
 ENGINE_SOURCES := $(addprefix rtl/common/,reset_sync.sv sync_bit.sv skid_buffer.sv clock_gate.sv) \
   $(filter-out rtl/engine/pll.sv,$(sort $(wildcard rtl/engine/*.sv)))
-ENGINE_SDC := constraints/engine_func.sdc
+# synthesis and layout close the 1.2 GHz grade, and sign-off times the same layout at both periods
+ENGINE_SDC := constraints/engine_func_1200mhz.sdc
 ENGINE_MACRO_LIBS := $(ENGINE_TILE_VIEWS)/tile_ss.lib $(ENGINE_PLL_VIEWS)/pll_ss.lib
 ENGINE_MACRO_LEFS := $(ENGINE_TILE_VIEWS)/tile.lef $(ENGINE_PLL_VIEWS)/pll.lef
 ENGINE_FLOW := flow/engine/setup.tcl flow/lib/common.tcl flow/lib/scan.tcl flow/lib/spares.tcl designs/spares.json

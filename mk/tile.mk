@@ -2,7 +2,8 @@ TILE_DIR := $(BUILD)/tile
 TILE_LOGS := $(TILE_DIR)/logs
 TILE_VIEWS := $(TILE_DIR)/views
 TILE_SOURCES := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
-TILE_SDC := constraints/tile_func.sdc
+# synthesis and layout close the 1.2 GHz grade, and sign-off times the same layout at both periods
+TILE_SDC := constraints/tile_func_1200mhz.sdc
 TILE_FLOW := $(wildcard flow/lib/*.tcl) flow/tile/setup.tcl designs/spares.json
 
 # named paths for the timing report: name, from, through, to
