@@ -40,12 +40,12 @@
     "tile": {
       "pitch_um": 30.0,
       "reach_um": 24.0,
-      "groups": 30,
+      "groups": 29,
       "core_clock": "clk",
       "ring_clock": "ring_clk",
       "clusters": {
         "writeback": {
-          "groups": 10,
+          "groups": 9,
           "pitch_um": 20.0,
           "extra": {
             "xor": 1,

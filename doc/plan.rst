@@ -189,8 +189,9 @@ toward the tiles is a two-entry skid buffer of 129 bits.
      - 20,300 synthesized cells at scan-flop size, plus 6% for repair and clock buffers, plus taps
      - 3,600 um2
    * - tile core
-     - (macros + cells) / 0.53 at 1.3:1, long edge vertical, on the row and site grid; the flow sizes
-       it from the synthesized cell area, which gave 140.40 x 183.60 um in the layout
+     - (macros + cells) / 0.53 at 1.3:1, long edge vertical, on the row and site grid, from the
+       synthesized cell area of release 1.4; the flow keeps this core for every later netlist, because
+       the engine's die and both speed grades rest on it
      - 140.40 x 183.60 um (aspect 1.31)
    * - tile outline
      - core plus a 2.16 um margin on each side
@@ -549,9 +550,9 @@ bound is 24 um from each cell's centre to the nearest spare of each kind. The pl
      - Writeback groups
      - Ring group
    * - tile
-     - 30
-     - 480
-     - 10, in the link strip west of the accumulator column, 18.4 um apart
+     - 29
+     - 462
+     - 9, in the link strip west of the accumulator column
      - at the ring pins, beside the ring node
    * - spine
      - 33

@@ -38,8 +38,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-set utilization 0.53
-set aspect 1.3
+# release 1.4's core, which the engine's die and both speed grades keep
+# its utilization at 53% came from 20,300 cells at 1.0 GHz, and the share is printed for the netlist at hand
+set core_width 140.40
+set core_height 183.60
 # placement repair, the clock tree and hold buffers add about this share of cell area by the routed database
 set growth 1.06
 set tap_pitch 25.0
@@ -47,20 +49,13 @@ set tap_area [expr {0.108 * 0.27}]
 set row_height 0.27
 set x_step 0.432
 set y_step 2.16
-set core_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
-foreach pass {1 2 3} {
-  set core_width [expr {sqrt($core_area / $aspect)}]
-  set core_height [expr {$core_width * $aspect}]
-  set taps [expr {$core_height / $row_height * (ceil($core_width / $tap_pitch) + 2)}]
-  set core_area [expr {($cell_area * $growth + $taps * $tap_area + $macro_area) / $utilization}]
-}
-set core_width [snap_up [expr {sqrt($core_area / $aspect)}] $x_step]
-set core_height [snap_up [expr {$core_width * $aspect}] $y_step]
+set taps [expr {$core_height / $row_height * (ceil($core_width / $tap_pitch) + 2)}]
+set planned_utilization [expr {($cell_area * $growth + $taps * $tap_area + $macro_area) / ($core_width * $core_height)}]
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "outline: cells %.0f um2, macros %.0f um2, taps %.0f, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $macro_area $taps $core_width $core_height $die_width $die_height]
+puts [format "outline: cells %.0f um2, macros %.0f um2, taps %.0f, core %.3f x %.3f um, die %.3f x %.3f um, planned utilization %.1f%%" \
+  $cell_area $macro_area $taps $core_width $core_height $die_width $die_height [expr {100.0 * $planned_utilization}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
