@@ -6,17 +6,32 @@ TILE_SOURCES := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tile/*
 TILE_SDC := constraints/tile_func_1200mhz.sdc
 TILE_FLOW := $(wildcard flow/lib/*.tcl) flow/tile/setup.tcl designs/spares.json
 
-# named paths for the timing report: name, from, through, to
+# named paths for the timing report, by class: name, from, through, to
 # the skip loop runs from the remaining-mask register through the search to the activation address pins
 TILE_NAMED_PATHS := \
   skip_loop u_skip.remaining_q*/CLK - *u_activation.u_ram/addr_in* \
+  skip_control - - u_skip.*/D \
   activation_read *u_activation.u_ram/clk - u_lanes.block_q*/D \
-  operand_select u_lanes.block_q*/CLK - u_lanes.g_lane*.u_lane.activation_q*/D
+  sram_read *u_ram/clk - - \
+  sram_inputs - - *u_ram/*_in* \
+  operand_select u_lanes.block_q*/CLK - u_lanes.g_lane*.u_lane.activation_q*/D \
+  lane_operands - - u_lanes.g_lane*.u_lane.*_q*/D \
+  multiplier - - u_lanes.g_lane*.u_lane.product_q*/D \
+  accumulate - - u_lanes.g_lane*.u_lane.sum_q*/D \
+  writeback - - u_writeback.*/D \
+  link - - u_link.*/D \
+  decoder - - u_decoder.*/D \
+  loader - - u_loader.*/D \
+  drain - - u_drain.*/D \
+  input_ports cmd_* - - \
+  output_ports - - rsp_* \
+  ring_crossing - - u_ring.u_clear_*.stage1_q*/D \
+  clock_gate_enable - - *u_icg/ENA
 
 tile_env = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SRAM_LEFS="$(SRAM_LEFS)" SRAM_LIBS="$(SRAM_LIBS)" \
   RC_FILE=$(RC_FILE) PNR_DONT_USE="$(PNR_DONT_USE)" STAGE_DIR=$(TILE_DIR) SDC=$(TILE_SDC)
 
-.PHONY: tile tile-ci tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-route tile-eco tile-gds tile-report tile-views \
+.PHONY: tile tile-ci tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-route tile-eco tile-gds tile-report tile-report-cts tile-views \
   tile-views-floorplan tile-image tile-shift-constraints tile-equiv tile-equiv-global tile-equiv-placed tile-check \
   tile-check-global tile-metal-eco
 all: tile
@@ -137,7 +152,14 @@ $(TILE_DIR)/shift_constraints.rpt: $(TILE_DIR)/3_global_place.odb constraints/ti
 $(TILE_DIR)/reports/wns.rpt: $(TILE_DIR)/4_place.odb flow/tile/report.tcl
 	@$(tile_env) LIBS="$(LIBS_SS)" INPUT_DB=$< REPORT_DIR=$(TILE_DIR)/reports NAMED_PATHS='$(TILE_NAMED_PATHS)' \
 	  $(call run_pnr,flow/tile/report.tcl,$(TILE_LOGS)/report.log)
-	@cat $(TILE_DIR)/reports/wns.rpt $(TILE_DIR)/reports/area.rpt
+	@cat $(TILE_DIR)/reports/wns.rpt $(TILE_DIR)/reports/area.rpt $(TILE_DIR)/reports/classes.rpt
+
+# the same reports after the clock tree, with propagated clocks
+tile-report-cts: $(TILE_DIR)/reports_cts/wns.rpt
+$(TILE_DIR)/reports_cts/wns.rpt: $(TILE_DIR)/5_cts.odb flow/tile/report.tcl
+	@$(tile_env) LIBS="$(LIBS_SS)" INPUT_DB=$< CLOCK_TREE_BUILT=1 REPORT_DIR=$(TILE_DIR)/reports_cts NAMED_PATHS='$(TILE_NAMED_PATHS)' \
+	  $(call run_pnr,flow/tile/report.tcl,$(TILE_LOGS)/report_cts.log)
+	@cat $(TILE_DIR)/reports_cts/wns.rpt $(TILE_DIR)/reports_cts/classes.rpt
 
 # the same reports on the final layout, with its extracted parasitics and propagated clocks
 tile-report-final: $(TILE_DIR)/reports_final/wns.rpt
