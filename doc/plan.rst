@@ -135,7 +135,7 @@ Clocks and modes
      - Modes
    * - ``clk_core``
      - PLL output pin ``u_pll/clk_out``; tile port ``clk``
-     - 1.0 ns
+     - 1.0 ns, or 833 ps in the 1.2 GHz grade
      - ``func``
    * - ``clk_test``
      - port ``clk_ref`` through the PLL bypass; tile port ``clk``
@@ -145,6 +145,13 @@ Clocks and modes
      - port ``ring_clk``; tile port ``ring_clk``
      - 10 ns, asynchronous to the others
      - ``func``, ``shift``
+
+The 1.2 GHz grade is the same layout with the PLL divider at 12. The part boots at 1.0 GHz and the
+ring's apply sequence switches it to divider 12, so every requirement is met at both periods and the
+layout is signed off with both sets of constraints: ``constraints/*_func.sdc`` at 1.0 ns and
+``constraints/*_func_1200mhz.sdc`` at 833 ps (``signoff/tile.toml`` and ``signoff/tile_1200mhz.toml``,
+and the same for the engine). Synthesis and layout close the 833 ps constraints. ``clk_test`` and
+``clk_ring`` keep 10 ns, so the shift constraints serve both grades.
 
 Shift holds ``test_mode`` and ``scan_en`` at 1, ``func`` holds both at 0. Setup uncertainty is 30 ps,
 which includes the PLL's 20 ps period jitter, and hold uncertainty is 10 ps. Timing is signed off at
@@ -305,9 +312,11 @@ Port budgets
      - the requirements' figure
    * - tile ``cmd_*``, ``rsp_*``
      - ``clk_core``
-     - 500 ps input and output
+     - 500 ps input and output, 415 ps at 833 ps
      - spine link register clock-to-output (about 70 ps at SS), up to 60 um of wire with one buffer
-       (about 60 ps) and setup at the far register, with about 300 ps to spare on each side
+       (about 60 ps) and setup at the far register, with about 300 ps to spare on each side; at
+       833 ps the outside keeps half the period, which still leaves it about 250 ps to spare, and
+       the tile's side gets 418 ps
    * - tile ``ring_in_*``, ``ring_out_*``
      - ``clk_ring``
      - 4.0 ns input and output
@@ -315,6 +324,43 @@ Port budgets
 
 Every budget counts from the mean clock arrival at the block's registers, so the tile's own insertion
 delay is not charged to the paths that cross the boundary.
+
+The tile's ``scan_in[0]``, ``scan_in[1]``, ``scan_out[0]``, ``scan_out[1]`` and ``tile_id`` take the link
+budget in ``func``. The AXI4-Stream ports keep 450 ps outside in the 1.2 GHz grade, so 383 ps remain
+inside.
+
+Bounds in core time
+~~~~~~~~~~~~~~~~~~~
+
+Asynchronous inputs and crossings into the core domain are bounded by ``set_max_delay
+-ignore_clock_latency`` of one core period, 1,000 ps or 833 ps. Each argument counts receiving clock
+edges and not picoseconds, so it holds at either period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - Why one core period holds
+   * - ``rst_n`` into the tile, and into ``clk_core`` at the engine
+     - Assertion is asynchronous at both synchronizer stages. A release that arrives within one period
+       reaches both stages before the next edge but one, so the synchronized release follows the pin by
+       two or three edges, and a first stage that misses recovery only costs that third edge, since the
+       second stage still holds 0. The benches assert that no handshake is taken or offered while
+       ``rst_n`` is low ("command taken while rst_n is asserted", "response given while rst_n is
+       asserted", "axis_rst_n released while rst_n is asserted").
+   * - ring clock to ``u_ring.u_clear_*.stage1_q`` (tile, and flat) and ``u_clear_bad_sync.stage1_q``
+       (engine)
+     - ``clear_q`` changes only on a ring edge and holds for at least one ring period (10 ns, twelve
+       core periods at 833 ps). Within the bound the new value is at the first stage before the first or
+       second core edge after it changes, so it is sampled long before it can change again.
+   * - ``u_pll_control.core_run_q`` into ``clk_core`` (engine)
+     - Its fall asserts the core reset asynchronously at the core reset synchronizer and at each tile's
+       ``rst_n``. Within one period it reaches them, and through the tiles' synchronizers the link
+       registers that sample ``cmd_ready`` and ``rsp_valid``, before the next core edge but one, while
+       those registers are held in reset, as at 1.0 GHz. Its rise is timed by the synchronizers.
+
+Bounds in ring or test time (ring resets, ``lock``, ``tile_id``, core to ring, the scan chain ends in
+``func``) stay at 10 ns in both grades.
 
 Power
 -----
