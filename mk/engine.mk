@@ -151,6 +151,37 @@ $(ENGINE)/final.gds: $(ENGINE)/final.def flow/engine/stream.py $(ENGINE_TILE_GDS
 $(ENGINE)/4_place.def: $(ENGINE)/4_place.odb
 	@test -s $@
 
+# timing by class of path, placed and after the tree
+ENGINE_NAMED_PATHS := \
+  stream_inputs *axis_t* - - \
+  stream_outputs - - *axis* \
+  stream_buffer - - u_stream_input.*/D \
+  issue - - u_command_sequencer.*/D \
+  from_issue u_command_sequencer.issue_*/CLK - - \
+  command_links - - g_tile*.u_command_branch.*/D \
+  into_tiles - - u_tile*/cmd_* \
+  from_tiles u_tile*/* - - \
+  response_links - - g_tile*.u_response_branch.*/D \
+  collector - - u_result_collector.*/D \
+  ring_crossing - - u_clear_bad_sync.stage1_q*/D \
+  core_run u_pll_control.core_run_q*/CLK - -
+
+.PHONY: engine-report engine-report-cts
+engine-report: $(ENGINE)/reports/wns.rpt
+engine-report-cts: $(ENGINE)/reports_cts/wns.rpt
+
+$(ENGINE)/reports/wns.rpt: $(ENGINE)/4_place.odb flow/engine/report.tcl scripts/path_classes.tcl
+	@TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SRAM_LEFS= LIBS="$(LIBS_SS)" MACRO_LIBS="$(ENGINE_MACRO_LIBS)" TILE_LEF=$(ENGINE_TILE_VIEWS)/tile.lef \
+	  PLL_LEF=$(ENGINE_PLL_VIEWS)/pll.lef SDC=$(ENGINE_SDC) RC_FILE=$(RC_FILE) PNR_DONT_USE="$(PNR_DONT_USE)" STAGE_DIR=$(ENGINE) \
+	  INPUT_DB=$< REPORT_DIR=$(@D) NAMED_PATHS='$(ENGINE_NAMED_PATHS)' $(call run_pnr,flow/engine/report.tcl,$(ENGINE)/report.log)
+	@cat $@ $(@D)/classes.rpt
+
+$(ENGINE)/reports_cts/wns.rpt: $(ENGINE)/5_cts.odb flow/engine/report.tcl scripts/path_classes.tcl
+	@TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SRAM_LEFS= LIBS="$(LIBS_SS)" MACRO_LIBS="$(ENGINE_MACRO_LIBS)" TILE_LEF=$(ENGINE_TILE_VIEWS)/tile.lef \
+	  PLL_LEF=$(ENGINE_PLL_VIEWS)/pll.lef SDC=$(ENGINE_SDC) RC_FILE=$(RC_FILE) PNR_DONT_USE="$(PNR_DONT_USE)" STAGE_DIR=$(ENGINE) \
+	  CLOCK_TREE_BUILT=1 INPUT_DB=$< REPORT_DIR=$(@D) NAMED_PATHS='$(ENGINE_NAMED_PATHS)' $(call run_pnr,flow/engine/report.tcl,$(ENGINE)/report_cts.log)
+	@cat $@ $(@D)/classes.rpt
+
 # picture
 # the router cannot draw, so the open viewer renders the placed DEF
 $(ENGINE)/engine_placed.png: $(ENGINE)/4_place.def flow/engine/image.tcl

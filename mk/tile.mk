@@ -149,14 +149,14 @@ $(TILE_DIR)/shift_constraints.rpt: $(TILE_DIR)/3_global_place.odb constraints/ti
 	  $(call run_pnr,flow/tile/check_mode.tcl,$(TILE_LOGS)/shift_constraints.log)
 
 # reports
-$(TILE_DIR)/reports/wns.rpt: $(TILE_DIR)/4_place.odb flow/tile/report.tcl
+$(TILE_DIR)/reports/wns.rpt: $(TILE_DIR)/4_place.odb flow/tile/report.tcl scripts/path_classes.tcl
 	@$(tile_env) LIBS="$(LIBS_SS)" INPUT_DB=$< REPORT_DIR=$(TILE_DIR)/reports NAMED_PATHS='$(TILE_NAMED_PATHS)' \
 	  $(call run_pnr,flow/tile/report.tcl,$(TILE_LOGS)/report.log)
 	@cat $(TILE_DIR)/reports/wns.rpt $(TILE_DIR)/reports/area.rpt $(TILE_DIR)/reports/classes.rpt
 
 # the same reports after the clock tree, with propagated clocks
 tile-report-cts: $(TILE_DIR)/reports_cts/wns.rpt
-$(TILE_DIR)/reports_cts/wns.rpt: $(TILE_DIR)/5_cts.odb flow/tile/report.tcl
+$(TILE_DIR)/reports_cts/wns.rpt: $(TILE_DIR)/5_cts.odb flow/tile/report.tcl scripts/path_classes.tcl
 	@$(tile_env) LIBS="$(LIBS_SS)" INPUT_DB=$< CLOCK_TREE_BUILT=1 REPORT_DIR=$(TILE_DIR)/reports_cts NAMED_PATHS='$(TILE_NAMED_PATHS)' \
 	  $(call run_pnr,flow/tile/report.tcl,$(TILE_LOGS)/report_cts.log)
 	@cat $(TILE_DIR)/reports_cts/wns.rpt $(TILE_DIR)/reports_cts/classes.rpt

@@ -22,45 +22,8 @@ report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/hold_path
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 
 # named paths
-# a pattern that matches no pin is taken as a port pattern, so ports can start or end a class
-proc named_objects {pattern} {
-  set pins [get_pins -quiet $pattern]
-  if {[llength $pins]} {
-    return $pins
-  }
-  return [get_ports $pattern]
-}
-
-set summary [open $reports/classes.rpt w]
-puts $summary [format "%-18s %9s %9s %6s  %s" class slack tns failing "worst path"]
-foreach {name from through to} $::env(NAMED_PATHS) {
-  set options {}
-  if {$from ne "-"} {
-    lappend options -from [named_objects $from]
-  }
-  if {$through ne "-"} {
-    lappend options -through [named_objects $through]
-  }
-  if {$to ne "-"} {
-    lappend options -to [named_objects $to]
-  }
-  report_checks -path_delay max {*}$options -fields {slew cap fanout} -digits 1 > $reports/path_$name.rpt
-
-  set ends [find_timing_paths -path_delay max {*}$options -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
-  set tns 0.0
-  foreach end $ends {
-    set tns [expr {$tns + [get_property $end slack]}]
-  }
-  set worst [find_timing_paths -path_delay max {*}$options -group_path_count 1 -endpoint_path_count 1]
-  if {[llength $worst]} {
-    set end [lindex $worst 0]
-    puts $summary [format "%-18s %9.1f %9.1f %6d  %s -> %s" $name [get_property $end slack] $tns [llength $ends] \
-      [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
-  } else {
-    puts $summary [format "%-18s %9s" $name "no path"]
-  }
-}
-close $summary
+source [file join $flow_dir .. scripts path_classes.tcl]
+report_path_classes $reports $::env(NAMED_PATHS)
 
 # area and utilization
 set core [$block getCoreArea]
