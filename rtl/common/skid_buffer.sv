@@ -36,14 +36,17 @@ module skid_buffer #(
 
   // data registers
   // the data enables come from registers alone, so the incoming valid drives only the two flags
+  // the main register's next word is a one-hot choice, so in_data passes a single select level on its way in
+  logic take_in;
+  logic take_skid;
+  logic keep_main;
+
+  assign take_in = main_free & ~skid_valid_q;
+  assign take_skid = main_free & skid_valid_q;
+  assign keep_main = ~main_free;
+
   always_ff @(posedge clk) begin
-    if (main_free) begin
-      if (skid_valid_q) begin
-        main_data_q <= skid_data_q;
-      end else begin
-        main_data_q <= in_data;
-      end
-    end
+    main_data_q <= ({WIDTH{take_in}} & in_data) | ({WIDTH{take_skid}} & skid_data_q) | ({WIDTH{keep_main}} & main_data_q);
   end
 
   always_ff @(posedge clk) begin
