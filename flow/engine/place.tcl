@@ -30,6 +30,20 @@ place_pins -hor_layers M4 -ver_layers {M3 M5}
 # the PLL reference has no clock in the functional mode, and it must reach the PLL pin without a buffer
 set_dont_touch [get_nets clk_ref]
 
+# stream input registers
+# the input skid buffer stands in the spine's top 20 um, under its pins, so that each stream input's wire to its
+# registers stays short; at 833 ps the hold padding that shift mode needs at FF leaves no room for a long one at SS
+set spine_y1 [[$top_row getBBox] yMax]
+set stream_region [odb::dbRegion_create $block stream_input]
+odb::dbBox_create $stream_region [ord::microns_to_dbu $spine_x0] [expr {$spine_y1 - [ord::microns_to_dbu 20.0]}] \
+  [ord::microns_to_dbu $spine_x1] $spine_y1
+set stream_group [odb::dbGroup_create $stream_region stream_input]
+foreach inst [$block getInsts] {
+  if {[string match u_stream_input.* [$inst getName]]} {
+    $stream_group addInst $inst
+  }
+}
+
 # global placement
 global_placement -timing_driven -density 0.6
 
@@ -153,7 +167,8 @@ set stream_input_ports [lmap bterm [$block getBTerms] {
   set name [$bterm getName]
   expr {[$bterm getIoType] eq "INPUT" && ([string match {s_axis_t*} $name] || $name eq "m_axis_tready") ? $name : [continue]}
 }]
-set stream_input_buffers [pin_buffers $stream_input_ports BUFx4_ASAP7_75t_R]
+# SLVT, whose delay at SS is about 1.6 times that at FF against 1.9 for RVT, since FF hold sets these paths' length
+set stream_input_buffers [pin_buffers $stream_input_ports BUFx4_ASAP7_75t_SL]
 
 repair_design {*}$repair_design_options
 

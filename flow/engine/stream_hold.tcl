@@ -54,7 +54,8 @@ proc stream_site_slack {site} {
 proc pad_stream_sites {sites margin refresh} {
   set db [ord::get_db]
   set block [ord::get_db_block]
-  set sizes {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+  # SLVT, whose delay at SS is about 1.6 times that at FF, so each picosecond of hold costs the least setup
+  set sizes {BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
   set last [dict create]
   for {set pass 0} {$pass < 16} {incr pass} {
     eval $refresh
