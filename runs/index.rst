@@ -538,6 +538,51 @@ Overflow and DRC are given once global and detailed routing have run.
      - 127,491 in all
      -
 
+   * - :doc:`closure_1200mhz`
+     - 66195da
+     - tile
+     - 833 ps, attempt 0, after the tree
+     - 0 (worst +25.9)
+     - 0
+     - +10.0
+     - not run
+     - not run
+     - 24,201
+     - 53.4%
+   * - :doc:`closure_1200mhz`
+     - 66195da
+     - engine
+     - 833 ps, attempt 0, after the tree
+     - -64.5
+     - -4,049
+     - +9.97
+     - not run
+     - not run
+     - 117,581 in all
+     - 81.2% (placed)
+   * - :doc:`closure_1200mhz`
+     - da12429
+     - tile
+     - 833 ps, attempt 1, after the tree
+     - 0 (worst +22.7)
+     - 0
+     - +10.0
+     - not run
+     - not run
+     - 24,428
+     - 53.5%
+   * - :doc:`closure_1200mhz`
+     - da12429
+     - engine
+     - 833 ps, attempt 1, after the tree
+     - -46.8
+     - -6,959
+     - +10.02
+     - not run
+     - not run
+     - 118,281 in all
+     - 81.3% (placed)
+
 Engine utilization counts the four tiles and the PLL as macros. The flow's figure (81%) takes the core
 inside the rows' halo, and sign-off's (93%) the core of the final database. Flat timing over both levels
 of commit 0e78902 (``make check-flat-timing``) gave setup +33.8 ps at SS and hold -4.0 ps at FF on the
