@@ -38,8 +38,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# release 1.4's core, which the engine's die and both speed grades keep
-# its utilization at 53% came from 20,300 cells at 1.0 GHz, and the share is printed for the netlist at hand
+# release 1.4's core, sized from its netlist at these targets, which the engine's die and both speed grades keep
+set utilization 0.53
+set aspect 1.3
 set core_width 140.40
 set core_height 183.60
 # placement repair, the clock tree and hold buffers add about this share of cell area by the routed database
@@ -51,6 +52,9 @@ set x_step 0.432
 set y_step 2.16
 set taps [expr {$core_height / $row_height * (ceil($core_width / $tap_pitch) + 2)}]
 set planned_utilization [expr {($cell_area * $growth + $taps * $tap_area + $macro_area) / ($core_width * $core_height)}]
+if {abs($planned_utilization - $utilization) > 0.02} {
+  error [format "planned utilization %.1f%% lies more than 2 points from %.0f%%" [expr {100.0 * $planned_utilization}] [expr {100.0 * $utilization}]]
+}
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
