@@ -326,12 +326,12 @@ at the top of the spine.
 The engine's figures come from the class report's session, which loads SS alone. The tree stage's own
 report, with both corners and both modes loaded, is given beside them.
 
-The RTL change gained the select level on every stream input. The worst stream input after the tree
-went from -64.5 to -46.8 ps and the collector from -37.1 to -14.5 ps. Placing the input registers
-under their pins cost more than it gained: with the long wire gone, every stream input needed padding
-(130 ports short before it, the worst by -112.3 ps, against 46 ports and -93.0 ps), so the failing
-endpoints rose from 154 to 291 and the total negative slack from -4,049 to -6,959 ps on that class.
-The worst attempt 1 path is now mostly padding:
+With the three changes together, the worst stream input after the tree went from -64.5 to -46.8 ps
+and the collector from -37.1 to -14.5 ps, but the failing endpoints rose from 154 to 291 and the
+total negative slack on the stream inputs from -4,049 to -6,959 ps. The one select level and the short
+wire both shortened the paths at FF, so every stream input then needed padding (130 ports short before
+it, the worst by -112.3 ps, against 46 ports and -93.0 ps in attempt 0). The changes were made at
+once, so the share of each is not measured. The worst attempt 1 path is now mostly padding:
 
 .. code-block:: text
 
@@ -363,7 +363,7 @@ Next
 ----
 
 The next attempt should take the stream input registers out of the pin region again and keep the one
-select level and the SLVT padding, so that the RTL and SLVT changes are measured alone. The window on
+select level and the SLVT padding, so that the region's share is measured. The window on
 every stream input is set by two modes: hold in shift at FF needs about 104 ps of path, and setup in
 func at SS allows 253 to 266 ps, while the derates on some 460 ps of insertion, with no reconvergence
 credit against the reference register, take 67 to 77 ps at SS and 86 to 91 ps at FF out of it. A shorter
