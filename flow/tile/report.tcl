@@ -22,19 +22,8 @@ report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/hold_path
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 
 # named paths
-foreach {name from through to} $::env(NAMED_PATHS) {
-  set options {}
-  if {$from ne "-"} {
-    lappend options -from [get_pins $from]
-  }
-  if {$through ne "-"} {
-    lappend options -through [get_pins $through]
-  }
-  if {$to ne "-"} {
-    lappend options -to [get_pins $to]
-  }
-  report_checks -path_delay max {*}$options -fields {slew cap fanout} -digits 1 > $reports/path_$name.rpt
-}
+source [file join $flow_dir .. scripts path_classes.tcl]
+report_path_classes $reports $::env(NAMED_PATHS)
 
 # area and utilization
 set core [$block getCoreArea]
