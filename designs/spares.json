@@ -40,12 +40,12 @@
     "tile": {
       "pitch_um": 30.0,
       "reach_um": 24.0,
-      "groups": 29,
+      "groups": 30,
       "core_clock": "clk",
       "ring_clock": "ring_clk",
       "clusters": {
         "writeback": {
-          "groups": 9,
+          "groups": 10,
           "pitch_um": 20.0,
           "extra": {
             "xor": 1,

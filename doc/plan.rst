@@ -596,9 +596,9 @@ bound is 24 um from each cell's centre to the nearest spare of each kind. The pl
      - Writeback groups
      - Ring group
    * - tile
-     - 29
-     - 462
-     - 9, in the link strip west of the accumulator column
+     - 30
+     - 480
+     - 10, in the link strip west of the accumulator column, 18.4 um apart
      - at the ring pins, beside the ring node
    * - spine
      - 33

@@ -24,8 +24,10 @@ The tile's floorplan sized its core from the synthesized cell area, and the 833 
 now fixed at 140.40 x 183.60 um, and the floorplan prints the planned utilization (52.9% for the 833 ps
 netlist). The floorplan also stopped with "the plan counts 30 spare groups at this level, the floorplan
 holds 29", at 1.0 GHz as well. With the RTL of release 2.0 the ring pins are placed elsewhere, and the
-ring group's site falls within half a pitch of one writeback lattice point, which is dropped. The plan
-now counts 29 groups, 9 of them writeback groups.
+ring group's site falls within half a pitch of one writeback lattice point, which is dropped. The
+attempts below were built with the plan counting 29 groups, 9 of them writeback groups. Main keeps the
+plan's 30 groups instead: a writeback lattice point now stays clear of the ring group by a group's
+width only, and the floorplan holds 30 groups again, 10 of them writeback groups.
 
 Attempt 0: the measurement
 --------------------------
