@@ -510,7 +510,76 @@ def tile_overhead(rng):
         script.check_span(one, fence_alone, length, stretched + 16 + 4)
     build.drain(0, 0, 15)
     script.sync()
+    scoreboard_spans(script, build)
+    busy_reads(script, build)
+    reset_release_span(script, build)
     return script
+
+
+# words that no run of the overhead case reads
+IDLE_ADDRESS = 200
+
+
+def span_of(script, build, packets):
+    slot = script.mark()
+    for kind, settings in packets:
+        if kind == "run":
+            build.run(**settings)
+        else:
+            build.load(kind, settings["bank"], IDLE_ADDRESS, [0] * settings["words"])
+    build.fence(tag=slot)
+    script.mark_end()
+    script.sync(20)
+    return slot
+
+
+def scoreboard_spans(script, build):
+    # behind a load of one of its own banks a run waits one cycle more than behind a load of the other
+    # bank, because the decoder sees the loader's last write one cycle late
+    run = dict(wp_bank=0, base=0, mask_address=255, n=1, vectors=1)
+    for kind in (fields.KIND_WEIGHT, fields.KIND_POSITION, fields.KIND_ACTIVATION):
+        own = span_of(script, build, [(kind, dict(bank=0, words=1)), ("run", run)])
+        other = span_of(script, build, [(kind, dict(bank=1, words=1)), ("run", run)])
+        script.check_span(own, other, 1, 1)
+
+    # a load into the other weight or position bank goes on beside the run and adds nothing
+    run = dict(run, vectors=4)
+    alone = span_of(script, build, [("run", run)])
+    for kind in (fields.KIND_WEIGHT, fields.KIND_POSITION):
+        beside = span_of(script, build, [("run", run), (kind, dict(bank=1, words=8))])
+        script.check_span(beside, alone, 0, 0)
+
+
+def busy_reads(script, build):
+    # busy through a long run, and clear once its fence is back
+    node = TILE_ID + 1
+    build.weight_set(16, 15, bank=1, base=0, mask_address=255)
+    script.sync(20)
+    build.run(wp_bank=1, base=0, mask_address=255, n=16, vectors=4)
+    script.wait(100)
+    script.ring_read(node, TILE_STATUS, 0x04, mask=0x04)
+    build.fence(tag=0x60)
+    script.sync()
+    script.wait(60)
+    script.ring_read(node, TILE_STATUS, 0x00, mask=0x04)
+    build.drain(0, 0, 15, tag=0x61)
+    script.sync()
+
+
+def reset_release_span(script, build, hold=20):
+    # the span from a header taken before a core reset to the first beat taken after it is the bench's
+    # own cycles, the hold, and the release: two synchronizer stages, and the units' registered reset
+    # that opens the ports one edge later
+    script.sync(20)
+    before = script.mark()
+    build.load(fields.KIND_POSITION, 0, IDLE_ADDRESS, [])
+    script.reset(RESET_CORE, hold, keep_memories=True)
+    after = script.mark()
+    build.fence(tag=0x62)
+    script.mark_end()
+    script.mark_end()
+    script.sync(20)
+    script.check_span(before, after, hold + 6, hold + 7)
 
 
 def workload(script, build, rng, tiles, runs):
