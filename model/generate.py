@@ -1356,6 +1356,10 @@ INT32_MAX = (1 << 31) - 1
 MOST_STEPS = 255
 STORE_WAIT_TILE = 261
 STORE_WAIT_ENGINE = 263
+# core cycles from the header of a two-step accumulating run on an idle tile to the edge that sets
+# the bit, and the wait after that header whose reset lets none of the four stores through
+STATUS_STORE_TILE = 23
+STORE_RESET_TILE = 17
 
 
 @functools.lru_cache(maxsize=None)
@@ -1619,6 +1623,8 @@ def sum_overflow_case(script, build, tiles, engine):
     case.settle()
     case.check(True)
     case.clear()
+    if not engine:
+        status_latency(case, tiles[0])
 
     # ring reset alone, with the bit set, read in the first ring cycle after it and in the second
     # at the engine the head takes no byte until well after the tiles' synchronizers have settled
@@ -1676,6 +1682,9 @@ def sum_overflow_case(script, build, tiles, engine):
     case.check(False)
     build.drain(0, 4, 3, tag=case.next_tag())
 
+    if not engine:
+        store_resets(case, tiles[0])
+
     # core reset while an accumulating vector stores words that wrap
     # the wait is tuned to put the reset between the vector's first and last store, which needs a run
     # without gaps or back-pressure, and it leaves words 0 to 3 unknown
@@ -1689,6 +1698,66 @@ def sum_overflow_case(script, build, tiles, engine):
     case.check(False)
     build.fence(tag=case.next_tag())
     script.sync()
+
+
+def status_latency(case, tile):
+    # each read takes its data byte one or two ring cycles after the first ring edge that follows the
+    # bit's store, so the bit reads 0, then 1, and 0 with clear held, where a wrap that shows for one
+    # core cycle under clear is seen in the phase that stores it just before a ring edge
+    script = case.script
+    node = tile.tile_id + 1
+    lane = 10
+    for phase in range(1, 11):
+        for edges, held, expected in ((1, False, 0x00), (2, False, 0x10), (2, True, 0x00)):
+            sums = case.wrap_sums(tile, [lane])
+            n = case.install(sums, 0)
+            script.sync()
+            if held:
+                case.write_clear(0x4)
+            else:
+                script.ring_read(node, TILE_STATUS, 0x00, mask=0x10)
+                script.wait(60)
+
+            # the header is taken a whole number of core cycles after a ring edge, one more for
+            # each phase, so the stored bit meets every core cycle of the ring period
+            script.wait(phase)
+            case.build.run(wp_bank=0, base=0, mask_address=255, n=n, accumulate=1)
+            script.wait(STATUS_STORE_TILE + 10 * (edges - 2))
+            script.ring_read(node, TILE_STATUS, expected, mask=0x10)
+            case.settle()
+            if held:
+                case.expect(False)
+                case.write_clear(0x0)
+                case.check(False)
+            else:
+                case.expect(True)
+                case.clear()
+
+
+def store_resets(case, tile):
+    # a core reset after each of a vector's four stores, read back by a drain, so a change of the
+    # pipeline's latency fails here instead of moving the reset out of the stores
+    script = case.script
+    build = case.build
+    # lanes 0 to 7 are only nudged, so the long vector that the tuned reset below meets is unchanged
+    lanes = list(range(8, 16))
+    for stored in range(5):
+        before = [tile.accumulator[0].read(address, "accumulator") for address in range(4)]
+        sums = {tile.tile_id: [value if lane in lanes else 7
+                               for lane, value in enumerate(case.wrap_sums(tile, lanes))]}
+        n = case.install(sums, 0)
+        script.sync()
+        script.wait(60)
+        build.run(wp_bank=0, base=0, mask_address=255, n=n, accumulate=1)
+        script.wait(STORE_RESET_TILE + stored)
+        script.reset(RESET_CORE, 200, keep_memories=True)
+        for address in range(stored, 4):
+            tile.accumulator[0].write(address, before[address])
+        case.check(False, mask=0x17)
+        script.wait(200)
+        case.check(False)
+        build.drain(0, 0, 3, tag=case.next_tag())
+        script.sync()
 
 
 def tile_sum_overflow(rng):
