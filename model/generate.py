@@ -1357,9 +1357,11 @@ MOST_STEPS = 255
 STORE_WAIT_TILE = 261
 STORE_WAIT_ENGINE = 263
 # core cycles from the header of a two-step accumulating run on an idle tile to the edge that sets
-# the bit, and the wait after that header whose reset lets none of the four stores through
+# the bit, and at each level the wait after that header whose reset lets none of the four stores
+# through
 STATUS_STORE_TILE = 23
 STORE_RESET_TILE = 17
+STORE_RESET_ENGINE = 21
 
 
 @functools.lru_cache(maxsize=None)
@@ -1682,8 +1684,7 @@ def sum_overflow_case(script, build, tiles, engine):
     case.check(False)
     build.drain(0, 4, 3, tag=case.next_tag())
 
-    if not engine:
-        store_resets(case, tiles[0])
+    store_resets(case, tiles, STORE_RESET_ENGINE if engine else STORE_RESET_TILE)
 
     # core reset while an accumulating vector stores words that wrap
     # the wait is tuned to put the reset between the vector's first and last store, which needs a run
@@ -1734,7 +1735,7 @@ def status_latency(case, tile):
                 case.clear()
 
 
-def store_resets(case, tile):
+def store_resets(case, tiles, wait):
     # a core reset after each of a vector's four stores, read back by a drain, so a change of the
     # pipeline's latency fails here instead of moving the reset out of the stores
     script = case.script
@@ -1742,17 +1743,20 @@ def store_resets(case, tile):
     # lanes 0 to 7 are only nudged, so the long vector that the tuned reset below meets is unchanged
     lanes = list(range(8, 16))
     for stored in range(5):
-        before = [tile.accumulator[0].read(address, "accumulator") for address in range(4)]
+        before = {tile.tile_id: [tile.accumulator[0].read(address, "accumulator") for address in range(4)]
+                  for tile in tiles}
         sums = {tile.tile_id: [value if lane in lanes else 7
-                               for lane, value in enumerate(case.wrap_sums(tile, lanes))]}
+                               for lane, value in enumerate(case.wrap_sums(tile, lanes))]
+                for tile in tiles}
         n = case.install(sums, 0)
         script.sync()
         script.wait(60)
         build.run(wp_bank=0, base=0, mask_address=255, n=n, accumulate=1)
-        script.wait(STORE_RESET_TILE + stored)
+        script.wait(wait + stored)
         script.reset(RESET_CORE, 200, keep_memories=True)
-        for address in range(stored, 4):
-            tile.accumulator[0].write(address, before[address])
+        for tile in tiles:
+            for address in range(stored, 4):
+                tile.accumulator[0].write(address, before[tile.tile_id][address])
         case.check(False, mask=0x17)
         script.wait(200)
         case.check(False)
