@@ -448,6 +448,17 @@ Overflow and DRC are given once global and detailed routing have run.
      -
      -
      -
+   * - :doc:`mutants_release_2.0`
+     - dd3b105
+     - both
+     - mutant survivors of three tile draws and the engine's draw, with the checks that kill five of them
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - :doc:`spare_base_checks`
      - 8fbe637
      - both
