@@ -291,5 +291,7 @@ Open
   same count of cycles in which the command port held off (268,418). A simulator that orders that shared
   edge the other way shifts every phase by one cycle, which keeps the ten.
 * The latency and held-clear reads exist at the tile only. The engine's reset sweep depends on the
-  reset reaching the tiles combinationally (``pll_control.sv:141``); a change of that path must measure
-  ``STORE_RESET_ENGINE`` again.
+  reset reaching the tiles combinationally (``pll_control.sv:141``), and a change of that path must
+  measure ``STORE_RESET_ENGINE`` again.
+* Sign-off's ``gatesim``, which repeats every run on the netlists, was not run on the changed cases,
+  because no synthesis or layout was built for this record.
