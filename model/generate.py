@@ -510,7 +510,76 @@ def tile_overhead(rng):
         script.check_span(one, fence_alone, length, stretched + 16 + 4)
     build.drain(0, 0, 15)
     script.sync()
+    scoreboard_spans(script, build)
+    busy_reads(script, build)
+    reset_release_span(script, build)
     return script
+
+
+# words that no run of the overhead case reads
+IDLE_ADDRESS = 200
+
+
+def span_of(script, build, packets):
+    slot = script.mark()
+    for kind, settings in packets:
+        if kind == "run":
+            build.run(**settings)
+        else:
+            build.load(kind, settings["bank"], IDLE_ADDRESS, [0] * settings["words"])
+    build.fence(tag=slot)
+    script.mark_end()
+    script.sync(20)
+    return slot
+
+
+def scoreboard_spans(script, build):
+    # behind a load of one of its own banks a run waits one cycle more than behind a load of the other
+    # bank, because the decoder sees the loader's last write one cycle late
+    run = dict(wp_bank=0, base=0, mask_address=255, n=1, vectors=1)
+    for kind in (fields.KIND_WEIGHT, fields.KIND_POSITION, fields.KIND_ACTIVATION):
+        own = span_of(script, build, [(kind, dict(bank=0, words=1)), ("run", run)])
+        other = span_of(script, build, [(kind, dict(bank=1, words=1)), ("run", run)])
+        script.check_span(own, other, 1, 1)
+
+    # a load into the other weight or position bank goes on beside the run and adds nothing
+    run = dict(run, vectors=4)
+    alone = span_of(script, build, [("run", run)])
+    for kind in (fields.KIND_WEIGHT, fields.KIND_POSITION):
+        beside = span_of(script, build, [("run", run), (kind, dict(bank=1, words=8))])
+        script.check_span(beside, alone, 0, 0)
+
+
+def busy_reads(script, build):
+    # busy through a long run, and clear once its fence is back
+    node = TILE_ID + 1
+    build.weight_set(16, 15, bank=1, base=0, mask_address=255)
+    script.sync(20)
+    build.run(wp_bank=1, base=0, mask_address=255, n=16, vectors=4)
+    script.wait(100)
+    script.ring_read(node, TILE_STATUS, 0x04, mask=0x04)
+    build.fence(tag=0x60)
+    script.sync()
+    script.wait(60)
+    script.ring_read(node, TILE_STATUS, 0x00, mask=0x04)
+    build.drain(0, 0, 15, tag=0x61)
+    script.sync()
+
+
+def reset_release_span(script, build, hold=20):
+    # the span from a header taken before a core reset to the first beat taken after it is the bench's
+    # own cycles, the hold, and the release: two synchronizer stages, and the units' registered reset
+    # that opens the ports one edge later
+    script.sync(20)
+    before = script.mark()
+    build.load(fields.KIND_POSITION, 0, IDLE_ADDRESS, [])
+    script.reset(RESET_CORE, hold, keep_memories=True)
+    after = script.mark()
+    build.fence(tag=0x62)
+    script.mark_end()
+    script.mark_end()
+    script.sync(20)
+    script.check_span(before, after, hold + 6, hold + 7)
 
 
 def workload(script, build, rng, tiles, runs):
@@ -1387,6 +1456,12 @@ INT32_MAX = (1 << 31) - 1
 MOST_STEPS = 255
 STORE_WAIT_TILE = 261
 STORE_WAIT_ENGINE = 263
+# core cycles from the header of a two-step accumulating run on an idle tile to the edge that sets
+# the bit, and at each level the wait after that header whose reset lets none of the four stores
+# through
+STATUS_STORE_TILE = 23
+STORE_RESET_TILE = 17
+STORE_RESET_ENGINE = 21
 
 
 @functools.lru_cache(maxsize=None)
@@ -1650,6 +1725,8 @@ def sum_overflow_case(script, build, tiles, engine):
     case.settle()
     case.check(True)
     case.clear()
+    if not engine:
+        status_latency(case, tiles[0])
 
     # ring reset alone, with the bit set, read in the first ring cycle after it and in the second
     # at the engine the head takes no byte until well after the tiles' synchronizers have settled
@@ -1707,6 +1784,8 @@ def sum_overflow_case(script, build, tiles, engine):
     case.check(False)
     build.drain(0, 4, 3, tag=case.next_tag())
 
+    store_resets(case, tiles, STORE_RESET_ENGINE if engine else STORE_RESET_TILE)
+
     # core reset while an accumulating vector stores words that wrap
     # the wait is tuned to put the reset between the vector's first and last store, which needs a run
     # without gaps or back-pressure, and it leaves words 0 to 3 unknown
@@ -1720,6 +1799,69 @@ def sum_overflow_case(script, build, tiles, engine):
     case.check(False)
     build.fence(tag=case.next_tag())
     script.sync()
+
+
+def status_latency(case, tile):
+    # each read takes its data byte one or two ring cycles after the first ring edge that follows the
+    # bit's store, so the bit reads 0, then 1, and 0 with clear held, where a wrap that shows for one
+    # core cycle under clear is seen in the phase that stores it just before a ring edge
+    script = case.script
+    node = tile.tile_id + 1
+    lane = 10
+    for phase in range(1, 11):
+        for edges, held, expected in ((1, False, 0x00), (2, False, 0x10), (2, True, 0x00)):
+            sums = case.wrap_sums(tile, [lane])
+            n = case.install(sums, 0)
+            script.sync()
+            if held:
+                case.write_clear(0x4)
+            else:
+                script.ring_read(node, TILE_STATUS, 0x00, mask=0x10)
+                script.wait(60)
+
+            # the header is taken a whole number of core cycles after a ring edge, one more for
+            # each phase, so the stored bit meets every core cycle of the ring period
+            script.wait(phase)
+            case.build.run(wp_bank=0, base=0, mask_address=255, n=n, accumulate=1)
+            script.wait(STATUS_STORE_TILE + 10 * (edges - 2))
+            script.ring_read(node, TILE_STATUS, expected, mask=0x10)
+            case.settle()
+            if held:
+                case.expect(False)
+                case.write_clear(0x0)
+                case.check(False)
+            else:
+                case.expect(True)
+                case.clear()
+
+
+def store_resets(case, tiles, wait):
+    # a core reset after each of a vector's four stores, read back by a drain, so a change of the
+    # pipeline's latency fails here instead of moving the reset out of the stores
+    script = case.script
+    build = case.build
+    # lanes 0 to 7 are only nudged, so the long vector that the tuned reset below meets is unchanged
+    lanes = list(range(8, 16))
+    for stored in range(5):
+        before = {tile.tile_id: [tile.accumulator[0].read(address, "accumulator") for address in range(4)]
+                  for tile in tiles}
+        sums = {tile.tile_id: [value if lane in lanes else 7
+                               for lane, value in enumerate(case.wrap_sums(tile, lanes))]
+                for tile in tiles}
+        n = case.install(sums, 0)
+        script.sync()
+        script.wait(60)
+        build.run(wp_bank=0, base=0, mask_address=255, n=n, accumulate=1)
+        script.wait(wait + stored)
+        script.reset(RESET_CORE, 200, keep_memories=True)
+        for tile in tiles:
+            for address in range(stored, 4):
+                tile.accumulator[0].write(address, before[tile.tile_id][address])
+        case.check(False, mask=0x17)
+        script.wait(200)
+        case.check(False)
+        build.drain(0, 0, 3, tag=case.next_tag())
+        script.sync()
 
 
 def tile_sum_overflow(rng):
