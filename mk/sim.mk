@@ -61,9 +61,11 @@ cases:
 	$(PYTHON) -m model.generate --out tests/cases
 
 $(SIM_BUILD)/tile/Vtile_tb: $(TILE_FILES)
+	@mkdir -p $(@D)
 	$(VERILATOR_BENCH) --top-module tile_tb --Mdir $(@D) -o $(@F) $(TILE_FILES)
 
 $(SIM_BUILD)/engine/Vengine_tb: $(ENGINE_FILES)
+	@mkdir -p $(@D)
 	$(VERILATOR_BENCH) --top-module engine_tb --Mdir $(@D) -o $(@F) $(ENGINE_FILES)
 
 sim-tile: $(SIM_BUILD)/tile/Vtile_tb
