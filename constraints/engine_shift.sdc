@@ -50,10 +50,13 @@ set_output_delay {*}$ring -min 0 $ring_chain_outputs
 
 # stream ports
 # the stream registers are clocked by the test clock in this mode, so the ports keep their functional budget against it
+# every register that a stream input reaches is a scan flip-flop taking its scan input here, so the inputs are ignored
+# while scan_en is high; the chip keeps them 100 ps past the test clock, which spares the paths the hold padding that the
+# bypass arc's derate would call for and that would cost the functional setup at 833 ps
 set stream_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready}]
 set stream_outputs [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tlast axis_rst_n}]
 set_input_delay {*}$test -max 450 $stream_inputs
-set_input_delay {*}$test -min 0 $stream_inputs
+set_input_delay {*}$test -min 100 $stream_inputs
 set_output_delay {*}$test -max 450 $stream_outputs
 set_output_delay {*}$test -min 0 $stream_outputs
 

@@ -7,7 +7,7 @@ PYTHON ?= python3
 COMMON_RTL = $(sort $(wildcard rtl/common/*.sv))
 TILE_RTL = $(sort $(wildcard rtl/tile/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/tile/*.sv)))
 ENGINE_RTL = $(sort $(wildcard rtl/engine/*_pkg.sv)) $(filter-out %_pkg.sv rtl/engine/pll.sv,$(sort $(wildcard rtl/engine/*.sv)))
-SIM_MODELS = sim/models/fakeram_256x128.sv sim/models/fakeram_256x64.sv sim/models/icg_cell.sv
+SIM_MODELS = sim/models/fakeram_256x128.sv sim/models/fakeram_256x64.sv sim/models/icg_cell.sv sim/models/ao22_cell.sv
 PLL_MODEL = sim/models/pll_model_ctrl.sv sim/models/pll.sv
 
 TILE_FILES = $(SIM_MODELS) $(COMMON_RTL) $(TILE_RTL) tb/bench_pkg.sv tb/tile_tb.sv

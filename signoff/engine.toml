@@ -280,13 +280,13 @@ output_ns = [0.0, 4.0]
 [[timing.port]]
 name = "s_axis_*"
 modes = ["shift"]
-input_ns = [0.0, 0.45]
+input_ns = [0.1, 0.45]
 output_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = "m_axis_*"
 modes = ["shift"]
-input_ns = [0.0, 0.45]
+input_ns = [0.1, 0.45]
 output_ns = [0.0, 0.45]
 
 [[inserted]]
