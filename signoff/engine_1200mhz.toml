@@ -34,6 +34,8 @@ name = "tile"
 lef = "build/tile/views/tile.lef"
 gds = "build/tile/final.gds"
 lib = { slow = "build/tile/views/tile_ss.lib", typical = "build/tile/views/tile_tt.lib", fast = "build/tile/views/tile_ff.lib" }
+# the tile's own run at the speed grade, whose power at 1.2 GHz each copy counts
+report = "build/signoff/tile_1200mhz/report.json"
 
 # bumps
 # 16 um pads on a 43.2 um grid for each rail, staggered by 21.6 um, each fed at three points along every M9 strap of its rail under it
@@ -299,3 +301,11 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains stit
 module = "skip_controller"
 text = ["default: begin"]
 reason = "the state register holds only the six named states from reset on, so the other two codes are never reached"
+
+# the speed grade's runs, for which the design's list of at most twelve runs has no room, so they
+# count in coverage and mutants and run in make sim-engine
+[[extra_bench]]
+top = "engine_tb"
+files = ["sim/models/pll_model_ctrl.sv", "tb/bench_pkg.sv", "tb/engine_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=speed_workload", "+test=speed_reset_core", "+test=speed_reset_ring"]
