@@ -48,8 +48,11 @@ pll-report-fault: $(PLL_FAULT_FIGURES) $(PLL_NETS:%=$(PLL_GRID)/%.raw)
 # the engine's sign-off loads and bump sources go to the router's drop analysis, which writes the grid as a SPICE deck; ngspice solves
 # the deck again, because only its solution holds every node of the grid
 SPICE ?= ngspice
-PLL_GRID_INPUTS = $(CHECK_ENGINE_DEF) $(CHECK_TILE_LEF) $(PLL_LEF) $(CHECK_POWER_ENGINE) $(CHECK_TILE_REPORT) signoff/engine.toml \
-  signoff/engine.limits.toml scripts/pll_grid_inputs.py scripts/pll_grid.tcl
+# the configuration gives the bump sources and the limits the PLL's own power, so a speed grade's pair can stand in
+PLL_CONFIG ?= signoff/engine.toml
+PLL_LIMITS ?= signoff/engine.limits.toml
+PLL_GRID_INPUTS = $(CHECK_ENGINE_DEF) $(CHECK_TILE_LEF) $(PLL_LEF) $(CHECK_POWER_ENGINE) $(CHECK_TILE_REPORT) $(PLL_CONFIG) \
+  $(PLL_LIMITS) scripts/pll_grid_inputs.py scripts/pll_grid.tcl
 PLL_SCALE :=
 $(PLL_GRID)_fault/powers.tsv: PLL_SCALE := --scale u_pll=10
 
@@ -61,7 +64,7 @@ $(PLL_GRID)/inputs.sum $(PLL_GRID)_fault/inputs.sum: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(PLL_GRID)/powers.tsv $(PLL_GRID)_fault/powers.tsv: %/powers.tsv: %/inputs.sum
-	$(PYTHON) scripts/pll_grid_inputs.py --config signoff/engine.toml --limits signoff/engine.limits.toml --power $(CHECK_POWER_ENGINE) \
+	$(PYTHON) scripts/pll_grid_inputs.py --config $(PLL_CONFIG) --limits $(PLL_LIMITS) --power $(CHECK_POWER_ENGINE) \
 	  --block tile=$(CHECK_TILE_REPORT) --volts $(SUPPLY_VOLTS) $(PLL_SCALE) --out $(@D)
 
 # $(call pll_grid_rules,folder,net)
