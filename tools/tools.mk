@@ -3,6 +3,8 @@ SYNTH_SCRIPT := tools/synth.tcl
 PNR := laypnr
 PNR_FLAGS := -exit -no_init -no_splash -threads $(THREADS)
 PNR_HOOKS := tools/hooks/pnr.tcl
+# the router's grid builder feeds a rail that runs on past its last strap with a short strap only when asked
+PNR_RAIL_END_FEED := -feed_rail_ends
 EQUIV := eqcheck
 EQUIV_SCRIPT := tools/equiv.sh
 
