@@ -537,6 +537,17 @@ Overflow and DRC are given once global and detailed routing have run.
      - 0
      - 127,491 in all
      -
+   * - :doc:`drop_1200mhz`
+     - c0de9e2
+     - both
+     - static drop and power of release 1.4's layouts at 1.2 GHz with the scaled supply figures, PLL supply pins, tile grid what-ifs at other M5 pitches
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Engine utilization counts the four tiles and the PLL as macros. The flow's figure (81%) takes the core
 inside the rows' halo, and sign-off's (93%) the core of the final database. Flat timing over both levels
