@@ -64,7 +64,7 @@ SIGNOFF_SPEED_ENGINE := $(SIGNOFF_RUNS)/engine_$(SPEED_GRADE)
 SPEED_CHECKS := check-flat-timing pll-report
 SPEED_FAULTS := check-flat-timing-fault pll-report-fault check-pll-ir-fault
 speed_checks = $(MAKE) --no-print-directory CHECKS=$(BUILD)/checks_$(SPEED_GRADE) FUNC_SUFFIX=_$(SPEED_GRADE) \
-  PLL_LIMITS=signoff/engine_$(SPEED_GRADE).limits.toml CHECK_POWER_ENGINE=$(SIGNOFF_SPEED_ENGINE)/power/instances.tsv \
+  PLL_CONFIG=signoff/engine_$(SPEED_GRADE).toml PLL_LIMITS=signoff/engine_$(SPEED_GRADE).limits.toml CHECK_POWER_ENGINE=$(SIGNOFF_SPEED_ENGINE)/power/instances.tsv \
   CHECK_TILE_REPORT=$(SIGNOFF_SPEED_TILE)/report.json CHECK_IR_TILE=$(SIGNOFF_SPEED_TILE)/ir CHECK_IR_ENGINE=$(SIGNOFF_SPEED_ENGINE)/ir
 
 .PHONY: checks-speed checks-faults-speed

@@ -559,6 +559,17 @@ Overflow and DRC are given once global and detailed routing have run.
      -
      -
      -
+   * - :doc:`drop_1200mhz`
+     - c0de9e2
+     - both
+     - static drop and power of release 1.4's layouts at 1.2 GHz with the scaled supply figures, PLL supply pins, tile grid what-ifs at other M5 pitches
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
    * - :doc:`closure_1200mhz`
      - 66195da
