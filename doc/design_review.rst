@@ -276,3 +276,57 @@ through the verification and sign-off arrangement. Its rows continue the numberi
        named by the change's table and stands where the base put it
      - ``make check-spares`` on the changed layouts of both levels, and ``make
        check-spares-sum-overflow-fault`` with a used spare left out of the table
+
+Speed grade
+-----------
+
+The 1.2 GHz speed grade of release 2.0 (plan, section "Release 2.0") was reviewed by a reviewer who had
+only the requirements and the plan. It recomputed the setup shortfall at 833 ps, the stream ports' inside
+budget and the power at 1.2 GHz and found no fault there. Its rows continue the numbering. Rows 21 to 24
+are now covered by the same runs on the sources themselves, since release 2.0 holds ``sum_overflow`` in
+its RTL, and ``make check-spares`` judges every spare as free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 25
+     - running at divider 12, a core reset of four core cycles returns the drive registers to divider 10
+       and the core would leave reset on a moving clock; a ring reset during the boot apply would return
+       the sequencer to idle with divider 12 in the drive registers and lock not yet up
+     - high
+     - one settle counter in PLL control, reset by ``rst_n`` alone and restarted at every copy of the
+       drive registers, holds the core reset until it has run out with lock high; the apply's settling
+       count is this counter (interface, section "PLL control", which gives the release for each cause)
+     - engine runs ``speed_reset_core`` and ``speed_reset_ring`` at divider 12, each with an access in
+       the first cycle after the release and the ``axis_clk`` period checked, and ``speed_workload``;
+       release 1.4's RTL already released late enough in both cases, and the runs fail on three planted
+       faults (record "Settle counter")
+   * - 26
+     - the tile's VSS drop of 0.40% at 1.0 GHz scales with the load to about 0.48% at 1.2 GHz, against a
+       share of 0.5%, before closure adds leakage and larger cells
+     - medium
+     - the release 1.4 layout's drop is measured with the scaled supply figures before the floorplan is
+       set, and the tile's strap pitch is sized for at most 0.45% a rail
+     - sign-off ir of ``tile_1200mhz`` and ``engine_1200mhz``, the PLL drop check with 3.6 mW in ``make
+       checks-speed``, and the record "Drop at 1.2 GHz" of the first measurement
+   * - 27
+     - a path at -42 ps when placed meets about 56 ps of skew and 24 ps of derate after the tree and
+       reaches about -122 ps, more than the grade starts short
+     - medium
+     - detailed routing starts only when timing after the tree, with propagated clocks, is within about
+       2% of the period
+     - the record "Closure at 1.2 GHz", with the placed and post-tree figures of each attempt
+   * - 28
+     - spares kept where release 1.3 put them fall into a new pin-access region or halo, and the
+       writeback cluster leaves the adders
+     - low
+     - the spares are placed again by release 1.3's rules on the new floorplan, before the logic; a
+       writeback lattice point now stays clear of the ring group by a group's width, because the ring
+       group follows the placed pins
+     - ``make check-spares`` and the floorplan check on the release 2.0 base

@@ -40,6 +40,9 @@ report = "build/signoff/tile_1200mhz/report.json"
 # bumps
 # 16 um pads on a 43.2 um grid for each rail, staggered by 21.6 um, each fed at three points along every M9 strap of its rail under it
 [power]
+# the workload run with the reference at 8.33 ns, so that the PLL at divider 10 gives the speed grade's 833 ps; the
+# divider 12 runs boot at 1.0 GHz first, and sign-off wants the whole run at the signed-off period
+workload = "test=workload +period_ns=8.33"
 # begin of the generated bump sources: scripts/bump_sources.py, make bumps
 sources.VDD = [
   ["M9", 8.6, 15.6], ["M9", 8.6, 21.6], ["M9", 8.6, 27.6], ["M9", 15.0, 15.6], ["M9", 15.0, 21.6], ["M9", 15.0, 27.6],

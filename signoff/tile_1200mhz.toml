@@ -98,3 +98,7 @@ reason = "tile_id is tied at the top and never changes while the ring reads it"
 module = "skip_controller"
 text = ["default: begin"]
 reason = "the state register holds only the six named states from reset on, so the other two codes are never reached"
+
+# the workload run at the speed grade's period, which the bench takes for its clock
+[power]
+workload = "test=workload +period_ns=0.833"
