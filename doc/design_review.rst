@@ -314,7 +314,7 @@ its RTL, and ``make check-spares`` judges every spare as free.
      - the release 1.4 layout's drop is measured with the scaled supply figures before the floorplan is
        set, and the tile's strap pitch is sized for at most 0.45% a rail
      - sign-off ir of ``tile_1200mhz`` and ``engine_1200mhz``, the PLL drop check with 3.6 mW in ``make
-       checks-speed``, and the record "Drop at 1.2 GHz" of the first measurement
+       checks-speed``, and the record "Supply drop at 1.2 GHz" of the first measurement
    * - 27
      - a path at -42 ps when placed meets about 56 ps of skew and 24 ps of derate after the tree and
        reaches about -122 ps, more than the grade starts short

@@ -329,6 +329,14 @@ The tile's ``scan_in[0]``, ``scan_in[1]``, ``scan_out[0]``, ``scan_out[1]`` and 
 budget in ``func``. The AXI4-Stream ports keep 450 ps outside in the 1.2 GHz grade, so 383 ps remain
 inside.
 
+In the shift mode the stream ports are timed against the test clock. Every register that a stream
+input reaches is a scan flip-flop taking its scan input while ``scan_en`` is high, so the engine ignores
+the stream inputs there, and the chip is asked to keep them 100 ps past the test clock at the engine's
+registers rather than from the clock edge. Without it, the bypass arc's derate puts the capturing
+register about 91 ps after the reference register at FF, and the hold padding that this calls for costs
+1.6 times as much setup at SS in the functional mode, more than the 833 ps grade leaves (record "Closure
+at 1.2 GHz").
+
 Bounds in core time
 ~~~~~~~~~~~~~~~~~~~
 
@@ -385,7 +393,7 @@ overstates the drop in thin M9.
      - 1.0%
 
 The SRAMs draw 4 mW (256x128) and 2 mW (256x64), 28 mW for the eight SRAMs of a tile, and the PLL
-3 mW. At the top each tile is a load at its M6 supply pins with its own power from the sustained
+3 mW. In the 1.2 GHz grade these scale with the clock to 4.8, 2.4 and 3.6 mW, with the same shares. At the top each tile is a load at its M6 supply pins with its own power from the sustained
 workload.
 
 .. list-table::
@@ -396,8 +404,8 @@ workload.
    * - tile rails
      - M1 and M2, every row
    * - tile straps
-     - M5 vertical, 4.32 um apart (the drop at 5.4 um was 0.54%), and M6 horizontal, which also carries
-       the tile's supply pins
+     - M5 vertical, pairs 2.16 um apart (at 4.32 um the rail ends beside the SRAMs dropped 0.55% at
+       1.2 GHz), and M6 horizontal, which also carries the tile's supply pins
    * - top straps
      - M7 over the tiles and the spine, 5.4 um apart
    * - top mesh

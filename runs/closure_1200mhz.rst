@@ -350,12 +350,80 @@ by 5.0 ps in attempt 1.
 Post-tree timing of the engine is 46.8 ps short, well outside the 17 ps at which detailed routing may
 start, so neither attempt was routed. The tile alone meets 833 ps after the tree in both attempts.
 
+Attempt 2
+---------
+
+Attempt 2 is commit f528a24, built from an empty folder at ``THREADS=10`` on main after the settle
+counter and the verification additions had joined the sources (build of main, stages up to the tree).
+Both changes answer a path report of attempt 1 on that build, where the engine read -61.7 ps after the
+tree (stream inputs and the result collector) and -11.6 ps on ``rst_n`` to ``m_axis_tvalid``.
+
+Reset select. The reset's path to the stream outputs ran through an inverter, an OA222 and a NOR2 that
+synthesis had made of the core reset synchronizer's test select and the reset gating of PLL control
+ahead of it. With ``test_mode`` at 0 the port does not depend on ``rst_n`` except through the
+synchronizer, but those gates keep the pin's arc open under case analysis, so the timer saw a
+combinational path from the south pin to the north outputs. The select in ``reset_sync`` is now one
+kit cell (``AO22x1``), whose arc from ``rst_n`` case analysis cuts. The tile and engine benches, the
+four-state reset check and the divider 12 runs passed with it.
+
+Shift-mode hold on the stream inputs. In the shift mode the capturing register's clock arrives about
+91 ps after the reference register's at FF (the bypass arc's 10% derate and the tree's 5%), which made
+every stream input carry about 100 ps of hold padding at FF, 1.6 times that at SS in the functional
+mode. Every register that a stream input reaches is a scan flip-flop that takes its scan input while
+``scan_en`` is high, so in the shift mode the stream inputs are ignored. The shift constraints now ask
+the chip to keep them 100 ps past the test clock at the engine's registers, and the configurations'
+shift-mode entries follow (``input_ns = [0.1, 0.45]``). The functional budget (450 ps outside, minimum
+0) is unchanged, and the functional hold at FF now sets the padding: four shared buffers on the worst
+port instead of seven.
+
+.. code-block:: text
+
+   shift FF, s_axis_tdata[10], attempt 1 with its padding (ps)
+   419.4  clock network delay (reference register, early)
+   543.1  data arrival, seven SLVT buffers and the one-hot select
+   510.9  capture clock (late), 10.0 uncertainty, 5.3 hold: slack +16.9
+   func FF, the same path: reference 270.4, capture 328.4, slack +50.4
+
+.. list-table:: Attempt 2 (ps, SS, class reports; routed figures from the flow's own extraction)
+   :header-rows: 1
+
+   * - Figure
+     - Tile
+     - Engine
+   * - placed, worst class
+     - +10.1 (multiplier); the stage's worst endpoint -11.4
+     - +56.3 (core reset synchronizer to ``m_axis_tlast``)
+   * - after the tree, worst
+     - not kept (rebuilt in the grid change below)
+     - +26.4; stream inputs +26.7, collector +47.6, stream outputs +26.4
+   * - routed, before and after the routed round
+     - +44.2, hold +9.4
+     - -34.7 and +25.2, hold +27.7, stream inputs' hold +10.0
+
+Post-tree timing met 833 ps at both levels, so both were routed.
+
+The tile's grid
+---------------
+
+Sign-off's drop at 1.2 GHz on the tile of attempt 2 read 0.548% against the tile's 0.5% share, with the
+workload run at 833 ps (``signoff run signoff/tile_1200mhz.toml --only power,ir``), more than release
+1.4's layout had read with the same figures (0.484%, record "Supply drop at 1.2 GHz"). The peak lies where the
+thin M1 and M2 rails run on past the last M5 pair to the row ends beside the SRAMs. The M5 pairs now
+stand every 2.16 um (commit 81c951f), and the rebuilt tile reads 0.238% at 52.77 mW. Its timing after
+the tree is +25.4 ps (skip controller) and routed +30.3 ps with hold +10.0 ps; the engine rebuilt on
+its views reads +23.8 ps after the tree (stream inputs), and +26.5 ps routed, +20.1 ps after the
+routed round, with hold +29.8 ps. The engine's tree: flat insertion 435.3 ps and flat skew 50.3 ps at
+SS, ``axis_clk`` 3.2 ps before the mean of the stream registers.
+
 Not checked
 -----------
 
-- Detailed routing, extraction, sign-off's slack at either period, and flat timing over both levels.
-- Timing of these layouts against the 1.0 GHz constraints.
-- Power at 1.2 or 1.0 GHz, drop, spares' reach (``make check-spares``), scan chains, equivalence.
+- For attempts 0 and 1: detailed routing, extraction, sign-off's slack at either period, flat timing
+  over both levels, timing against the 1.0 GHz constraints, power, drop, spares' reach, scan chains
+  and equivalence. Attempt 2 and the grid change were routed, and only the tile's power and drop at
+  1.2 GHz were taken from sign-off; their sign-off at both periods is the release's whole run.
+- The share of each of the three changes of attempt 1 is not measured, nor that of each of the two
+  changes of attempt 2.
 - Hold was repaired by the tree stages at SS and FF; the class reports above are setup at SS only.
 - Sign-off's early runs passed on the tile's attempt 0 global placement
   (``signoff run signoff/tile_1200mhz.toml --early``, lock, placement, exceptions, constrained and sdc)
@@ -364,13 +432,5 @@ Not checked
 Next
 ----
 
-The next attempt should take the stream input registers out of the pin region again and keep the one
-select level and the SLVT padding, so that the region's share is measured. The window on
-every stream input is set by two modes: hold in shift at FF needs about 104 ps of path, and setup in
-func at SS allows 253 to 266 ps, while the derates on some 460 ps of insertion, with no reconvergence
-credit against the reference register, take 67 to 77 ps at SS and 86 to 91 ps at FF out of it. A shorter
-tree to the spine's stream registers narrows both. Clocking the stream registers later within the
-30 ps that sign-off allows port registers from the mean would help setup by as much as it hurts hold,
-and so pays only through the SS to FF ratio of the padding. The reset's assertion path to the stream
-outputs (383 ps from the south pin to the north edge) needs the core reset synchronizer placed between
-them, or a straight buffered route up the spine.
+The layouts of commit 81c951f are the new base, which ``make signoff`` rebuilds from the sources and
+signs off at both periods (record "Release 2.0").

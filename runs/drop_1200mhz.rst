@@ -274,8 +274,18 @@ straps take twice today's tracks and the via stacks block 4% to 5% more of M3 an
 placement still routes globally with every overflowing edge inside its free tracks (M5 usage 20.35%
 against 19.87%, M3 31.77% against 28.42%, wire length 332,392 um against 330,174 um). The M6 pitch
 and the tile's abstract do not change, so the engine's grid and its share stay as measured.
-``flow/tile/pdn.tcl`` keeps the release's grid on this branch, because release 1.4's base must still
-rebuild to its digests and the pitch only serves together with the new floorplan.
+
+On the release 2.0 base
+-----------------------
+
+The grid was first left at 4.32 um while the floorplan of release 2.0 was closed at 833 ps. On its
+closed tile (commit f528a24) sign-off read 0.548% at 1.2 GHz, over the 0.5% share itself, with the peak
+again at row ends beside the SRAMs. The tile's M5 pairs were then set to 2.16 um (commit 81c951f)
+without the halo rule, which would have moved every SRAM column of a floorplan that had just been
+closed, and the rebuilt tile reads 0.238% at 52.77 mW (``signoff run signoff/tile_1200mhz.toml --only
+power,ir`` on that build). That is under the 0.45% aim with room for the alignment that the rule would
+fix, so the rule is not taken. The whole run of release 2.0 gives the signed-off figures of both
+levels (record "Release 2.0").
 
 Not checked
 -----------
