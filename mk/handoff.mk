@@ -150,7 +150,9 @@ readback-table: $(HANDOFF)/engine/readback_views.txt scripts/readback_table.py
 # sign-off times each level with its own copies of some kit libraries (the clock gates of the sequential libraries
 # carry no condition on their falling arc there), so the writer and the readback take those copies where the run
 # holds one, and every register then has the clock arrivals by which sign-off chose its reference registers
-signoff_libs = $(foreach lib,$(LIBS_$(2)),$(or $(wildcard $(SIGNOFF_RUNS)/$(1)/liberty$(lib)),$(lib)))
+# HANDOFF_RUN_SUFFIX names the sign-off runs of a speed grade, whose constraints FUNC_SUFFIX names
+HANDOFF_RUN_SUFFIX ?=
+signoff_libs = $(foreach lib,$(LIBS_$(2)),$(or $(wildcard $(SIGNOFF_RUNS)/$(1)$(HANDOFF_RUN_SUFFIX)/liberty$(lib)),$(lib)))
 tile_sdc_env = LEVEL=tile NETLIST=$(SIGNOFF_TILE)/layout/final.v MACRO_LEFS="$(SRAM_LEFS)" MACRO_LIBS="$(SRAM_LIBS)"
 engine_sdc_env = LEVEL=engine NETLIST=$(SIGNOFF_ENGINE)/layout/final.v MACRO_LEFS="$(HANDOFF_TILE_VIEWS)/tile.lef $(HANDOFF_PLL_VIEWS)/pll.lef" \
   MACRO_LIBS="$(HANDOFF_TILE_VIEWS)/tile_$(2).lib $(HANDOFF_PLL_VIEWS)/pll_$(2).lib"
@@ -160,12 +162,12 @@ sdc_corner = $(word 3,$(subst _, ,$(notdir $(basename $@))))
 HANDOFF_SDC := $(foreach level,tile engine,$(foreach mode,func shift,$(foreach corner,ss tt ff,$(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc)))
 
 $(HANDOFF_SDC): scripts/write_handoff_sdc.tcl
-	$(call require,$(HANDOFF_CONSTRAINTS)/$(sdc_level)_$(sdc_mode).sdc $(SIGNOFF_RUNS)/$(sdc_level)/layout/final.v $(SIGNOFF_RUNS)/$(sdc_level)/parasitics/$(call upper_case,$(sdc_corner)).spef \
-	  $(SIGNOFF_RUNS)/$(sdc_level)/timing/$(sdc_mode)/$(call upper_case,$(sdc_corner))/sta.tsv)
+	$(call require,$(call func_sdc,$(HANDOFF_CONSTRAINTS)/$(sdc_level),$(sdc_mode)) $(SIGNOFF_RUNS)/$(sdc_level)/layout/final.v $(SIGNOFF_RUNS)/$(sdc_level)/parasitics/$(call upper_case,$(sdc_corner)).spef \
+	  $(SIGNOFF_RUNS)/$(sdc_level)$(HANDOFF_RUN_SUFFIX)/timing/$(sdc_mode)/$(call upper_case,$(sdc_corner))/sta.tsv)
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	@$(call $(sdc_level)_sdc_env,,$(sdc_corner)) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" LIBS="$(call signoff_libs,$(sdc_level),$(call upper_case,$(sdc_corner)))" \
-	  SPEF=$(SIGNOFF_RUNS)/$(sdc_level)/parasitics/$(call upper_case,$(sdc_corner)).spef SDC=$(HANDOFF_CONSTRAINTS)/$(sdc_level)_$(sdc_mode).sdc OUT=$@ \
-	  SIGNOFF_FACTS=$(SIGNOFF_RUNS)/$(sdc_level)/timing/$(sdc_mode)/$(call upper_case,$(sdc_corner))/sta.tsv \
+	  SPEF=$(SIGNOFF_RUNS)/$(sdc_level)/parasitics/$(call upper_case,$(sdc_corner)).spef SDC=$(call func_sdc,$(HANDOFF_CONSTRAINTS)/$(sdc_level),$(sdc_mode)) OUT=$@ \
+	  SIGNOFF_FACTS=$(SIGNOFF_RUNS)/$(sdc_level)$(HANDOFF_RUN_SUFFIX)/timing/$(sdc_mode)/$(call upper_case,$(sdc_corner))/sta.tsv \
 	  openroad -exit -no_init -no_splash -threads 1 -log $(HANDOFF_WORK)/sdc_$(notdir $(basename $@)).log scripts/write_handoff_sdc.tcl > /dev/null 2>&1 \
 	  || { tail -5 $(HANDOFF_WORK)/sdc_$(notdir $(basename $@)).log; rm -f $@; false; }
 	@echo "$@: written"
@@ -176,7 +178,8 @@ $(HANDOFF_SDC): scripts/write_handoff_sdc.tcl
 readback_env = LEVEL=$(1) NETLIST=$(HANDOFF)/$(1)/$(1).v SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef SDC=$(HANDOFF)/$(1)/$(1)_$(2)_$(call lower_case,$(3)).sdc \
   TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(if $(filter tile,$(1)),$(SRAM_LEFS),$(HANDOFF)/tile/tile.lef $(HANDOFF)/pll/pll.lef)" \
   MACRO_LIBS="$(if $(filter tile,$(1)),$(SRAM_LIBS),$(HANDOFF)/tile/tile_$(call lower_case,$(3)).lib $(HANDOFF)/pll/pll_$(call lower_case,$(3)).lib)" \
-  LIBS="$(call signoff_libs,$(1),$(3))" MODE=$(2) CORNER=$(3) SIGNOFF_REPORT=$(SIGNOFF_RUNS)/$(1)/report.json SIGNOFF_TIMING=$(SIGNOFF_RUNS)/$(1)/timing/$(2)/$(3) \
+  LIBS="$(call signoff_libs,$(1),$(3))" MODE=$(2) CORNER=$(3) SIGNOFF_REPORT=$(SIGNOFF_RUNS)/$(1)$(HANDOFF_RUN_SUFFIX)/report.json \
+  SIGNOFF_TIMING=$(SIGNOFF_RUNS)/$(1)$(HANDOFF_RUN_SUFFIX)/timing/$(2)/$(3) \
   TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS)
 HANDOFF_READBACK := $(foreach level,tile engine,$(foreach mode,func shift,$(foreach corner,SS FF,$(HANDOFF_WORK)/readback_sdc_$(level)_$(mode)_$(corner).figures)))
 
@@ -231,7 +234,7 @@ $(HANDOFF_FLAT): $(HANDOFF_WORK)/flat/%.figures: $(FLAT)/%.figures scripts/flat_
 	@MODE=$(flat_mode) CORNER=$(flat_corner) LIBS="$(LIBS_$(flat_corner))" MACRO_LIBS="$(SRAM_LIBS) $(HANDOFF_PLL_VIEWS)/pll_$(call lower,$(flat_corner)).lib" \
 	  TILE_NETLIST=$(CHECK_TILE_NETLIST) ENGINE_NETLIST=$(CHECK_ENGINE_NETLIST) \
 	  TILE_SPEF=$(CHECK_PARASITICS_TILE)/$(flat_corner).spef ENGINE_SPEF=$(CHECK_PARASITICS_ENGINE)/$(flat_corner).spef \
-	  SDC="$(HANDOFF_CONSTRAINTS)/engine_$(flat_mode).sdc $(HANDOFF_CONSTRAINTS)/flat_$(flat_mode).sdc" REPORT=$(basename $@) \
+	  SDC="$(call func_sdc,$(HANDOFF_CONSTRAINTS)/engine,$(flat_mode)) $(call func_sdc,$(HANDOFF_CONSTRAINTS)/flat,$(flat_mode))" REPORT=$(basename $@) \
 	  $(PNR) $(PNR_FLAGS) -log $(basename $@).log scripts/flat_report.tcl > /dev/null 2>&1 || { tail -5 $(basename $@).log; false; }
 
 flat_report = $(PYTHON) scripts/flat_report.py --checks $(FLAT) --boundary $(1) --commit "$(HANDOFF_COMMIT)" --out $(2)
@@ -268,8 +271,15 @@ handoff-flat-fault: $(HANDOFF_FLAT) $(FLAT_FIGURES) scripts/flat_report.py
 	@$(call expect_fail,$(call flat_report,$(HANDOFF_FLAT_FAULTS)/worst,$(HANDOFF_FLAT_FAULTS)/worst/report.txt),^FLAT REPORT FAIL)
 
 # hand-off
-.PHONY: handoff handoff-views
-handoff: handoff-views
+.PHONY: handoff handoff-views handoff-speed
+handoff: handoff-views handoff-speed
+
+# the speed grade's constraints, their read-back against its sign-off runs, and its flat report, in a folder of their own
+HANDOFF_SPEED := $(HANDOFF)/speed_$(SPEED_GRADE)
+handoff-speed:
+	$(MAKE) --no-print-directory HANDOFF=$(HANDOFF_SPEED) HANDOFF_RUN_SUFFIX=_$(SPEED_GRADE) FUNC_SUFFIX=_$(SPEED_GRADE) \
+	  CHECKS=$(BUILD)/checks_$(SPEED_GRADE) handoff-copies $(HANDOFF_SPEED)/readback_sdc.txt $(HANDOFF_SPEED)/flat_timing/report.txt
+	cd $(HANDOFF_SPEED) && find . -type f -not -path './work/*' | sort > contents.txt
 
 handoff-views: handoff-copies $(HANDOFF_SDC) $(HANDOFF)/readback_sdc.txt $(HANDOFF)/engine/readback_views.txt $(HANDOFF)/flat_timing/report.txt
 	$(file >$(HANDOFF)/README.rst,$(HANDOFF_README))
@@ -279,7 +289,8 @@ define HANDOFF_README
 Engine hand-off
 ===============
 
-The engine is a four-tile structured-sparse INT8 matrix engine on ASAP7 at 1.0 GHz. This folder
+The engine is a four-tile structured-sparse INT8 matrix engine on ASAP7 at 1.0 GHz, with a 1.2 GHz speed grade
+on the same layout. This folder
 holds what the chip needs to place, route and time it, and the evidence that these views agree with
 the engine's and the tile's sign-off runs. contents.txt lists every file.
 
@@ -359,4 +370,12 @@ N, and every other cell is in the spine. Reset paths, which end in a recovery or
 an asynchronous set or reset pin, have classes of their own. A class without any path reads "no
 path". The session reports beside it hold the paths, each class under a path group of its own
 name, and the sinks.
+
+Speed grade
+-----------
+
+speed_1200mhz/ holds the same constraints, read-back and flat report for the 1.2 GHz grade (clk_core
+at 833 ps in the functional mode), written from the grade's sign-off runs on the same layouts, with
+the netlists and parasitics copied beside them. The layouts, abstracts and timing models are the ones
+above, since the grade changes no layout.
 endef
