@@ -195,18 +195,6 @@ sources.VSS = [
 
 # crossings
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "u_pll_control.core_run_q"]
-to = ["g_tile*.u_command_branch.u_last.*", "g_tile*.u_response_branch.u_first.*"]
-reason = "a tile's cmd_ready and rsp_valid fall asynchronously with its core reset, which is the same reset as the spine's, and rise only on a clock edge once both have left reset, so the link registers that sample them are held in reset whenever the handshake falls unclocked"
-
-[[crossing]]
-scheme = "other"
-from = ["ring_rst_n"]
-to = ["u_tile*.ring_in_valid", "u_ring_head.last_valid_q"]
-reason = "a tile's ring_out_valid falls asynchronously with the ring reset, which the next ring stage shares, and rises only on a ring clock edge after both have left reset, so the next stage is held in reset whenever it falls unclocked"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
 to = ["u_core_reset_status_sync.stage1_q"]
@@ -220,7 +208,7 @@ reason = "the bad-command status and the core reset state into the ring domain, 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_ring_reset_sync.stage1_q", "u_ring_reset_sync.stage2_q", "ring_unit_rst_n"]
+to = ["u_ring_reset_sync.stage1_q", "u_ring_reset_sync.stage2_q"]
 reason = "the ring reset is asserted asynchronously and released through the ring domain's reset synchronizer"
 
 [[crossing]]
@@ -238,7 +226,7 @@ reason = "rst_n is asserted asynchronously and released to PLL control through i
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "u_pll_control.core_run_q"]
-to = ["u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q", "core_unit_rst_n"]
+to = ["u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q"]
 reason = "the core reset, rst_n gated by the core-run flip-flop, is asserted asynchronously and released through the core domain's reset synchronizer"
 
 [[crossing]]
