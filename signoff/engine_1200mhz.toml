@@ -40,9 +40,10 @@ report = "build/signoff/tile_1200mhz/report.json"
 # bumps
 # 16 um pads on a 43.2 um grid for each rail, staggered by 21.6 um, each fed at three points along every M9 strap of its rail under it
 [power]
-# the workload run with the reference at 8.33 ns, so that the PLL at divider 10 gives the speed grade's 833 ps; the
-# divider 12 runs boot at 1.0 GHz first, and sign-off wants the whole run at the signed-off period
-workload = "test=workload +period_ns=8.33"
+# the workload after the apply to divider 12, from 2,700 ns on: axis_clk runs at 833 ps from 2,642 ns to the end of
+# the run (a probe on axis_clk in the simulator), and the boot and the apply before it run at 1.0 GHz
+workload = "+test=speed_workload"
+from_ns = 2700
 # begin of the generated bump sources: scripts/bump_sources.py, make bumps
 sources.VDD = [
   ["M9", 8.6, 15.6], ["M9", 8.6, 21.6], ["M9", 8.6, 27.6], ["M9", 15.0, 15.6], ["M9", 15.0, 21.6], ["M9", 15.0, 27.6],
@@ -200,18 +201,6 @@ sources.VSS = [
 
 # crossings
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "u_pll_control.core_run_q"]
-to = ["g_tile*.u_command_branch.u_last.*", "g_tile*.u_response_branch.u_first.*"]
-reason = "a tile's cmd_ready and rsp_valid fall asynchronously with its core reset, which is the same reset as the spine's, and rise only on a clock edge once both have left reset, so the link registers that sample them are held in reset whenever the handshake falls unclocked"
-
-[[crossing]]
-scheme = "other"
-from = ["ring_rst_n"]
-to = ["u_tile*.ring_in_valid", "u_ring_head.last_valid_q"]
-reason = "a tile's ring_out_valid falls asynchronously with the ring reset, which the next ring stage shares, and rises only on a ring clock edge after both have left reset, so the next stage is held in reset whenever it falls unclocked"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
 to = ["u_core_reset_status_sync.stage1_q"]
@@ -225,7 +214,7 @@ reason = "the bad-command status and the core reset state into the ring domain, 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_ring_reset_sync.stage1_q", "u_ring_reset_sync.stage2_q", "ring_unit_rst_n"]
+to = ["u_ring_reset_sync.stage1_q", "u_ring_reset_sync.stage2_q"]
 reason = "the ring reset is asserted asynchronously and released through the ring domain's reset synchronizer"
 
 [[crossing]]
@@ -243,7 +232,7 @@ reason = "rst_n is asserted asynchronously and released to PLL control through i
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "u_pll_control.core_run_q"]
-to = ["u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q", "core_unit_rst_n"]
+to = ["u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q"]
 reason = "the core reset, rst_n gated by the core-run flip-flop, is asserted asynchronously and released through the core domain's reset synchronizer"
 
 [[crossing]]
