@@ -91,6 +91,30 @@ Of it, 112 mW is the requirements' fixed supply figure of the 32 SRAMs and 27.4 
 their clock pins, which the kit's SRAM views charge on every edge that the SRAMs' clock gates let
 through. A compiled SRAM's view would change the second figure (plan, section "Power recovery").
 
+Speed grade
+-----------
+
+The same engine runs as a 1.2 GHz part (core clock 833 ps) with the PLL divider at 12. It boots at
+1.0 GHz like the standard part, since ``rst_n`` sets the divider to 10, and the chip switches it by
+writing 12 to the ring head's ``DIVIDER`` and 1 to ``APPLY`` once the core has left reset. The core is
+held in reset through the apply and released on the 35th ring edge after ``lock`` rises again
+(interface, section "PLL control", which gives the release for every cause). Every ``rst_n`` returns the
+part to divider 10, so the chip repeats the apply after each core reset. ``axis_clk`` then runs at
+1.2 GHz, and the chip's global buffer must take the stream ports at that rate with the same 450 ps
+outside the engine. The clocking team's 20 ps period jitter at 1.0 GHz is taken for 1.2 GHz as well,
+inside the 30 ps setup uncertainty, and the clocking team is asked to confirm that figure.
+
+At 1.2 GHz the engine draws 228.21 mW at TT on the divider 12 workload (326 mA at 0.7 V), and each
+tile 52.77 mW, in the whole run of commit cc0e20d (record "Release 2.0 whole run"). The chip's power
+budget and bump current for a subsystem of the speed grade take the 1.2 GHz figure. The engine's figure
+at 1.0 GHz on the release 2.0 layout is not yet measured correctly: that run counted each tile at its
+1.2 GHz figure (223.27 mW), so release 1.4's 187.8 mW is the last valid 1.0 GHz figure. The supply
+figures of the SRAMs and the PLL scale with the clock (4.8, 2.4 and 3.6 mW).
+
+In the shift mode the stream inputs must stay 100 ps past the test clock at the engine's registers
+(the hand-off's shift constraints). The engine ignores them there, because every register they reach
+takes its scan input while ``scan_en`` is high.
+
 AXI4-Stream
 -----------
 

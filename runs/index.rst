@@ -620,3 +620,14 @@ Engine utilization counts the four tiles and the PLL as macros. The flow's figur
 inside the rows' halo, and sign-off's (93%) the core of the final database. Flat timing over both levels
 of commit 0e78902 (``make check-flat-timing``) gave setup +33.8 ps at SS and hold -4.0 ps at FF on the
 ring inputs, and on the whole run of c5bdaf3 setup +46.2 ps and hold +9.7 ps.
+   * - :doc:`release_2.0_whole_run`
+     - cc0e20d
+     - both
+     - whole make signoff from a clean checkout at 833 ps and 1,000 ps: SIGNOFF PASS tile and tile_1200mhz, SIGNOFF FAIL engine (drc, goals) and engine_1200mhz (drc), engine scan chain bound missed
+     - 0 (worst +27.8, engine at 833 ps)
+     - 0
+     - +8.0 (engine, FF)
+     - 0
+     - 14 (M4.S.2, in the tile copies)
+     - 128,704 in all
+     - 53.78% (tile)

@@ -27,7 +27,13 @@ Release 1.3 stands on 91e3f3b.
 Main is the next revision, release 2.0, which adds a 1.2 GHz speed grade (core clock period 833 ps)
 on a new base, signed off at both periods on one layout. Its sources now hold `sum_overflow` as
 ordinary RTL, the testbench and the speed grade's limits are the specification's, and the base
-netlists are no longer committed, only their digests. Nothing of release 2.0 is signed off yet. The
+netlists are no longer committed, only their digests. Nothing of release 2.0 is signed off yet. Its
+whole run of commit cc0e20d (`runs/release_2.0_whole_run.rst`) gave SIGNOFF PASS for `tile` and
+`tile_1200mhz` (setup +154.1 ps at 1,000 ps and +35.2 ps at 833 ps, hold +9.6 ps) and SIGNOFF FAIL for
+`engine` (drc, goals) and `engine_1200mhz` (drc): 14 M4 spacing markers at the position SRAMs' pin edge
+inside the tile, where the new 2.16 um strap pitch puts an SRAM grid via 37 nm from a pin wire; the
+1.0 GHz engine run counting each tile at its 1.2 GHz power; and two engine scan chains 2 flip-flops over
+their bound of 2,850. Those three fixes, the faults, hand-off and release runs are open. The
 figures below are release 1.4's, from the whole run of commit c0de9e2.
 
 Open items of release 1.4 (details in `runs/release_1.4.rst`):
