@@ -12,6 +12,7 @@ PLL_MODEL = sim/models/pll_model_ctrl.sv sim/models/pll.sv
 
 TILE_FILES = $(SIM_MODELS) $(COMMON_RTL) $(TILE_RTL) tb/bench_pkg.sv tb/tile_tb.sv
 ENGINE_FILES = $(PLL_MODEL) $(SIM_MODELS) $(COMMON_RTL) $(TILE_RTL) $(ENGINE_RTL) tb/bench_pkg.sv tb/engine_tb.sv
+EDGE_FILES = $(PLL_MODEL) $(SIM_MODELS) $(COMMON_RTL) $(TILE_RTL) $(ENGINE_RTL) tests/reset_edges_tb.sv
 FOUR_STATE_FILES = $(PLL_MODEL) $(SIM_MODELS) $(COMMON_RTL) $(TILE_RTL) $(ENGINE_RTL) tests/four_state_tb.sv
 
 # the first clock of each bench, given last on every run
@@ -50,9 +51,17 @@ ENGINE_RUNS := \
   test=speed_reset_core \
   test=speed_reset_ring
 
+# the engine's cases at the edges of the resets and of a loss of lock, each of which failed on the design before its mend
+EDGE_RUNS := \
+  test=ring_reset_apply \
+  test=ring_reset_clear \
+  test=lock_split \
+  test=lock_pulse \
+  test=status_in_reset
+
 VERILATOR_BENCH = $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4
 
-.PHONY: model-test cases sim-tile sim-engine sim-tile-4state sim-engine-4state xcheck xcheck-fault sim
+.PHONY: model-test cases sim-tile sim-engine sim-edges sim-tile-4state sim-engine-4state xcheck xcheck-fault sim
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
@@ -67,6 +76,13 @@ $(SIM_BUILD)/tile/Vtile_tb: $(TILE_FILES)
 $(SIM_BUILD)/engine/Vengine_tb: $(ENGINE_FILES)
 	@mkdir -p $(@D)
 	$(VERILATOR_BENCH) --top-module engine_tb --Mdir $(@D) -o $(@F) $(ENGINE_FILES)
+
+$(SIM_BUILD)/edges/Vreset_edges_tb: $(EDGE_FILES)
+	@mkdir -p $(@D)
+	$(VERILATOR_BENCH) --top-module reset_edges_tb --Mdir $(@D) -o $(@F) $(EDGE_FILES)
+
+sim-edges: $(SIM_BUILD)/edges/Vreset_edges_tb
+	tests/run_bench.sh $(SIM_BUILD)/edges/logs $(ENGINE_PERIOD_NS) $< -- $(EDGE_RUNS)
 
 sim-tile: $(SIM_BUILD)/tile/Vtile_tb
 	tests/run_bench.sh $(SIM_BUILD)/tile/logs $(TILE_PERIOD_NS) $< -- $(TILE_RUNS)
@@ -105,4 +121,4 @@ xcheck-fault:
 	@grep -q '^FOUR STATE FAIL' $(XCHECK_FAULT)/check.log
 	@grep -q 'tile rsp_last' $(XCHECK_FAULT)/check.log
 
-sim: model-test sim-tile sim-engine sim-tile-4state sim-engine-4state xcheck
+sim: model-test sim-tile sim-engine sim-edges sim-tile-4state sim-engine-4state xcheck

@@ -17,10 +17,10 @@ SETTLE = 8
 COUNT = 32
 RELOCK = 100
 
-# settle counter codes, as in the RTL
+# settle counter codes, as in the RTL: after the release two codes wait for the core-run synchronizer
 SETTLE_WAIT = SETTLE
 SETTLE_LAST = SETTLE + COUNT
-SETTLE_DONE = SETTLE_LAST + 1
+SETTLE_DONE = SETTLE_LAST + 3
 
 
 class Pll:
@@ -63,6 +63,7 @@ class PllControl:
         self.apply_request = False
         self.reset_stages = [False, False]
         self.lock_stages = [False, False]
+        self.run_stages = [False, False]
         self.preparing = False
         self.prepare_count = 0
         self.busy = False
@@ -158,13 +159,17 @@ class PllControl:
         # settle counter
         if not reset_n or apply_start or self.preparing:
             count = 0
-        elif self.count == SETTLE_DONE:
-            count = self.count if self.core_run else SETTLE_WAIT
+        elif self.count > SETTLE_LAST:
+            if self.count != SETTLE_DONE:
+                count = self.count + 1
+            else:
+                count = self.count if self.run_stages[1] else SETTLE_WAIT
         elif self.count >= SETTLE_WAIT and not clock_good:
             count = SETTLE_WAIT
         else:
             count = self.count + 1
 
+        self.run_stages = [self.core_run, self.run_stages[0]] if reset_n else [False, False]
         self.core_run = reset_n and not apply_start and (self.core_run or release)
         self.lock_stages = [self.lock, self.lock_stages[0]] if reset_n else [False, False]
         self.reset_stages = [self.rst_n, self.reset_stages[0]] if self.rst_n else [False, False]

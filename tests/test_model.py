@@ -415,14 +415,14 @@ def test_lock_loss_releases_35_ring_cycles_after_lock():
     assert control.drive == 12
 
 
-def test_lock_pulse_between_two_ring_edges_releases_34_ring_cycles_after_it():
+def test_lock_pulse_between_two_ring_edges_releases_36_ring_cycles_after_it():
     control = booted()
     start = control.edges
     control.set_lock(False)
     control.set_lock(True)
     assert not control.core_reset_n
     control.release()
-    assert control.edges - start == 34
+    assert control.edges - start == 36
 
 
 def test_lock_drop_in_the_count_starts_the_count_again():

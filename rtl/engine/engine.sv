@@ -128,10 +128,12 @@ module engine (
   assign ring_port_rst_n = ring_rst_sync_n & ring_unit_rst_n;
 
   assign axis_rst_n = core_port_rst_n;
-  assign s_axis_tready = stream_ready & core_port_rst_n;
-  assign m_axis_tvalid = output_valid & core_port_rst_n;
-  assign m_axis_tlast = output_last & core_port_rst_n;
-  assign ring_in_ready = head_ready & ring_port_rst_n;
+  // the units behind the handshake ports gate their own transfers with the port's reset, so that each takes or gives a
+  // transfer on exactly the edges on which its port shows one
+  assign s_axis_tready = stream_ready;
+  assign m_axis_tvalid = output_valid;
+  assign m_axis_tlast = output_last;
+  assign ring_in_ready = head_ready;
   assign ring_out_valid = head_valid & ring_port_rst_n;
 
   pll_control u_pll_control (
@@ -178,6 +180,7 @@ module engine (
   ring_head u_ring_head (
     .ring_clk          (ring_clk),
     .ring_rst_n        (ring_unit_rst_n),
+    .port_rst_n        (ring_rst_sync_n),
     .ring_in_data      (ring_in_data),
     .ring_in_valid     (ring_in_valid),
     .ring_in_ready     (head_ready),
@@ -204,6 +207,7 @@ module engine (
   stream_input u_stream_input (
     .clk           (clk_core),
     .rst_n         (core_unit_rst_n),
+    .port_rst_n    (core_port_rst_n),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tlast  (s_axis_tlast),
@@ -249,6 +253,7 @@ module engine (
   result_collector u_result_collector (
     .clk            (clk_core),
     .rst_n          (core_unit_rst_n),
+    .port_rst_n     (core_port_rst_n),
     .response_valid (response_valid),
     .response_ready (response_ready),
     .response_data  (response_data),

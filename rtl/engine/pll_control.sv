@@ -16,10 +16,11 @@ module pll_control (
   output logic       lock_loss
 );
 
-  // settle counter codes, 0 to 7 settling, 8 waiting for a good clock, 9 to 40 counting, 41 running
+  // settle counter codes, 0 to 7 settling, 8 waiting for a good clock, 9 to 40 counting, 41 and 42 running while the
+  // core-run synchronizer catches up with the release, 43 running
   localparam logic [5:0] SettleWait = 6'd8;
   localparam logic [5:0] SettleLast = 6'd40;
-  localparam logic [5:0] SettleDone = 6'd41;
+  localparam logic [5:0] SettleDone = 6'd43;
 
   logic       preparing_q;
   logic [1:0] prepare_count_q;
@@ -30,6 +31,8 @@ module pll_control (
   logic       copy_enable_q;
   logic       core_run_q;
 
+  logic lock_settle;
+  logic run_synced;
   logic apply_start;
   logic copy_slot;
   logic clock_good;
@@ -41,14 +44,31 @@ module pll_control (
   assign pll_bypass = drive_bypass_q | test_mode;
   assign pll_divider = test_mode ? 6'd10 : drive_divider_q;
 
+  // lock reaches the ring clock through two synchronizers: the settle counter's, which rst_n restarts with the
+  // counter, and the status bit's, which only the ring reset clears, so STATUS follows the PLL through a core reset
   sync_bit u_lock_sync (
     .clk   (ring_clk),
     .rst_n (rst_sync_n),
     .d     (lock),
+    .q     (lock_settle)
+  );
+
+  sync_bit u_lock_status_sync (
+    .clk   (ring_clk),
+    .rst_n (ring_rst_sync_n),
+    .d     (lock),
     .q     (lock_synced)
   );
 
-  assign clock_good = lock_synced | pll_bypass;
+  // the core-run flip-flop is cleared asynchronously, so the counter and lock_loss see it only through a synchronizer
+  sync_bit u_run_sync (
+    .clk   (ring_clk),
+    .rst_n (rst_sync_n),
+    .d     (core_run_q),
+    .q     (run_synced)
+  );
+
+  assign clock_good = lock_settle | pll_bypass;
   assign apply_start = apply_request & ~apply_busy_q;
   assign copy_slot = preparing_q & prepare_count_q == 2'd3;
 
@@ -95,12 +115,16 @@ module pll_control (
 
   // settle counter
   // restarted by rst_n and at the copy slot of every apply, a cancelled copy included, and held at
-  // zero while an apply prepares. The ring reset does not reach it.
+  // zero while an apply prepares. The ring reset does not reach it. After the release it steps to
+  // SettleDone, by which edge the core-run synchronizer shows the release, and leaves it for SettleWait
+  // when the synchronizer shows the core-run flip-flop cleared.
   always_ff @(posedge ring_clk) begin
     if (!rst_sync_n || apply_start || preparing_q) begin
       settle_count_q <= 6'd0;
-    end else if (settle_count_q == SettleDone) begin
-      if (!core_run_q) begin
+    end else if (settle_count_q > SettleLast) begin
+      if (settle_count_q != SettleDone) begin
+        settle_count_q <= settle_count_q + 6'd1;
+      end else if (!run_synced) begin
         settle_count_q <= SettleWait;
       end
     end else if (settle_count_q >= SettleWait && !clock_good) begin
@@ -111,10 +135,11 @@ module pll_control (
   end
 
   assign settle_release = settle_count_q == SettleLast & clock_good;
-  assign lock_loss = rst_sync_n & ~apply_start & settle_count_q == SettleDone & ~core_run_q;
+  assign lock_loss = rst_sync_n & ~apply_start & settle_count_q == SettleDone & ~run_synced;
   assign apply_busy = apply_busy_q;
 
   // core-run, cleared at once by a fall of lock unless the pll is bypassed
+  // only the core reset and the core-run synchronizer see it; its own input holds it cleared
   assign run_clear_n = rst_n & (lock | pll_bypass);
   assign core_run_next = rst_sync_n & ~apply_start & (core_run_q | settle_release);
 

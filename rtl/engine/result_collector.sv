@@ -1,6 +1,7 @@
 module result_collector (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic [3:0]   response_valid,
   output logic [3:0]   response_ready,
   input  logic [128:0] response_data [4],
@@ -108,6 +109,10 @@ module result_collector (
   end
 
   // output registers
+  // the buffer sees the port's ready only while the port is open, so it gives a beat only where the port shows one
+  logic output_taken_ready;
+  assign output_taken_ready = m_axis_tready & port_rst_n;
+
   skid_buffer #(
     .WIDTH (129)
   ) u_output (
@@ -117,13 +122,13 @@ module result_collector (
     .in_ready  (output_ready),
     .in_data   (output_data),
     .out_valid (buffer_valid),
-    .out_ready (m_axis_tready),
+    .out_ready (output_taken_ready),
     .out_data  ({buffer_last, m_axis_tdata})
   );
 
-  assign m_axis_tvalid = buffer_valid & rst_n;
+  assign m_axis_tvalid = buffer_valid & port_rst_n;
 
   // the last flag has no reset of its own, so it is qualified to stay known
-  assign m_axis_tlast = buffer_last & buffer_valid & rst_n;
+  assign m_axis_tlast = buffer_last & buffer_valid & port_rst_n;
 
 endmodule

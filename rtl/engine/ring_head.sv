@@ -1,6 +1,7 @@
 module ring_head (
   input  logic       ring_clk,
   input  logic       ring_rst_n,
+  input  logic       port_rst_n,
   input  logic [7:0] ring_in_data,
   input  logic       ring_in_valid,
   output logic       ring_in_ready,
@@ -50,6 +51,8 @@ module ring_head (
   logic [7:0] read_value;
 
   // input ready after the reset settles
+  // the registers take the ring reset one edge after the port closes, so ready also falls with the port's reset, and a
+  // byte is taken on exactly the edges on which the port shows ready
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       ready_count_q <= 3'd0;
@@ -58,7 +61,7 @@ module ring_head (
     end
   end
 
-  assign ring_in_ready = ring_rst_n & ready_count_q == 3'd4;
+  assign ring_in_ready = ring_rst_n & port_rst_n & ready_count_q == 3'd4;
   assign taken = ring_in_valid & ring_in_ready;
 
   // frame position, 0 first byte, 1 second, 2 beyond

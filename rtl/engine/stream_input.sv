@@ -1,6 +1,7 @@
 module stream_input (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic [127:0] s_axis_tdata,
   input  logic         s_axis_tvalid,
   input  logic         s_axis_tlast,
@@ -13,13 +14,17 @@ module stream_input (
 
   logic buffer_ready;
   logic buffer_valid;
+  logic offered;
+
+  // a beat is offered to the buffer only while the port is open, so the buffer takes what the port shows taken
+  assign offered = s_axis_tvalid & port_rst_n;
 
   skid_buffer #(
     .WIDTH (129)
   ) u_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
-    .in_valid  (s_axis_tvalid),
+    .in_valid  (offered),
     .in_ready  (buffer_ready),
     .in_data   ({s_axis_tlast, s_axis_tdata}),
     .out_valid (buffer_valid),
@@ -27,7 +32,7 @@ module stream_input (
     .out_data  ({beat_last, beat_data})
   );
 
-  assign s_axis_tready = buffer_ready & rst_n;
+  assign s_axis_tready = buffer_ready & port_rst_n;
   assign beat_valid = buffer_valid & rst_n;
 
 endmodule

@@ -28,13 +28,20 @@ module tile_link (
   logic         command_ready;
   logic         output_valid;
   logic [128:0] output_data;
+  logic         command_offered;
+  logic         output_taken_ready;
+
+  // the buffers see the ports' handshakes only while the ports are open, so each takes or gives a beat on exactly
+  // the edges on which its port shows a transfer
+  assign command_offered = cmd_valid & port_rst_n;
+  assign output_taken_ready = rsp_ready & port_rst_n;
 
   skid_buffer #(
     .WIDTH (129)
   ) u_command (
     .clk       (clk),
     .rst_n     (rst_n),
-    .in_valid  (cmd_valid),
+    .in_valid  (command_offered),
     .in_ready  (command_ready),
     .in_data   ({cmd_last, cmd_data}),
     .out_valid (beat_valid),
@@ -51,7 +58,7 @@ module tile_link (
     .in_ready  (response_ready),
     .in_data   ({response_last, response_data}),
     .out_valid (output_valid),
-    .out_ready (rsp_ready),
+    .out_ready (output_taken_ready),
     .out_data  (output_data)
   );
 
