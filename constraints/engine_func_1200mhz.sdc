@@ -80,7 +80,9 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # pll lock
-# lock is asynchronous and feeds only the lock synchronizer and the core-run clear on the ring clock, so it gets one ring period
+# lock is asynchronous; on the ring clock it reaches the first stages of its two synchronizers and, through the
+# core-run flip-flop's clear, the first stage of the core-run synchronizer and that flip-flop's own input, which
+# holds it cleared, so no other ring flip-flop samples it, and it gets one ring period
 set_max_delay 10000 -ignore_clock_latency -from [get_pins u_pll/lock] -to [get_clocks clk_ring]
 # lock has no hold relation to any clock
 set_false_path -hold -from [get_pins u_pll/lock]
@@ -94,8 +96,9 @@ set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_ring] -to $ring_to
 # the synchronizer first stage has no hold relation to the ring clock
 set_false_path -hold -from [get_clocks clk_ring] -to $ring_to_core
 # the core-run flip-flop asserts the core reset asynchronously, at the core reset synchronizer, at each
-# tile's rst_n and, through the tiles' reset synchronizers, at the link registers that sample cmd_ready
-# and rsp_valid, so its paths into the core get one core period. Within it the fall reaches every one of
+# tile's rst_n and, through the reset synchronizers' outputs, at the port gates and at the buffer flags
+# behind them that take or give a beat only while the port is open, so its paths into the core get one
+# core period. Within it the fall reaches every one of
 # them before the next core edge but one, at 833 ps as at 1.0 GHz.
 set core_run [get_pins {u_pll_control.core_run_q*/CLK}]
 set_max_delay 833 -ignore_clock_latency -from $core_run -to [get_clocks clk_core]

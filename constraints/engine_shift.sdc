@@ -80,7 +80,9 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # pll lock
-# lock is asynchronous and feeds the lock synchronizer and the core-run clear, bounded by one shift period
+# lock is asynchronous; on the ring clock it reaches the first stages of its two synchronizers and, through the
+# core-run flip-flop's clear, the first stage of the core-run synchronizer and that flip-flop's own input, which
+# holds it cleared, so no other ring flip-flop samples it, and it is bounded by one shift period
 set_max_delay 10000 -ignore_clock_latency -from [get_pins u_pll/lock] -to [get_clocks clk_ring]
 # lock has no hold relation to any clock
 set_false_path -hold -from [get_pins u_pll/lock]
