@@ -159,8 +159,10 @@ comes from a register, except the handshake outputs, which are also gated by the
      - scan chains
 
 A transfer takes place on a rising clock edge where valid and ready are both high. A sender never
-withdraws valid or changes data before the transfer. The tile's link delivers commands to the tile and
-responses to the spine at one beat per cycle when nothing stalls.
+withdraws valid or changes data before the transfer. ``s_axis`` takes and ``m_axis`` gives one beat per
+cycle when nothing stalls. The tile's link delivers commands to the tile and responses to the spine at one
+beat per cycle when nothing stalls. Each unit behind a handshake port gates its side of the transfer with
+the port's reset, so it takes or gives a beat on exactly the edges on which the port shows a transfer.
 
 Packets
 -------
@@ -279,8 +281,10 @@ signed activation in the activation word. Products are 16-bit and sums are INT32
 Lane *i* of vector *v* is stored in accumulator word (``acc_base`` + v x ``acc_stride`` + i / 4) modulo
 256, bits 32(i mod 4)+31 : 32(i mod 4). A replacing run writes sum(i, v); an accumulating run writes
 the stored value plus sum(i, v), and sets the tile's ``sum_overflow`` bit where that addition wraps (see
-"Sum overflow"). A run with an empty mask writes zeros (replace) or leaves the stored
-values (accumulate), and still takes one cycle per vector.
+"Sum overflow"). Vectors of one run that store into the same word do so in vector order, so an
+accumulating vector adds to the sum that the previous vector stored. A run with an empty mask writes zeros (replace) or leaves the stored
+values (accumulate), and still takes one step per vector, stretched like any short vector to 12 cycles
+(replace) or 16 (accumulate).
 
 The run is rejected when ``n`` is 0 or above 16, when ``vectors`` is 0 or ``first_slot`` + ``vectors``
 is above 4, when base + N x popcount(mask) is above 256, or when ``mask_address`` lies in
@@ -317,8 +321,9 @@ Fence
 
 A fence completes once every earlier command of every named tile has finished, including the
 accumulator writes of its runs. The engine then returns one beat with ``tlast``: ``opcode`` 4 in bits
-3:0, the command's ``tile_mask`` in bits 7:4 and its tag in bits 127:112. At the tile port each tile
-answers a fence with one beat: ``opcode`` 4, its tile number in bits 5:4 and the tag. A fence with an
+3:0, the command's ``tile_mask`` in bits 7:4 and its tag in bits 127:112; its other bits are 0. At the
+tile port each tile answers a fence with one beat: ``opcode`` 4, its tile number in bits 5:4 and the
+tag; its other bits are 0. A fence with an
 empty mask is answered by the result collector in its turn, without waiting for any tile.
 
 Header and payload beats that follow a run, drain or fence header before its ``tlast`` are dropped.
@@ -410,7 +415,9 @@ passes every byte on, so bytes past the second of a frame pass unchanged and are
      - write data; for a read the addressed node replaces it with the register's value
 
 A write to a read-only or undefined address changes nothing; a read of an undefined address returns 0.
-The addressed node passes the data byte of a write on unchanged.
+The addressed node passes the data byte of a write on unchanged. The ring head is addressed at its first
+stage. It takes a write's data and answers a read on the edge on which it takes the data byte at
+``ring_in``, with the values held in the ring cycle that ends with that edge.
 A frame addressed to node 5 to 7 passes unchanged.
 
 Tile registers:
@@ -432,7 +439,7 @@ Tile registers:
      - ``STATUS``
      - read
      - 0
-     - 0 ``run_rejected``, 1 ``bad_command``, 2 ``busy`` (a command is in progress), 3 ``core_reset``
+     - 0 ``run_rejected``, 1 ``bad_command``, 2 ``busy`` (a command has left the tile's link and has not finished), 3 ``core_reset``
        (the core domain is in reset), 4 ``sum_overflow`` (an accumulating run wrapped a sum)
    * - 2
      - ``CLEAR``
@@ -455,7 +462,8 @@ Ring head registers:
      - ``STATUS``
      - read
      - 0
-     - 0 ``lock`` (synchronized), 1 ``lock_lost``, 2 ``core_reset``, 3 ``apply_busy``, 4 ``bad_command``
+     - 0 ``lock`` (synchronized, and cleared by the ring reset alone, so it follows the PLL through a core
+       reset), 1 ``lock_lost``, 2 ``core_reset``, 3 ``apply_busy``, 4 ``bad_command``
    * - 1
      - ``DIVIDER``
      - read and write
@@ -481,6 +489,8 @@ Ring head registers:
      - read
      - 10
      - 5:0 divider at the PLL, 6 bypass at the PLL
+
+Bits outside the listed fields read 0, and writes to them are ignored.
 
 The status bits of the core domain (``run_rejected``, ``bad_command``, ``busy``, ``core_reset``,
 ``sum_overflow``) pass to the ring through two-stage synchronizers, so a read shows them two to three
@@ -533,6 +543,9 @@ divider changes. PLL control runs on ``ring_clk``, which does not depend on the 
 
 A write to ``DIVIDER`` or ``BYPASS`` changes nothing until an apply. A write of 1 to ``APPLY`` takes the
 core domain into reset, waits 4 ring cycles and copies the shadow registers to the drive registers.
+``apply_busy`` is set on the ring edge after the one on which the head takes the ``APPLY`` data byte. A
+write to ``APPLY`` is ignored from the fall of ``rst_n`` until the second ``ring_clk`` edge after its
+release.
 ``apply_busy`` is high from that write until the core reset is released, and a write to ``APPLY`` in
 that time is ignored, so an apply that waits for a ``lock`` that never comes is ended only by
 ``rst_n``. The drive registers are reset by ``rst_n`` alone, to divider 10 and bypass 0. The 1.2 GHz
@@ -545,13 +558,16 @@ restart it counts 8 ring cycles, waits for the synchronized ``lock``, counts 32 
 synchronized ``lock`` high, and then releases the core reset. A fall of the synchronized ``lock``
 during that count sends it back to the wait. With the bypass drive bit at 1 it does not wait for
 ``lock``. A ring reset reaches neither the counter nor the apply sequence. During an apply it cancels
-the copy if the copy has not yet been made, and the counter still restarts at the point of the copy,
-so the release keeps its timing.
+the copy when asserted before edge 2 of the apply, and the counter still restarts at the point of the
+copy, so the release keeps its timing; asserted on or after edge 2 it leaves the apply as written.
+``DRIVE`` shows which of the two was taken.
 
 With the bypass drive bit at 0, a fall of ``lock`` clears the core-run flip-flop asynchronously. That one
 flip-flop drives the reset of the spine and of all four tiles, so a lock pulse of any width resets the
-whole core domain. The counter then waits for the synchronized ``lock`` and counts again, with the
-drive registers unchanged. A loss while the core is running sets ``lock_lost``. With bypass high at
+whole core domain. The counter and ``lock_lost`` see that flip-flop only through a two-stage
+synchronizer, so the counter leaves its running state on the third ring edge after the fall of ``lock``;
+it then waits for the synchronized ``lock`` and counts again, with the drive registers unchanged. A
+loss while the core is running sets ``lock_lost``. With bypass high at
 the PLL (the drive bit, or ``test_mode``) ``lock`` is ignored. ``DRIVE`` reads the values at the PLL
 pins, including the ``test_mode`` override.
 
@@ -583,15 +599,15 @@ after the release.
    * - core reset at divider 12
      - divider 10, from the first ring edge of the reset
      - edge 35 after ``lock`` rises
-   * - ring reset during an apply, after the copy
+   * - ring reset during an apply, asserted on or after edge 2 of the apply
      - as the apply
      - as the apply without the ring reset
-   * - ring reset during an apply, before the copy
+   * - ring reset during an apply, asserted before edge 2 of the apply
      - unchanged, copy cancelled
      - as an apply that keeps the drive registers
    * - fall of ``lock`` with unchanged drive registers (bypass drive bit 0)
      - unchanged
-     - edge 35 after ``lock`` rises, or edge 34 after a pulse that falls and rises between two ring edges
+     - edge 35 after ``lock`` rises, or edge 36 after a pulse that falls and rises between two ring edges
    * - apply with the bypass drive bit at 1
      - shadow values
      - edge 45 after ``apply_busy`` is set, whatever ``lock`` does
@@ -626,12 +642,14 @@ takes or offers a transfer while the logic behind it is in reset.
        not affected; the core leaves reset as the section "PLL control" gives
    * - ``ring_rst_n`` alone
      - clears the ring stages, the tile and ring head registers (shadow divider 10, bypass 0, the
-       ``CLEAR`` bits, ``lock_lost``) and cancels the copy of an apply that has not yet copied; the core
-       domain, the apply sequence, the settle counter, the drive registers and the PLL inputs are not
-       affected; a frame cut by it is lost;
-       ``ring_in_ready`` stays low until 4 ring cycles after the head's synchronizer releases; a tile's
-       ring stage leaves reset on the third ``ring_clk`` edge after the release (two synchronizer
-       stages and a registered reset), so a byte may reach it from the fourth edge on
+       ``CLEAR`` bits, ``lock_lost``, the synchronized ``lock`` of ``STATUS``) and cancels the copy of
+       an apply when asserted before edge 2 of the apply; the ring registers take the reset on the second
+       ``ring_clk`` edge after its assertion; ``ring_in_ready`` falls with ``ring_rst_n`` and the head
+       takes no byte from then on; the core domain, the apply sequence, the settle counter, the drive
+       registers and the PLL inputs are not affected; a frame cut by it is lost; ``ring_in_ready``
+       rises after the seventh ``ring_clk`` edge after the release, so the first byte is taken on the
+       eighth; a tile's ring stage leaves reset on the third ``ring_clk`` edge after the release (two
+       synchronizer stages and a registered reset), so a byte may reach it from the fourth edge on
    * - ``lock`` falls (bypass drive bit 0)
      - as ``rst_n`` for the core domain, without touching the drive registers
    * - apply

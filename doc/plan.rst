@@ -118,7 +118,7 @@ Spine
    * - ring head
      - first and last ring stage, head registers, shadow PLL registers, sticky status bits
    * - PLL control
-     - drive registers and their apply sequence, lock synchronizer, core reset, test-mode overrides
+     - drive registers and their apply sequence, lock synchronizers (settle counter and status), core-run synchronizer, core reset, test-mode overrides
 
 The issue register is two register stages from every tile's input register, within the limit of four
 cycles from the spine's issue register to any tile's input register.
