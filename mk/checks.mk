@@ -79,8 +79,8 @@ checks-faults-speed:
 SCAN_MODELS := sim/models/icg_cell.sv sim/models/fakeram_256x128.sv sim/models/fakeram_256x64.sv
 TILE_SCAN_CLOCKS := clk clk ring_clk
 ENGINE_SCAN_CLOCKS := $(foreach tile,0 1 2 3,clk_ref clk_ref ring_clk) clk_ref ring_clk
-# longest core chain, a little above the mean of the core flops over the nine core chains
-ENGINE_SCAN_BOUNDS := clk_ref=2850
+# longest core chain allowed, which the engine's flow also holds its splice to
+ENGINE_SCAN_BOUNDS = clk_ref=$(ENGINE_SCAN_MAX_FLOPS)
 
 $(CHECKS)/cells.v: $(LIBS_TT)
 	@mkdir -p $(@D)

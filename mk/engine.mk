@@ -93,12 +93,21 @@ $(ENGINE)/3_pdn.odb: private export INPUT_DB := $(ENGINE)/2_floorplan.odb
 $(ENGINE)/3_pdn.odb: $(ENGINE)/pdn.stamp
 	$(call run_pnr,flow/engine/pdn.tcl,$(ENGINE)/3_pdn.log)
 
-$(ENGINE)/place.stamp: stamp_settings = $(ENGINE_SCAN_EXEMPT)
-$(ENGINE)/place.stamp: $(ENGINE)/3_pdn.odb flow/engine/place.tcl $(ENGINE_FLOW) FORCE
+# the tile's core chain lengths, which the spine's splice tops up to an even split, and the longest chain allowed
+ENGINE_TILE_CHAINS ?= $(BUILD)/tile/scan_chains.txt
+ENGINE_SCAN_MAX_FLOPS := 2850
+$(BUILD)/tile/scan_chains.txt: $(BUILD)/tile/3_global_place.odb
+	grep -h '^scan chain' $(BUILD)/tile/logs/3_global_place.log > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ENGINE)/place.stamp: stamp_settings = $(ENGINE_SCAN_EXEMPT) $(ENGINE_SCAN_MAX_FLOPS)
+$(ENGINE)/place.stamp: $(ENGINE)/3_pdn.odb flow/engine/place.tcl $(ENGINE_FLOW) $(ENGINE_TILE_CHAINS) FORCE
 	$(write_stamp)
 
 $(ENGINE)/4_place.odb: private export INPUT_DB := $(ENGINE)/3_pdn.odb
 $(ENGINE)/4_place.odb: private export SCAN_EXEMPT := $(ENGINE_SCAN_EXEMPT)
+$(ENGINE)/4_place.odb: private export TILE_CHAINS := $(ENGINE_TILE_CHAINS)
+$(ENGINE)/4_place.odb: private export SCAN_MAX_FLOPS := $(ENGINE_SCAN_MAX_FLOPS)
 $(ENGINE)/4_place.odb: $(ENGINE)/place.stamp
 	$(call run_pnr,flow/engine/place.tcl,$(ENGINE)/4_place.log)
 

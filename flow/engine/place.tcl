@@ -53,13 +53,38 @@ estimate_parasitics -placement
 buffer_ports -outputs
 
 # scan chains
-# each tile core chain takes 272 spine core flops near its scan output on the way to the port, so that every core
-# chain is close to the mean length, and the rest of the spine's core flops and its ring flops form a chain each
-set segments {}
-foreach chain {0 1} {
-  foreach tile {0 1 2 3} {
-    lappend segments [list "u_tile$tile/scan_out\[$chain\]" u_tile$tile/clk "scan_out\[[expr {3 * $tile + $chain}]\]" 272]
+# each tile core chain takes spine core flops near its scan output on the way to the port, as many as bring it to
+# the longest chain of an even split of all core flops over the nine core chains, and the rest of the spine's core
+# flops and its ring flops form a chain each; the tile's chain lengths come from its placement log
+set tile_chains {}
+set channel [open $::env(TILE_CHAINS)]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^scan chain scan_in\[([01])\] to scan_out\[[01]\]: ([0-9]+) flops} $line -> chain flops]} {
+    dict set tile_chains $chain $flops
   }
+}
+close $channel
+if {[dict size $tile_chains] != 2} {
+  error "$::env(TILE_CHAINS) gives [dict size $tile_chains] of the tile's two core chain lengths"
+}
+set core_clock [clock_source [block_pin $block u_tile0/clk] u_tile0/clk]
+set spine_core [llength [dict get [open_scan_flops $block] $core_clock]]
+set core_total [expr {$spine_core + 4 * ([dict get $tile_chains 0] + [dict get $tile_chains 1])}]
+set longest [expr {($core_total + 8) / 9}]
+set segments {}
+set spliced 0
+foreach chain {0 1} {
+  set size [expr {$longest - [dict get $tile_chains $chain]}]
+  foreach tile {0 1 2 3} {
+    lappend segments [list "u_tile$tile/scan_out\[$chain\]" u_tile$tile/clk "scan_out\[[expr {3 * $tile + $chain}]\]" $size]
+    incr spliced $size
+  }
+}
+puts [format "scan balance: %d core flops, %d in the spine, tile chains %d and %d, longest chain %d, spine core chain %d, bound %d" \
+  $core_total $spine_core [dict get $tile_chains 0] [dict get $tile_chains 1] $longest [expr {$spine_core - $spliced}] $::env(SCAN_MAX_FLOPS)]
+# the chains are stitched even when the even split exceeds the bound, which the scan check then reports
+if {$longest > $::env(SCAN_MAX_FLOPS) || $spine_core - $spliced > $::env(SCAN_MAX_FLOPS)} {
+  puts "scan balance: the $core_total core flops do not fit nine chains of at most $::env(SCAN_MAX_FLOPS)"
 }
 splice_scan_segments $segments 20 BUFx2_ASAP7_75t_R
 stitch_scan_chains {{scan_in[12] scan_out[12] clk_ref 1.0} {scan_in[13] scan_out[13] ring_clk 1.0}} 20 BUFx2_ASAP7_75t_R
