@@ -34,6 +34,8 @@ name = "tile"
 lef = "build/tile/views/tile.lef"
 gds = "build/tile/final.gds"
 lib = { slow = "build/tile/views/tile_ss.lib", typical = "build/tile/views/tile_tt.lib", fast = "build/tile/views/tile_ff.lib" }
+# the tile's own run at 1.0 GHz, whose power each copy counts
+report = "build/signoff/tile/report.json"
 
 # bumps
 # 16 um pads on a 43.2 um grid for each rail, staggered by 21.6 um, each fed at three points along every M9 strap of its rail under it
