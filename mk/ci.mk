@@ -4,7 +4,7 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci-function-tile ci-function-engine ci-early-tile ci-early-engine
 
-ci: model-test ci-function-tile ci-function-engine ci-early-tile ci-early-engine
+ci: model-test sim-edges ci-function-tile ci-function-engine ci-early-tile ci-early-engine
 
 # function checks on the sources
 ci-function-tile:

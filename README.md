@@ -81,7 +81,7 @@ each, `doc/integration.rst` is the chip team's reference, and `runs/` holds the 
 The tools are listed in `tools/README.rst`, with the open tools of the ASAP7 flow and the sign-off
 command `signoff`, which the project needs for its checks and for CI.
 
-    make ci                 # the test command: model tests, sign-off function checks, flows, early checks
+    make ci                 # the test command: model tests, the reset-edge bench, sign-off function checks, flows, early checks
     make signoff            # both levels from a clean build, sign-off and own checks
     make handoff            # hand-off views, read-backs and flat report
     make sim                # benches in both simulators
