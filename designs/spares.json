@@ -73,7 +73,7 @@
     "engine": {
       "pitch_um": 30.0,
       "reach_um": 24.0,
-      "groups": 33,
+      "groups": 34,
       "core_clock": "clk_ref",
       "ring_clock": "ring_clk",
       "clusters": {

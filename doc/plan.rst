@@ -585,8 +585,11 @@ buffer, a gated enable, a two-way select, a compare) and a change of the size of
      - 2
 
 The groups stand on a lattice of 30 um over the core. Each lattice point moves to the nearest row piece
-that can take a group 5 um wide and is dropped where that lies more than half a pitch away or within
-half a pitch of a group already placed. The tile's link strip, west of the accumulator column, has a
+that can take a group 5 um wide and is dropped where that lies more than half a pitch away, within
+half a pitch of a lattice group already placed, or within a group's width of the ring group. The ring
+group follows the ring pins, so it does not displace a lattice point: in the spine, which is one group
+wide, a displaced point left 38 um between two groups, and cells at the spine's edges lay 25.7 um from
+the nearest spare. The tile's link strip, west of the accumulator column, has a
 lattice of its own at 20 um, placed first, whose groups are the writeback groups. The rows already end
 2 um from every macro, and the tile's SRAM pin edges and the engine's tile pin edges are kept clear to
 6 um beyond the macro over the span of their pins. The engine's rowless channels and the PLL keep-out
@@ -609,8 +612,8 @@ bound is 24 um from each cell's centre to the nearest spare of each kind. The pl
      - 10, in the link strip west of the accumulator column, 18.4 um apart
      - at the ring pins, beside the ring node
    * - spine
-     - 33
-     - 477
+     - 34
+     - 491
      -
      - in the spine, level with tile 0's ring pins, beside the ring head
 
@@ -619,7 +622,7 @@ accumulator column, with the ends of their carry chains between 13 and 160 um up
 1.4 added ``sum_overflow`` to release 1.3's base as a metal-only change, every new cell but six took a
 spare within the 22 um reach of its nets. The ring group's site is the mean of the ring pins, 6 um into the core, and
 its six extra NOR cells give the spare synchronizers the synchronous reset that the ring node's own
-synchronizers have. The worst reach measured on the layouts is 22.4 um in the tile and 22.9 um in the
+synchronizers have. The worst reach measured on the layouts is 22.4 um in the tile and 22.7 um in the
 spine (``make check-spares``).
 
 Spare flip-flops

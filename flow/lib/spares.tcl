@@ -124,8 +124,9 @@ proc nearest_span_point {spans x y width} {
 # each lattice {name pitch box} puts its points over the box (the core if empty), each moved to the nearest row
 # that can take a group, and dropped where that is more than half its pitch away, outside the box, or within
 # half its pitch of a site already taken; anchors come first and the lattices follow in order
-# a cluster lattice keeps a point a group's width from an anchor, because the anchor follows the placed pins and
-# would otherwise take a cluster group whenever the pins move
+# every lattice keeps a point a group's width from an anchor, because the anchor follows the placed pins: a cluster
+# would otherwise lose a group whenever the pins move, and the main lattice a point, leaving a gap of up to one and
+# a half pitches where cells at the edge of a narrow core lie beyond the spares' reach
 proc spare_sites {spans anchors lattices width} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -163,7 +164,7 @@ proc spare_sites {spans anchors lattices width} {
         }
         set crowded 0
         foreach site $sites {
-          set spacing [expr {[lindex $site 0] in $anchor_names && $name ne "lattice" ? $width : $pitch / 2}]
+          set spacing [expr {[lindex $site 0] in $anchor_names ? $width : $pitch / 2}]
           if {hypot([lindex $site 1] - $px, [lindex $site 2] - $py) < $spacing} {
             set crowded 1
           }
