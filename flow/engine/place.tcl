@@ -44,8 +44,69 @@ foreach inst [$block getInsts] {
   }
 }
 
+# core reset gate
+# the gate that joins rst_n and the core-run flip-flop drives the spine's core reset synchronizer and the rst_n
+# pins of all four tiles, each held to one core period from the rst_n pin at the south edge. The tiles' views
+# fold their internal clock latency into the pin's check, which that bound ignores, so placement sees some
+# 200 ps more slack there than flat timing finds, and left the gate beside the core-run flip-flop at the north
+# tiles' pins, 196 um from the south tiles' pins. Its cells, the combinational cone from the tiles' rst_n pins
+# back to ports and flip-flops, and the core-run flip-flop, whose paths into the core have the same bound, are
+# moved after global placement to the spine's centre line halfway between the south tiles' pin height and the
+# middle of the four pins, on the way from the rst_n pin to every one of them; the core-run flip-flop's other
+# paths are on the ring clock and the PLL's lock, with ten times the room. A fence there would keep the link
+# stages out of a whole band of the spine.
+proc reset_cone {block pins} {
+  set cone {}
+  set nets [lmap pin $pins {$pin getNet}]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master isBlock] || [dict exists $cone [$inst getName]]} {
+        continue
+      }
+      dict set cone [$inst getName] $inst
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+  return [dict values $cone]
+}
+set reset_pins [lmap tile {u_tile0 u_tile1 u_tile2 u_tile3} {block_pin $block $tile/rst_n}]
+set reset_cells [reset_cone $block $reset_pins]
+foreach inst [$block getInsts] {
+  if {[string match u_pll_control.core_run_q* [$inst getName]]} {
+    lappend reset_cells $inst
+  }
+}
+set pin_ys [lmap pin $reset_pins {lindex [$pin getAvgXY] 2}]
+set reset_y0 [tcl::mathfunc::min {*}$pin_ys]
+set reset_y1 [expr {($reset_y0 + [tcl::mathfunc::max {*}$pin_ys]) / 2}]
+puts [format "core reset gate: %d cells (%s), to be placed halfway between y %.1f and %.1f um" [llength $reset_cells] \
+  [join [lmap inst $reset_cells {[$inst getMaster] getName}] " "] [ord::dbu_to_microns $reset_y0] [ord::dbu_to_microns $reset_y1]]
+if {![llength $reset_cells]} {
+  error "no combinational cell drives the tiles' rst_n pins"
+}
+
 # global placement
 global_placement -timing_driven -density 0.6
+
+# the core reset gate's cells, side by side on the spine's centre line; detailed placement legalizes them
+set reset_x [ord::microns_to_dbu [expr {($spine_x0 + $spine_x1) / 2 - 2.0}]]
+set reset_y [expr {($reset_y0 + $reset_y1) / 2}]
+foreach inst $reset_cells {
+  $inst setLocation $reset_x $reset_y
+  $inst setPlacementStatus PLACED
+  incr reset_x [[$inst getMaster] getWidth]
+}
 
 # output buffers
 # buffered ahead of the chains, so that the axis_clk port hangs off its own buffer and the core flops trace their clock to clk_ref
