@@ -4,11 +4,11 @@ Integration
 The engine is a hard macro of 325.458 x 426.870 um (138,928 um2) on ASAP7, with its own PLL in the
 south-west corner. The chip places it 256 times from the hand-off that ``make handoff`` writes into
 ``build/handoff``. Nothing of the chip may be placed or routed inside the outline below M8, and the
-PLL's surroundings need no work at the chip. The figures below come from the whole sign-off run of
-commit 4466483 (record "Release 1.3") unless a row names another run. The whole run of release 1.4
-(commit c0de9e2, record "Release 1.4") gave the same sign-off, flat timing, hand-off read-back and PLL
-figures on the changed layouts, except the clock gate enables' worst setup margin, +153.2 ps at SS
-against +168.6 ps.
+PLL's surroundings need no work at the chip. The figures of the sections "Speed grade", "Scan" and
+"Spare cells" come from release 2.0's build, the whole run of commit e78d4e3 (record "Release 2.0").
+The others come from the whole sign-off run of commit 4466483 (record "Release 1.3") unless a row names
+another run, and were not taken again on release 2.0's layout; release 2.0's own sign-off, flat timing
+and PLL figures are in that record.
 
 Placement
 ---------
@@ -54,7 +54,9 @@ The PLL takes 100 MHz at ``clk_ref`` and gives 1.0 GHz with the divider at 10. P
 ``ring_clk``, which must run before the core can start. Until PLL control has seen the synchronized
 ``lock`` (or the bypass drive bit) and counted 32 ring cycles more, the core domain is held in reset,
 ``s_axis_tready`` and ``m_axis_tvalid`` are low and ``axis_rst_n`` is asserted. A fall of ``lock``
-with the bypass drive bit at 0 puts the core back into reset at once.
+with the bypass drive bit at 0 puts the core back into reset at once, sets ``lock_lost`` and releases
+the core on the 35th ring edge after ``lock`` rises again (the 36th after a pulse shorter than a ring
+cycle). The head's ``STATUS.lock`` follows the PLL through a core reset.
 
 Power
 -----
@@ -104,11 +106,10 @@ part to divider 10, so the chip repeats the apply after each core reset. ``axis_
 outside the engine. The clocking team's 20 ps period jitter at 1.0 GHz is taken for 1.2 GHz as well,
 inside the 30 ps setup uncertainty, and the clocking team is asked to confirm that figure.
 
-At 1.2 GHz the engine draws 228.21 mW at TT on the divider 12 workload (326 mA at 0.7 V), and each
-tile 52.77 mW, in the whole run of commit cc0e20d (record "Release 2.0 whole run"). The chip's power
-budget and bump current for a subsystem of the speed grade take the 1.2 GHz figure. The engine's figure
-at 1.0 GHz on the release 2.0 layout is not yet measured correctly: that run counted each tile at its
-1.2 GHz figure (223.27 mW), so release 1.4's 187.8 mW is the last valid 1.0 GHz figure. The supply
+At 1.2 GHz the engine draws 229.49 mW at TT on the divider 12 workload (328 mA at 0.7 V), and each
+tile 53.15 mW; at 1.0 GHz the engine draws 189.61 mW (271 mA) and each tile 44.40 mW, on the same
+layout (release's build of commit e78d4e3). The chip's power budget and bump current for a subsystem of
+the speed grade take the 1.2 GHz figure. The supply
 figures of the SRAMs and the PLL scale with the clock (4.8, 2.4 and 3.6 mW).
 
 In the shift mode the stream inputs must stay 100 ps past the test clock at the engine's registers
@@ -173,8 +174,9 @@ Resets
 
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through a two-stage synchronizer
 in each clock domain. At power-up both must be held asserted until ``clk_ref`` and ``ring_clk`` run.
-After ``ring_rst_n`` is released, the ring takes register writes once ``ring_in_ready`` rises (4 ring
-cycles after the ring head's synchronizer releases). After ``rst_n`` is released, PLL control waits 8
+After ``ring_rst_n`` is released, the ring takes register writes once ``ring_in_ready`` rises, after the
+seventh ``ring_clk`` edge after the release. ``ring_in_ready`` falls as soon as ``ring_rst_n`` falls, and
+the ring head takes no byte from then on, so a frame cut by a ring reset is lost whole at the head. After ``rst_n`` is released, PLL control waits 8
 ring cycles, then for ``lock`` and 32 ring cycles more, and only then releases the core reset.
 ``axis_rst_n`` then rises on ``axis_clk``. Scan test must hold both resets asserted across every change
 of ``test_mode``.
@@ -191,12 +193,15 @@ ring domain. Every flip-flop is on a chain except the synchronizer stages (the s
 among them) and the core-run flip-flop. The spare flip-flops are on the chains like any other. The
 order of the flip-flops along each chain is that of the final netlist (``engine/engine.v``).
 
-The 25,646 core flip-flops make about 2,850 a chain over the nine core chains. A tile core chain
-holds 2,578 or 2,577, so each is followed by 272 of the spine core flip-flops nearest its tile's scan
-output, and a pattern needs 2,850 shift cycles of the test clock, set by the longest core chains.
-The segments lie in the spine beside their tiles, those of tiles 0 and 1 between y = 286 and 380 um
-and those of tiles 2 and 3 between y = 139 and 191 um (R0). The lengths below come from the scan
-shift check of the whole run.
+The 25,666 core flip-flops make 2,851.8 a chain over the nine core chains. A tile core chain holds
+2,580, so each is followed by 272 of the spine core flip-flops nearest its tile's scan output, and a
+pattern needs 2,852 shift cycles of the test clock, set by the longest core chains. That is two more
+than the plan's bound of 2,850, which the flip-flop count of release 2.0 does not allow (record
+"Release 2.0").
+
+The segments lie in the spine beside their tiles, those of tiles 0 and 1 between y = 297 and 366 um
+and those of tiles 2 and 3 between y = 138 and 231 um (R0). The lengths below come from the scan shift
+check of the release's build.
 
 .. list-table::
    :header-rows: 1
@@ -206,25 +211,25 @@ shift check of the whole run.
      - Length (flip-flops)
    * - 0, 3, 6, 9 (tile chain 0 and a spine segment)
      - ``clk_ref``
-     - 2,850 (2,578 + 272)
+     - 2,852 (2,580 + 272)
    * - 1, 4, 7, 10 (tile chain 1 and a spine segment)
      - ``clk_ref``
-     - 2,849 (2,577 + 272)
+     - 2,852 (2,580 + 272)
    * - 2, 5, 8, 11 (tiles)
      - ``ring_clk``
-     - 24
+     - 25
    * - 12 (spine)
      - ``clk_ref``
      - 2,850
    * - 13 (spine)
      - ``ring_clk``
-     - 62
+     - 63
 
 Spare cells and metal-only changes
 ----------------------------------
 
-Both levels carry spare cells in their base layers: 480 in each tile (30 groups) and 477 in the spine
-(33 groups), fixed, with their inputs tied low and their outputs open (plan, section "Spare cells").
+Both levels carry spare cells in their base layers: 480 in each tile (30 groups) and 491 in the spine
+(34 groups), fixed, with their inputs tied low and their outputs open (plan, section "Spare cells").
 They are counted in the cell, area, power and drop figures of the hand-off. A logic fix is made in the
 metal and via layers alone on the release's routed tile, and rewires and renames spares only, so
 every cell, the tile's and the engine's outlines, pins, pin order and abstract stay as delivered, and

@@ -615,11 +615,6 @@ Overflow and DRC are given once global and detailed routing have run.
      - not run
      - 118,281 in all
      - 81.3% (placed)
-
-Engine utilization counts the four tiles and the PLL as macros. The flow's figure (81%) takes the core
-inside the rows' halo, and sign-off's (93%) the core of the final database. Flat timing over both levels
-of commit 0e78902 (``make check-flat-timing``) gave setup +33.8 ps at SS and hold -4.0 ps at FF on the
-ring inputs, and on the whole run of c5bdaf3 setup +46.2 ps and hold +9.7 ps.
    * - :doc:`release_2.0_whole_run`
      - cc0e20d
      - both
@@ -631,3 +626,40 @@ ring inputs, and on the whole run of c5bdaf3 setup +46.2 ps and hold +9.7 ps.
      - 14 (M4.S.2, in the tile copies)
      - 128,704 in all
      - 53.78% (tile)
+   * - :doc:`release_2.0`
+     - 9c5f41c
+     - both
+     - whole make signoff from a clean checkout at 1,000 and 833 ps: four SIGNOFF PASS; own checks missed the scan bound and the spine's spare reach (25.74 um)
+     - 0 (worst +25.3, flat at 833 ps)
+     - 0
+     - +8.2 (engine, FF)
+     - 0
+     - 0
+     - 136,289 in all
+     - 54.45% (tile)
+   * - :doc:`release_2.0`
+     - 3c0c80d
+     - both
+     - as above: four SIGNOFF PASS; own checks missed the scan bound and flat timing at 833 ps (-23.5 ps, rst_n to the south tiles' reset synchronizers)
+     - -23.5 (flat, 833 ps)
+     - -76.8 (flat)
+     - +6.5 (engine, FF)
+     - 0
+     - 0
+     - 136,585 in all
+     - 54.45% (tile)
+   * - :doc:`release_2.0`
+     - e78d4e3
+     - both
+     - the release's build: four SIGNOFF PASS; own checks pass at both periods but the scan bound (eight core chains of 2,852 against 2,850)
+     - 0 (worst +28.8, flat at 833 ps)
+     - 0
+     - +7.6 (engine, FF)
+     - 0
+     - 0
+     - 136,448 in all
+     - 54.45% (tile)
+Engine utilization counts the four tiles and the PLL as macros. The flow's figure (81%) takes the core
+inside the rows' halo, and sign-off's (93%) the core of the final database. Flat timing over both levels
+of commit 0e78902 (``make check-flat-timing``) gave setup +33.8 ps at SS and hold -4.0 ps at FF on the
+ring inputs, and on the whole run of c5bdaf3 setup +46.2 ps and hold +9.7 ps.

@@ -17,64 +17,70 @@ up to M5. The routed tile, with its used and free spares, is in `doc/images/tile
 
 ## Status
 
-Release 1.4 stands on commit c0de9e2. It added a sticky `sum_overflow` bit to each tile's `STATUS`
-register, with its clear in `CLEAR` bit 2, as a change in the metal and via layers of release 1.3's
-base, and its whole run from an empty build on a clean clone (92 minutes, exit status 0) gave SIGNOFF
-PASS for the tile and the engine of the base and of the change (`runs/release_1.4.rst`). It is rebuilt
-from its own commit: `git checkout c0de9e2`, then `make signoff THREADS=10` from an empty `build/`.
-Release 1.3 stands on 91e3f3b.
+Release 2.0, on main, adds a 1.2 GHz speed grade (core clock period 833 ps, PLL divider 12) on a new
+base and signs off one layout at both periods. Its release's build, the whole run `make signoff
+THREADS=10 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record` of commit e78d4e3 from an empty `build/` on a clean
+clone (44 min 48 s), gave SIGNOFF PASS for `tile`, `tile_1200mhz`, `engine` and `engine_1200mhz`, and
+every own check passed at both periods but one: the engine's scan chain bound, which the run's exit
+status 2 reports (`runs/release_2.0.rst`). Release 2.0 is therefore signed off by the sign-off command
+and not closed: its targets table below has one miss.
 
-Main is the next revision, release 2.0, which adds a 1.2 GHz speed grade (core clock period 833 ps)
-on a new base, signed off at both periods on one layout. Its sources now hold `sum_overflow` as
-ordinary RTL, the testbench and the speed grade's limits are the specification's, and the base
-netlists are no longer committed, only their digests. Nothing of release 2.0 is signed off yet. Its
-whole run of commit cc0e20d (`runs/release_2.0_whole_run.rst`) gave SIGNOFF PASS for `tile` and
-`tile_1200mhz` (setup +154.1 ps at 1,000 ps and +35.2 ps at 833 ps, hold +9.6 ps) and SIGNOFF FAIL for
-`engine` (drc, goals) and `engine_1200mhz` (drc): 14 M4 spacing markers at the position SRAMs' pin edge
-inside the tile, where the new 2.16 um strap pitch puts an SRAM grid via 37 nm from a pin wire; the
-1.0 GHz engine run counting each tile at its 1.2 GHz power; and two engine scan chains 2 flip-flops over
-their bound of 2,850. Those three fixes, the faults, hand-off and release runs are open. The
-figures below are release 1.4's, from the whole run of commit c0de9e2.
+Release 1.4 stands on commit c0de9e2 and is rebuilt from it: `git checkout c0de9e2`, then `make
+signoff THREADS=10` from an empty `build/`; its metal-only change's patches are kept in `eco/`, which
+runs only there. Release 1.3 stands on 91e3f3b.
 
-Open items of release 1.4 (details in `runs/release_1.4.rst`):
+Open items of release 2.0 (details in `runs/release_2.0.rst` and the records it names):
 
-- A tile of release 1.4 keeps one core spare flip-flop, one ring flip-flop and no spare synchronizer.
-- A wrap stored during a held clear that sets the bit for one core cycle is not caught by any bench.
-- SRAM views are typical only and the PLL views are estimates, so figures on paths through them are estimates.
-- Sign-off's design rule deck samples windows, and the kit has no LVS deck.
-- The tile's RTL check leaves 210 compare points to random cycles, and mutants survive at both levels.
-- The engine's hold margin in shift mode at FF is +7.7 ps, at a stream input.
+- Scan: the design has 25,666 core flip-flops and nine core chains, and nine chains of 2,850 take
+  25,650, so the eight chains that carry a tile core chain hold 2,852 (`SCAN FAIL engine`). The bound
+  needs a plan decision (a fifteenth chain port, or a bound that the flip-flop count allows).
+- Surviving mutants: tile no. 13; engine no. 10 (the tile's port reset, which no engine port can show),
+  no. 15 and control no. 97. No better test was written for them in this revision.
+- The `lock_split` case of the reset-edge bench forces internal registers to stand in for path delays,
+  so it runs on RTL only; the structure it guards is the core-run synchronizer of PLL control.
+- A ring or core reset asserted inside the setup window of a clock edge leaves that edge's transfer
+  undetermined at the port and behind it alike; only assertions outside that window are specified.
+- The speed grade's cases run as sign-off's extra benches, since the design's list of runs is full; the
+  engine's 1.2 GHz power window (from 2,700 ns of the divider 12 workload) comes from a probe run.
+- The PLL's jitter at 1.2 GHz is taken as its 1.0 GHz figure (20 ps), for the clocking team to confirm.
+- In shift mode the chip must hold the stream inputs 100 ps past the test clock at the engine.
+- SRAM views are typical only and the PLL views are estimates, so figures on paths through them are
+  estimates. Sign-off's design rule deck samples windows, and the kit has no LVS deck.
+- The drop study's halo rule was not taken, and the share of each change in the two closure attempts
+  at 833 ps was not measured.
+- Sign-off's RTL check of the tile proves 5,082 of its 5,213 register next states and covers the other
+  131 by 64 random runs of 20,000 cycles only.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | tile +63.2 ps, engine +65.4 ps, flat +62.7 ps | sign-off of each level; `make check-flat-timing` |
-| hold at SS and FF, with OCV | slack >= 0 | tile +9.9 ps (FF), engine +7.7 ps in shift (FF), flat +9.5 ps (FF) | as above |
-| scan shift at 100 MHz, shift mode | slack >= 0 | engine +5.24 ns setup at SS | as above |
-| insertion delay, PLL output to every flop and SRAM | <= 600 ps | 401 to 457 ps at SS, flat, 32 SRAM pins among 25,716 sinks | `make check-flat-timing` |
-| skew over every flop and SRAM | <= 100 ps | 56.3 ps at SS, 33.8 ps at FF, flat | `make check-flat-timing` |
-| clock gate enables | slack >= 0 | 224 gates, setup +153.2 ps at SS (base +168.6 ps), hold +51.3 ps at FF, flat | `make check-flat-timing` |
-| PLL output to every tile clock pin | <= 220 ps | 174 ps at SS | `make pll-report` |
-| AXI4-Stream and ring budgets | 450 ps, 4.0 ns | met in both modes at SS and FF | sign-off checks sdc and slack |
-| static IR drop per rail | 2% (tile 0.5%, top 1.5%) | tile 0.34% VDD and 0.40% VSS, top 0.95% and 0.83% | sign-off ir |
-| IR drop at the PLL supply pins | <= 1% | 0.20% VDD, 0.50% VSS at the worst of 30 via stacks a rail | `make check-pll-ir` |
-| PLL keep-out | 5 um, no cells, no routing below M8 but its own nets | clean | `make check-pll-keepout` |
-| tile utilization and outline | 53%, 1.3:1, long edge on the spine | 53.6%, 1.30:1, west edge; 27,196 um2 (goal 27,200) | `make check-tile-outline`, sign-off goals |
-| engine outline | goal 139,000 um2 | 138,928 um2 | sign-off goals |
-| channels between tiles | <= 12 um | 5.4 um | `make check-channels` |
-| SLVT share | <= 35% of cells | 2.9% over 127,491 cells | `make check-slvt` |
-| scan chains | every chain shifts, core chains <= 2,850 flops | 14 chains, 25,804 flops, intact | `make check-scan-tile check-scan-engine` |
-| spare cells | groups as planned, free spares tied and open by kind, used ones named by the change | tile 435 free and 45 used, spine 477 free; reach of the base's sites 22.4 um | `make check-spares` |
-| metal-only change `sum_overflow` | no cell moved or resized, cells added equal to the patch's, abstract unchanged | tile 45 renamed spares, 0 moved or resized, LEF equal; engine 0 added, moved or resized | sign-off frozen and goals of the change |
-| base of release 1.3 | rebuild equals the committed base netlists and digests | both levels equal; the change differs in M1.drawing alone | `make check-base-netlist check-base-digest` and the change's layer check, at c0de9e2 |
-| lane utilization, sustained workload | >= 90% | 97.8% (engine), 98.2% (tile) | bench run `workload` |
-| cells | about 116,000 and 32 SRAMs | 127,491 placed, taps and fill aside, 32 SRAMs | `make check-slvt` |
-| coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% lines and branches, base and change; tile 29 of 30 and 20 of 20, engine 28 of 30 and 19 of 20 | sign-off |
-| power, sustained workload at TT | tile <= 49.5 mW, engine <= 210 mW | tile 43.96 mW, engine 187.8 mW, base and change | sign-off power and goals |
+| Target | Limit | 1.0 GHz (1,000 ps) | 1.2 GHz (833 ps) | Run |
+|---|---|---|---|---|
+| core clock, setup at SS | slack >= 0 | tile +148.2 ps, engine +205.0 ps, flat +195.8 ps | tile +47.4 ps, engine +38.0 ps, flat +28.8 ps | sign-off of each level; `make check-flat-timing` |
+| hold at FF, with OCV | slack >= 0 | tile +9.5 ps, engine +7.6 ps, flat +9.5 ps | the same | as above |
+| scan shift at 100 MHz, shift mode | slack >= 0 | engine +5.28 ns setup at SS | the same | as above |
+| insertion delay, PLL output to every flop and SRAM | <= 600 ps | 435.0 to 465.3 ps at SS, flat, 25,744 sinks with 32 SRAM pins | the same layout | `make check-flat-timing` |
+| skew over every flop and SRAM | <= 100 ps | 30.3 ps at SS, 30.4 ps at FF, flat | the same layout | `make check-flat-timing` |
+| clock gate enables | slack >= 0 | 224 gates, setup +289.8 ps at SS, hold +48.5 ps at FF | setup +122.8 ps, hold +48.5 ps | `make check-flat-timing` |
+| PLL output to every tile clock pin | <= 220 ps | 176.6 to 177.1 ps at SS | the same layout | `make pll-report` |
+| AXI4-Stream and ring budgets | 450 ps, 4.0 ns | met in both modes at SS and FF | met | sign-off checks sdc and slack |
+| static IR drop per rail | 2% (tile 0.5%, top 1.5%) | tile 0.125% VDD, 0.122% VSS; top 0.962% and 0.838% | tile 0.150% and 0.146%; top 1.152% and 1.003% | sign-off ir |
+| IR drop at the PLL supply pins | <= 1% | 0.201% VDD, 0.495% VSS, worst of 30 via stacks a rail | the same | `make check-pll-ir` |
+| PLL keep-out | 5 um, no cells, no routing below M8 but its own nets | clean | the same layout | `make check-pll-keepout` |
+| tile utilization and outline | 53%, 1.3:1, long edge on the spine | 54.45%, 1.299:1, west edge; 27,196 um2 (goal 27,200) | the same layout | `make check-tile-outline`, sign-off goals |
+| engine outline | goal 139,000 um2 | 138,928 um2 | the same layout | sign-off goals |
+| channels between tiles | <= 12 um | 5.4 um | the same layout | `make check-channels` |
+| SLVT share | <= 35% of cells | 7.5% of 136,448 cells | the same layout | `make check-slvt` |
+| scan chains | every chain shifts, core chains <= 2,850 flops | **missed**: 14 chains, 25,829 flops, all intact; eight core chains of 2,852 | the same layout | `make check-scan-tile check-scan-engine` |
+| spare cells | groups as planned, free spares tied and open by kind, reach <= 24 um | tile 480 in 30 groups, 22.41 um; spine 491 in 34 groups, 22.71 um | the same layout | `make check-spares` |
+| base of release 2.0 | rebuild equals the committed netlist and layer digests | both levels equal | the same layout | `make check-base-netlist check-base-digest` |
+| lane utilization, sustained workload | >= 90% | 97.76% (engine), 98.23% (tile) | 97.76% (engine, divider 12) | bench runs `workload`, `speed_workload` |
+| cells | about 116,000 and 32 SRAMs | 136,448 placed, taps and fill aside, 32 SRAMs | the same layout | `make check-slvt` |
+| coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% lines and branches; tile 29 of 30 and 20 of 20, engine 28 of 30 and 19 of 20 | the same | sign-off |
+| power, sustained workload at TT | tile <= 49.5 mW, engine <= 210 mW; at 1.2 GHz 59.4 and 252 mW | tile 44.40 mW, engine 189.61 mW | tile 53.15 mW, engine 229.49 mW | sign-off power and goals |
 
-Every figure is from the whole run of commit c0de9e2 (the release's build), on the change's layouts
-unless the row names the base; the run of 071a884 that recorded `runs/signoff.csv` gave the same. `doc/plan.rst` derives sizes, clocking, budgets, the spares and the change, `doc/interface.rst`
-specifies ports and registers, `doc/design_review.rst` lists the review findings with what covers
-each, `doc/integration.rst` is the chip team's reference, and `runs/` holds the run table and records.
+Every figure is from the release's build of commit e78d4e3 named above; `runs/signoff.csv` holds the
+sign-off figures that it recorded. `doc/plan.rst` derives sizes, clocking, budgets and the spares,
+`doc/interface.rst` specifies ports and registers, `doc/design_review.rst` lists the review findings
+with what covers each, `doc/integration.rst` is the chip team's reference, and `runs/` holds the run
+table and records.
 
 ## Building and testing
 
