@@ -246,4 +246,30 @@ held 2,852 there as well.
 Faults, release runs and hand-off
 ---------------------------------
 
-Written after those runs on the release's build; see below.
+On the release's build, after the whole run:
+
+* ``make -k checks-faults THREADS=4`` (02:46:06 to 02:53:13) and ``make -k checks-faults-speed
+  THREADS=4`` (to 02:55:09) exited 0: all 19 and all 5 checks failed on their bad inputs, as they must
+  (scan shift and scan bound, flat timing, tile outline, channels, SLVT, PLL keep-out, PLL drop, PLL
+  report, bumps, power breakdown, spares, base netlist and base digest; at 833 ps flat timing, the PLL
+  report and the PLL drop).
+* ``make handoff THREADS=4`` (02:46:06 to 03:02:12) exited 0: ``HANDOFF SDC PASS`` at both periods,
+  ``ENGINE VIEWS SS/TT/FF PASS`` (every compared port within 3 ps both ways), ``FLAT REPORT PASS`` at
+  both periods. ``make doc-images`` then drew the four pictures in ``doc/images``.
+* ``signoff run signoff/NAME.toml --release --out build/signoff_release/NAME`` for the four
+  configurations, the tiles' with ``-j 2`` from 02:14 beside the engines' whole-run sign-off, the
+  engines' with ``-j 3`` from 02:46:06 to 03:35:13, each with its ``record`` check against
+  ``runs/signoff.csv``:
+
+  .. code-block:: text
+
+     SIGNOFF PASS tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+     SIGNOFF PASS tile_1200mhz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+     SIGNOFF PASS engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+     SIGNOFF PASS engine_1200mhz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+* CI, ``.ci/run`` with an empty ``HOME`` on a clean clone of commit 10ece2f (the documents of this
+  record aside, the release's sources), 02:47:25 to 02:58:40, exit status 0, the reset-edge bench's five
+  cases among its runs.
+
+The build folders were on a machine cache and are not kept.

@@ -10,10 +10,10 @@ corner.
 
 ![Routed engine](doc/images/engine_routed.png)
 
-The routed engine of release 1.4 from its final GDS (whole `make signoff` run of commit 071a884, drawn by
-`make doc-images`; the release's build of c0de9e2 draws the same picture byte for byte): the tiles' SRAMs (white columns) and cells, the spine between them, the PLL at the
+The routed engine of release 2.0 from its final GDS (the release's build of commit e78d4e3, drawn by
+`make doc-images`): the tiles' SRAMs (white columns) and cells, the spine between them, the PLL at the
 south-west corner, the hand-placed clock cells in red and the spine's spare groups in magenta, layers
-up to M5. The routed tile, with its used and free spares, is in `doc/images/tile_routed.png`.
+up to M5. The routed tile, with its spare groups, is in `doc/images/tile_routed.png`.
 
 ## Status
 
@@ -22,8 +22,10 @@ base and signs off one layout at both periods. Its release's build, the whole ru
 THREADS=10 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record` of commit e78d4e3 from an empty `build/` on a clean
 clone (44 min 48 s), gave SIGNOFF PASS for `tile`, `tile_1200mhz`, `engine` and `engine_1200mhz`, and
 every own check passed at both periods but one: the engine's scan chain bound, which the run's exit
-status 2 reports (`runs/release_2.0.rst`). Release 2.0 is therefore signed off by the sign-off command
-and not closed: its targets table below has one miss.
+status 2 reports (`runs/release_2.0.rst`). On that build the own checks' faults all failed on their
+bad inputs at both periods, `make handoff` passed its read-backs, and `signoff run --release` gave
+SIGNOFF PASS for the four configurations; CI passed on commit 10ece2f. Release 2.0 is therefore signed
+off by the sign-off command and not closed: its targets table below has one miss.
 
 Release 1.4 stands on commit c0de9e2 and is rebuilt from it: `git checkout c0de9e2`, then `make
 signoff THREADS=10` from an empty `build/`; its metal-only change's patches are kept in `eco/`, which
