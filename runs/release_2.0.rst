@@ -270,6 +270,7 @@ On the release's build, after the whole run:
 
 * CI, ``.ci/run`` with an empty ``HOME`` on a clean clone of commit 10ece2f (the documents of this
   record aside, the release's sources), 02:47:25 to 02:58:40, exit status 0, the reset-edge bench's five
-  cases among its runs.
+  cases among its runs; again on commit 49e6c55, this record's documents and pictures added, 03:42:07 to
+  03:55:32, exit status 0.
 
 The build folders were on a machine cache and are not kept.

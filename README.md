@@ -24,7 +24,7 @@ clone (44 min 48 s), gave SIGNOFF PASS for `tile`, `tile_1200mhz`, `engine` and 
 every own check passed at both periods but one: the engine's scan chain bound, which the run's exit
 status 2 reports (`runs/release_2.0.rst`). On that build the own checks' faults all failed on their
 bad inputs at both periods, `make handoff` passed its read-backs, and `signoff run --release` gave
-SIGNOFF PASS for the four configurations; CI passed on commit 10ece2f. Release 2.0 is therefore signed
+SIGNOFF PASS for the four configurations; CI passed on commits 10ece2f and 49e6c55. Release 2.0 is therefore signed
 off by the sign-off command and not closed: its targets table below has one miss.
 
 Release 1.4 stands on commit c0de9e2 and is rebuilt from it: `git checkout c0de9e2`, then `make
