@@ -82,7 +82,7 @@ mended RTL, with the simulator, before the mends were committed:
 ``lock_split`` stands in for the path delays that an RTL simulation lacks: on the ring edge just after a
 fall of ``lock`` 0.2 ns before it, every ring flip-flop that samples a function of that fall is given
 its value from before the edge, except bit 0 of the settle counter, and the counter's lock synchronizer
-misses the pulse. On the old RTL that gives the issue's 41 to 40 split; on the mended RTL the counter
+misses the pulse. On the old RTL that gives a split of 41 into 40; on the mended RTL the counter
 does not depend on the fall at that edge, so the forcing changes nothing. The bench names internal
 registers, so it runs on RTL only and is not one of sign-off's benches. ``lock_pulse`` fails on the
 old RTL only because the release edge of a short pulse moved from 34 to 36.
