@@ -159,8 +159,10 @@ comes from a register, except the handshake outputs, which are also gated by the
      - scan chains
 
 A transfer takes place on a rising clock edge where valid and ready are both high. A sender never
-withdraws valid or changes data before the transfer. ``s_axis`` takes and ``m_axis`` gives one beat per
-cycle when nothing stalls. The tile's link delivers commands to the tile and responses to the spine at one
+withdraws valid or changes data before the transfer. ``s_axis`` takes one beat per cycle when nothing
+stalls, except that each tile that receives a packet spends one cycle on its header, so in a sustained
+stream every packet for tiles costs one cycle more. ``m_axis`` gives the beats of a packet one per cycle
+when nothing stalls. The tile's link delivers commands to the tile and responses to the spine at one
 beat per cycle when nothing stalls. Each unit behind a handshake port gates its side of the transfer with
 the port's reset, so it takes or gives a beat on exactly the edges on which the port shows a transfer.
 
