@@ -53,7 +53,7 @@
             "nor": 1,
             "inv": 1
           },
-          "flops": 6
+          "flops": 2
         },
         "ring": {
           "groups": 1,

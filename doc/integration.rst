@@ -193,15 +193,13 @@ ring domain. Every flip-flop is on a chain except the synchronizer stages (the s
 among them) and the core-run flip-flop. The spare flip-flops are on the chains like any other. The
 order of the flip-flops along each chain is that of the final netlist (``engine/engine.v``).
 
-The 25,666 core flip-flops make 2,851.8 a chain over the nine core chains. A tile core chain holds
-2,580, so each is followed by 272 of the spine core flip-flops nearest its tile's scan output, and a
-pattern needs 2,852 shift cycles of the test clock, set by the longest core chains. That is two more
-than the plan's bound of 2,850, which the flip-flop count of release 2.0 does not allow (record
-"Release 2.0").
+The 25,650 core flip-flops make 2,850 a chain over the nine core chains, the plan's bound. A tile core
+chain holds 2,578, so each is followed by 272 of the spine core flip-flops nearest its tile's scan
+output, and a pattern needs 2,850 shift cycles of the test clock.
 
-The segments lie in the spine beside their tiles, those of tiles 0 and 1 between y = 297 and 366 um
-and those of tiles 2 and 3 between y = 138 and 231 um (R0). The lengths below come from the scan shift
-check of the release's build.
+The segments lie in the spine beside their tiles, those of tiles 0 and 1 between y = 296 and 374 um
+and those of tiles 2 and 3 between y = 139 and 227 um (R0), as the engine's placement stage reports
+them. The lengths below come from the scan shift check of the release's build.
 
 .. list-table::
    :header-rows: 1
@@ -211,10 +209,10 @@ check of the release's build.
      - Length (flip-flops)
    * - 0, 3, 6, 9 (tile chain 0 and a spine segment)
      - ``clk_ref``
-     - 2,852 (2,580 + 272)
+     - 2,850 (2,578 + 272)
    * - 1, 4, 7, 10 (tile chain 1 and a spine segment)
      - ``clk_ref``
-     - 2,852 (2,580 + 272)
+     - 2,850 (2,578 + 272)
    * - 2, 5, 8, 11 (tiles)
      - ``ring_clk``
      - 25
@@ -228,7 +226,7 @@ check of the release's build.
 Spare cells and metal-only changes
 ----------------------------------
 
-Both levels carry spare cells in their base layers: 480 in each tile (30 groups) and 491 in the spine
+Both levels carry spare cells in their base layers: 476 in each tile (30 groups) and 491 in the spine
 (34 groups), fixed, with their inputs tied low and their outputs open (plan, section "Spare cells").
 They are counted in the cell, area, power and drop figures of the hand-off. A logic fix is made in the
 metal and via layers alone on the release's routed tile, and rewires and renames spares only, so
@@ -244,11 +242,17 @@ overflow"). No port, pin, transfer, outline or abstract changes: the tile's LEF 
 the tile's timing views and the engine's timing models are new. The engine's GDS differs from release
 1.3's in the tiles' metal, via and M1 via-landing shapes alone.
 
-The change took 45 of each tile's 480 spares and none of the spine's. A tile keeps 435: every BUF,
-XOR2 and OAI22 spare, 69 INV, 61 NOR2, 54 NAND2, 32 XNOR2, 29 AO22, 28 AOI22, one core spare
-flip-flop (in the writeback group g10), one ring flip-flop and no spare synchronizer. A further change
-of the same size, or any change that needs a new crossing or more than one new core register in a
-tile, does not fit in the metal layers and needs a new base.
+The change took 45 of the 480 spares of each tile of release 1.3's base and none of the spine's. A
+tile kept 435: every BUF, XOR2 and OAI22 spare, 69 INV, 61 NOR2, 54 NAND2, 32 XNOR2, 29 AO22, 28
+AOI22, one core spare flip-flop (in the writeback group g10), one ring flip-flop and no spare
+synchronizer.
+
+Release 2.0 has a new base, in which every spare is free. Its core spare flip-flops are as many as
+the scan chain bound leaves: two in each tile, one on each core chain, in the southern and the
+northern writeback group, and one in the spine. Each tile also has two ring spare flip-flops and two
+spare synchronizers beside its ring node, and the spine the same beside the ring head. A change that
+needs a new crossing in one direction more than once, or more than two new core registers in a tile
+(release 1.4's change needed five), does not fit in the metal layers and needs a new base.
 
 Tile budgets
 ------------

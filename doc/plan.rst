@@ -522,8 +522,10 @@ layers. A metal-only change uses them by rewiring and renaming, and changes no c
 or outline.
 
 A group is a fixed set of spares placed together, with one tie-low cell (``TIELOx1``) whose output ties
-every data input of the group. Outputs are left open. The mix covers the common fixes (an inversion, a
-buffer, a gated enable, a two-way select, a compare) and a change of the size of ``sum_overflow``.
+every data input of the group. Outputs are left open. The gates cover the common fixes (an inversion, a
+buffer, a gated enable, a two-way select, a compare) and the gates of a change of the size of
+``sum_overflow``; the core spare flip-flops are as many as the scan chain bound leaves (section "Spare
+flip-flops").
 
 .. list-table::
    :header-rows: 1
@@ -571,7 +573,7 @@ buffer, a gated enable, a two-way select, a compare) and a change of the size of
    * - core scan flip-flop
      - ``SDFHx1``
      -
-     - six in all, spread over them
+     - two in all, at the south and north ends
      - 1 (spine only)
    * - ring scan flip-flop
      - ``SDFHx1``
@@ -608,7 +610,7 @@ bound is 24 um from each cell's centre to the nearest spare of each kind. The pl
      - Ring group
    * - tile
      - 30
-     - 480
+     - 476
      - 10, in the link strip west of the accumulator column, 18.4 um apart
      - at the ring pins, beside the ring node
    * - spine
@@ -632,9 +634,12 @@ A spare flip-flop is a scan flip-flop of one clock domain, clocked from that dom
 stitched into that domain's chains, with its data input tied, so a metal change moves only its data
 input and output. Core-domain spares sit only in the writeback groups and in the spine's ring group,
 not in every group, because of the chain bound. Nine core chains of at most 2,850 flip-flops hold
-25,650, and release 1.2 had 25,621 core flip-flops, so only 29 more fit. Each tile takes six, spread
-from south to north over the writeback groups (its core chains hold 2,578 and 2,577 flip-flops), the
-spine one, and the spine's splice into each tile chain shrinks from 275 to 272 flip-flops.
+25,650, and the design has 25,641 core flip-flops of its own (release 1.2's 25,621 and the five
+``sum_overflow`` registers of each tile), so nine spares fit. Each tile takes two, in the southern and
+the northern writeback group (its core chains hold 2,578 flip-flops each), the spine one, and the
+spine's splice into each tile chain is 272 flip-flops, so every core chain holds 2,850. A change that
+needs more than two new core registers in a tile, such as ``sum_overflow`` with its five, therefore
+needs a new base.
 
 .. list-table::
    :header-rows: 1
@@ -643,8 +648,8 @@ spine one, and the spine's splice into each tile chain shrinks from 275 to 272 f
      - Flip-flops
      - Spares on it
    * - tile core chains, with the spine's splice (8)
-     - 2,850 and 2,849
-     - 3 a tile chain
+     - 2,850
+     - 1 a tile chain
    * - spine core chain (``scan_out[12]``)
      - 2,850
      - 1
