@@ -5,7 +5,8 @@ The engine is a hard macro of 325.458 x 426.870 um (138,928 um2) on ASAP7, with 
 south-west corner. The chip places it 256 times from the hand-off that ``make handoff`` writes into
 ``build/handoff``. Nothing of the chip may be placed or routed inside the outline below M8, and the
 PLL's surroundings need no work at the chip. The figures of the sections "Speed grade", "Scan" and
-"Spare cells" come from release 2.0's build, the whole run of commit e78d4e3 (record "Release 2.0").
+"Spare cells" come from release 2.0's build, the whole run of commit 569d117 (record "Release 2.0
+scan chain bound").
 The others come from the whole sign-off run of commit 4466483 (record "Release 1.3") unless a row names
 another run, and were not taken again on release 2.0's layout; release 2.0's own sign-off, flat timing
 and PLL figures are in that record.
@@ -106,9 +107,9 @@ part to divider 10, so the chip repeats the apply after each core reset. ``axis_
 outside the engine. The clocking team's 20 ps period jitter at 1.0 GHz is taken for 1.2 GHz as well,
 inside the 30 ps setup uncertainty, and the clocking team is asked to confirm that figure.
 
-At 1.2 GHz the engine draws 229.49 mW at TT on the divider 12 workload (328 mA at 0.7 V), and each
-tile 53.15 mW; at 1.0 GHz the engine draws 189.61 mW (271 mA) and each tile 44.40 mW, on the same
-layout (release's build of commit e78d4e3). The chip's power budget and bump current for a subsystem of
+At 1.2 GHz the engine draws 230.19 mW at TT on the divider 12 workload (329 mA at 0.7 V), and each
+tile 53.40 mW; at 1.0 GHz the engine draws 190.23 mW (272 mA) and each tile 44.60 mW, on the same
+layout (release's build of commit 569d117). The chip's power budget and bump current for a subsystem of
 the speed grade take the 1.2 GHz figure. The supply
 figures of the SRAMs and the PLL scale with the clock (4.8, 2.4 and 3.6 mW).
 

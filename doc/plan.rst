@@ -654,10 +654,10 @@ needs a new base.
      - 2,850
      - 1
    * - tile ring chains (4)
-     - 24
+     - 25
      - 2
    * - spine ring chain (``scan_out[13]``)
-     - 62
+     - 63
      - 2
 
 Beside the ring node and beside the ring head stand two spare synchronizers, one in each direction

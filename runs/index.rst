@@ -659,6 +659,28 @@ Overflow and DRC are given once global and detailed routing have run.
      - 0
      - 136,448 in all
      - 54.45% (tile)
+   * - :doc:`release_2.0_scan`
+     - 569d117
+     - both
+     - 10-thread build of main with two core spares a tile: own checks all pass (scan bound met); sign-off failed only its record of the former figures
+     - 0 (worst +13.8, flat at 833 ps)
+     - 0
+     - +6.1 (tile, FF)
+     - 0
+     - 0
+     - 131,054 in all
+     - 54.47% (tile)
+   * - :doc:`release_2.0_scan`
+     - 569d117
+     - both
+     - the release's build: four SIGNOFF PASS; every own check passes at both periods
+     - 0 (worst +13.8, flat at 833 ps)
+     - 0
+     - +6.1 (tile, FF)
+     - 0
+     - 0
+     - 131,054 in all
+     - 54.47% (tile)
 Engine utilization counts the four tiles and the PLL as macros. The flow's figure (81%) takes the core
 inside the rows' halo, and sign-off's (93%) the core of the final database. Flat timing over both levels
 of commit 0e78902 (``make check-flat-timing``) gave setup +33.8 ps at SS and hold -4.0 ps at FF on the

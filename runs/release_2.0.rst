@@ -4,7 +4,9 @@ Release 2.0
 Release 2.0 adds a 1.2 GHz speed grade (core clock period 833 ps, PLL divider 12) on a new base and
 signs off one layout at both periods: ``tile`` and ``engine`` at 1,000 ps, ``tile_1200mhz`` and
 ``engine_1200mhz`` at 833 ps (plan, section "Release 2.0"). This record covers the revision from the
-whole run of commit cc0e20d (record "Release 2.0 whole run") to the release's build of commit e78d4e3.
+whole run of commit cc0e20d (record "Release 2.0 whole run") to the build of commit e78d4e3, whose one
+miss, the scan chain bound, was met on a later base with its own release's build (record "Release 2.0
+scan chain bound").
 
 Changes since the whole run of cc0e20d
 --------------------------------------
