@@ -61,7 +61,7 @@ EDGE_RUNS := \
 
 VERILATOR_BENCH = $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4
 
-.PHONY: model-test cases sim-tile sim-engine sim-edges sim-tile-4state sim-engine-4state xcheck xcheck-fault sim
+.PHONY: model-test cases sim-tile sim-engine sim-edges sim-tile-4state sim-engine-4state xcheck xcheck-fault sim mutant-traces
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
@@ -120,5 +120,9 @@ xcheck-fault:
 	@grep -e 'FOUR STATE' -e 'unknown in' $(XCHECK_FAULT)/check.log
 	@grep -q '^FOUR STATE FAIL' $(XCHECK_FAULT)/check.log
 	@grep -q 'tile rsp_last' $(XCHECK_FAULT)/check.log
+
+# the surviving mutants, each made by hand on a scratch copy and traced at the ports against the design
+mutant-traces:
+	$(PYTHON) tests/mutant_traces.py --out $(SIM_BUILD)/mutant_traces --verilator $(VERILATOR)
 
 sim: model-test sim-tile sim-engine sim-edges sim-tile-4state sim-engine-4state xcheck
