@@ -681,6 +681,17 @@ Overflow and DRC are given once global and detailed routing have run.
      - 0
      - 131,054 in all
      - 54.47% (tile)
+   * - :doc:`mutant_survivors`
+     - 569d117
+     - both
+     - survivors tile 13 and engine 15 and 97 read against the RTL and traced on hand-mutated copies, none of them changing a transfer
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 Engine utilization counts the four tiles and the PLL as macros. The flow's figure (81%) takes the core
 inside the rows' halo, and sign-off's (93%) the core of the final database. Flat timing over both levels
 of commit 0e78902 (``make check-flat-timing``) gave setup +33.8 ps at SS and hold -4.0 ps at FF on the
