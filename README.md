@@ -37,7 +37,9 @@ Open items of release 2.0 (details in `runs/release_2.0.rst` and the records it 
   25,650, so the eight chains that carry a tile core chain hold 2,852 (`SCAN FAIL engine`). The bound
   needs a plan decision (a fifteenth chain port, or a bound that the flip-flop count allows).
 - Surviving mutants: tile no. 13; engine no. 10 (the tile's port reset, which no engine port can show),
-  no. 15 and control no. 97. No better test was written for them in this revision.
+  no. 15 and control no. 97. Tile 13 and engine 97 change no port in any cycle, and engine 15 changes
+  only `m_axis_tdata` while `m_axis_tvalid` is low, so no case step can catch them
+  (`runs/mutant_survivors.rst`, traced by `make mutant-traces`).
 - The `lock_split` case of the reset-edge bench forces internal registers to stand in for path delays,
   so it runs on RTL only; the structure it guards is the core-run synchronizer of PLL control.
 - A ring or core reset asserted inside the setup window of a clock edge leaves that edge's transfer
