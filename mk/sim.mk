@@ -61,7 +61,7 @@ EDGE_RUNS := \
 
 VERILATOR_BENCH = $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4
 
-.PHONY: model-test cases sim-tile sim-engine sim-edges sim-tile-4state sim-engine-4state xcheck xcheck-fault sim mutant-traces
+.PHONY: model-test cases sim-tile sim-engine sim-edges sim-tile-4state sim-engine-4state xcheck xcheck-fault sim mutant-traces survivor-proofs
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
@@ -124,5 +124,9 @@ xcheck-fault:
 # the surviving mutants, each made by hand on a scratch copy and traced at the ports against the design
 mutant-traces:
 	$(PYTHON) tests/mutant_traces.py --out $(SIM_BUILD)/mutant_traces --verilator $(VERILATOR)
+
+# properties of the tile behind the same survivors, proved for all inputs, each with a fault that must fail
+survivor-proofs:
+	$(PYTHON) tests/survivor_proofs.py --out $(SIM_BUILD)/survivor_proofs
 
 sim: model-test sim-tile sim-engine sim-edges sim-tile-4state sim-engine-4state xcheck
