@@ -5,8 +5,9 @@ Sign-off's default draws on commit 569d117 (``signoff run signoff/LEVEL.toml --o
 design,bench,mutants,coverage -j 3``) leave tile no. 13 and engine no. 10, 15 and 97 (control). These
 are the changes that the record "Mutant survivors of release 2.0" lists as tile 14 and engine 9, 14 and
 98, under the numbers of this draw. Engine 10, the tile's port gate, is explained there. The other three
-were read again against the RTL and the RAM model, and each was made by hand in its one instance and
-traced at the ports against the design (``make mutant-traces``, below). None of them changes a transfer
+were read again against the RTL and the RAM model, each was made by hand in its one instance and
+traced at the ports against the design (``make mutant-traces``), and the steps of the arguments that
+hold for all inputs were proved on the tile (``make survivor-proofs``). None of them changes a transfer
 at any port, and two change no port in any cycle, so no case step can catch them. The RTL, the benches
 and the cases are unchanged.
 
@@ -197,6 +198,58 @@ No run of the design's lists resets tile 0 during an old-sum read, so engine 97 
 clears bit 38 of the macro's word, a change the reads see, failed 8 of the 12 tile runs and reported
 differences outside data with valid low in the same 8.
 
+Proofs
+------
+
+``tests/survivor_proofs.py`` (``make survivor-proofs``) copies ``rtl/`` to a scratch folder, brings the
+flags below out to the tile, and proves three assertions on the tile with SymbiYosys (``abc pdr``),
+checked on every edge out of reset from the first unit reset on, for any inputs and any macro output.
+The clock gates pass the clock in the proof, which changes only data registers, whose words come from
+the free macro outputs, and the writeback's store registers, which load only while their gate is open.
+The design's own assertions, which hold only from reset, are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Survivor, step
+     - Design
+     - With engine 97's lost reset
+   * - in ``MASK_CAPTURE``, the position wrapper that ``wp_bank_q`` selects has ``read_q`` set
+     - tile 13, item 1
+     - proved
+     - proved
+   * - where ``valid_q[1] & ~zero_q[1]`` loads ``position_q``, the wrapper that ``weight_bank_q``
+       selects has ``read_q`` set
+     - tile 13, item 2
+     - proved
+     - proved
+   * - in each accumulating write (``writing_q & write_accumulate_q``), ``old_q[0]`` holds a word that a
+       read of the current sequence took from the macro
+     - engine 97, item 4
+     - proved
+     - proved
+
+The third uses a shadow flag for each word of ``old_q``. It shifts with ``old_q`` on the gate's enable,
+takes 1 for a word loaded on ``read_data_q`` while the selected accumulator wrapper has ``read_q`` set,
+and is cleared for the other three words on the data edge of a sequence's first read. With the mutant,
+the extra shift after a reset edge loads a flag of 0, because the wrapper's ``read_q`` was reset. Two
+faults must fail, and both do: the position assertion with the other bank's flag, and a skip
+controller whose last step no longer waits for ``old_ready`` (counterexamples of 11 and 20 steps in the
+recorded run).
+
+.. code-block:: text
+
+   design: proved
+   mutant_97: proved
+   fault position: counterexample found
+   fault old_ready: counterexample found
+   SURVIVOR PROOFS PASS
+
+The whole target took 43 s (8 s for the design, 26 s with the mutant). Item 3 of tile 13, the reset
+load of the lanes, and the step from engine 97's item 4 to equal outputs rest on the argument and the
+traces alone.
+
 Sign-off
 --------
 
@@ -247,8 +300,8 @@ and coverage passed at both levels (coverage 4 of 4 items, lines and branches 10
 Open
 ----
 
-* Tile 13 and engine 97 are equivalent by the argument above. The traces support it in the runs that
-  were made, but no proof over all inputs was run.
+* Tile 13 and engine 97 are equivalent by the argument above. The proofs cover its main steps, but no
+  proof of equal outputs between the design and either mutant was run.
 * Engine 15 stays a survivor unless the interface defines ``m_axis_tdata`` while ``m_axis_tvalid`` is
   low.
 * The traces use the simulator's default start, without a random reset. Sign-off's own mutant runs

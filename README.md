@@ -39,7 +39,8 @@ Open items of release 2.0 (details in `runs/release_2.0.rst` and the records it 
 - Surviving mutants: tile no. 13; engine no. 10 (the tile's port reset, which no engine port can show),
   no. 15 and control no. 97. Tile 13 and engine 97 change no port in any cycle, and engine 15 changes
   only `m_axis_tdata` while `m_axis_tvalid` is low, so no case step can catch them
-  (`runs/mutant_survivors.rst`, traced by `make mutant-traces`).
+  (`runs/mutant_survivors.rst`, traced by `make mutant-traces`, with the main steps proved by `make
+  survivor-proofs`).
 - The `lock_split` case of the reset-edge bench forces internal registers to stand in for path delays,
   so it runs on RTL only; the structure it guards is the core-run synchronizer of PLL control.
 - A ring or core reset asserted inside the setup window of a clock edge leaves that edge's transfer
