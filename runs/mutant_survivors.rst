@@ -226,17 +226,18 @@ The design's own assertions, which hold only from reset, are left out.
      - proved
    * - in each accumulating write (``writing_q & write_accumulate_q``), ``old_q[0]`` holds a word that a
        read of the current sequence took from the macro
-     - engine 97, item 4
+     - engine 97, item 4, and engine 15, item 1
      - proved
      - proved
 
 The third uses a shadow flag for each word of ``old_q``. It shifts with ``old_q`` on the gate's enable,
 takes 1 for a word loaded on ``read_data_q`` while the selected accumulator wrapper has ``read_q`` set,
 and is cleared for the other three words on the data edge of a sequence's first read. With the mutant,
-the extra shift after a reset edge loads a flag of 0, because the wrapper's ``read_q`` was reset. Two
-faults must fail, and both do: the position assertion with the other bank's flag, and a skip
-controller whose last step no longer waits for ``old_ready`` (counterexamples of 11 and 20 steps in the
-recorded run).
+the extra shift after a reset edge loads a flag of 0, because the wrapper's ``read_q`` was reset. Engine
+15 leaves the shifts as they are, and a word loaded on ``read_data_q`` is the macro's word with it too,
+so the proof on the design covers its item 1. Two faults must fail, and both do: the position assertion
+with the other bank's flag, and a skip controller whose last step no longer waits for ``old_ready``
+(counterexamples of 11 and 20 steps in the recorded run).
 
 .. code-block:: text
 
