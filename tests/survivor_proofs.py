@@ -101,6 +101,47 @@ EDITS = [
     ]),
 ]
 
+# the lanes' proof keeps the clock gates, because their flag registers sit behind them
+LANE_EDITS = [
+    ("rtl/tile/lane.sv", [
+        ("  input  logic         zero,\n", "  input  logic         zero,\n  input  logic         operands_fresh,\n"),
+        ("  assign sum = sum_q;", """  assign sum = sum_q;
+
+  // a product is fresh when it and its operands were loaded out of reset
+  logic proof_started = 1'b0;
+  logic operand_fresh_q;
+  logic product_fresh_q;
+
+  always_ff @(posedge operand_clk) begin
+    operand_fresh_q <= rst_n & operands_fresh;
+  end
+
+  always_ff @(posedge product_clk) begin
+    product_fresh_q <= rst_n & operand_fresh_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) proof_started <= 1'b1;
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (proof_started && rst_n && accumulate && !product_zero_q) assert (product_fresh_q);
+  end"""),
+    ]),
+    ("rtl/tile/lane_array.sv", [
+        ("  logic [LANES*4-1:0] position_q;\n",
+         "  logic [LANES*4-1:0] position_q;\n  logic               step_fresh_q;\n  logic               block_fresh_q;\n"),
+        ("    position_q <= weight_bank_q ? position_rdata1[LANES*4-1:0] : position_rdata0[LANES*4-1:0];\n",
+         "    position_q <= weight_bank_q ? position_rdata1[LANES*4-1:0] : position_rdata0[LANES*4-1:0];\n"
+         "    step_fresh_q <= rst_n;\n"),
+        ("  for (genvar group = 0; group < GROUPS; group++) begin : g_block\n",
+         "  always_ff @(posedge block_clk) begin\n    block_fresh_q <= rst_n;\n  end\n\n"
+         "  for (genvar group = 0; group < GROUPS; group++) begin : g_block\n"),
+        ("      .zero         (zero_q[2]),\n",
+         "      .zero         (zero_q[2]),\n      .operands_fresh (step_fresh_q & block_fresh_q),\n"),
+    ]),
+]
+
 # the macros give any word in any cycle and the clock gates always pass the clock. Behind a gate sit
 # data registers, whose words come from the macros and are free here as well, and the writeback's store
 # registers, which load only while their gate is open
@@ -138,14 +179,16 @@ FAULTS = {
     "old_ready": ("rtl/tile/skip_controller.sv",
                   "assign writeback_ready = ~writeback_pending & (~accumulate_q | old_ready);",
                   "assign writeback_ready = ~writeback_pending;"),
+    "product_zero": ("rtl/tile/lane.sv", "    product_zero_q <= operand_zero_q;\n",
+                     "    product_zero_q <= 1'b0;\n"),
 }
 
 
-def prepare(source, mutant, fault):
+def prepare(source, lanes, mutant, fault):
     if os.path.exists(source):
         shutil.rmtree(source)
     shutil.copytree(os.path.join(ROOT, "rtl"), os.path.join(source, "rtl"))
-    edits = {path: list(pairs) for path, pairs in EDITS}
+    edits = {path: list(pairs) for path, pairs in (LANE_EDITS if lanes else EDITS)}
     for path, lines in OWN_ASSERTIONS.items():
         edits.setdefault(path, []).extend((line, "") for line in lines)
     for change in ([MUTANT_97] if mutant else []) + ([FAULTS[fault]] if fault else []):
@@ -160,18 +203,28 @@ def prepare(source, mutant, fault):
             text = text.replace(old, new)
         with open(full, "w") as handle:
             handle.write(text)
+    models = MODELS
+    if lanes:
+        models = models[models.index("module AO22x1"):]
+        shutil.copy(os.path.join(ROOT, "sim", "models", "icg_cell.sv"), os.path.join(source, "icg_cell.sv"))
     with open(os.path.join(source, "models.sv"), "w") as handle:
-        handle.write(MODELS)
+        handle.write(models)
 
 
-def job(folder, source):
-    names = ["src/models.sv"]
+def job(folder, source, lanes, fault):
+    names = ["src/models.sv"] + (["src/icg_cell.sv"] if lanes else [])
     for sub in ("rtl/common", "rtl/tile"):
         names += [f"src/{sub}/{name}" for name in sorted(os.listdir(os.path.join(source, sub)))
                   if name.endswith(".sv")]
-    text = ("[options]\nmode prove\n\n[engines]\nabc pdr\n\n[script]\n"
-            f"read_slang --top tile {' '.join(names)}\n"
-            "prep -top tile\nflatten\nasync2sync\ndffunmap\nsetundef -undriven -anyseq\n\n"
+    # the lanes' fault is searched for by bounded model checking, which finds its trace far sooner
+    if lanes:
+        mode = "mode bmc\ndepth 40\nmulticlock on\n\n[engines]\nsmtbmc yices\n" if fault else \
+            "mode prove\nmulticlock on\n\n[engines]\nabc pdr\n"
+        passes = "prep -top tile\nflatten\nsetundef -undriven -anyseq\n"
+    else:
+        mode = "mode prove\n\n[engines]\nabc pdr\n"
+        passes = "prep -top tile\nflatten\nasync2sync\ndffunmap\nsetundef -undriven -anyseq\n"
+    text = (f"[options]\n{mode}\n[script]\nread_slang --top tile {' '.join(names)}\n{passes}\n"
             "[files]\nsrc\n")
     path = os.path.join(folder, "proof.sby")
     with open(path, "w") as handle:
@@ -179,11 +232,11 @@ def job(folder, source):
     return path
 
 
-def prove(out, mutant, fault):
+def prove(out, lanes, mutant, fault):
     os.makedirs(out, exist_ok=True)
     source = os.path.join(out, "src")
-    prepare(source, mutant, fault)
-    path = job(out, source)
+    prepare(source, lanes, mutant, fault)
+    path = job(out, source, lanes, fault)
     result = subprocess.run(["sby", "-f", path], cwd=out, capture_output=True, text=True)
     with open(os.path.join(out, "sby.log"), "w") as handle:
         handle.write(result.stdout)
@@ -201,12 +254,12 @@ def main():
 
     # the proofs must hold on the design and with engine 97's lost reset, and each fault must fail
     failed = False
-    for name, mutant in (("design", False), ("mutant_97", True)):
-        proved = prove(os.path.join(out, name), mutant, None)
+    for name, lanes, mutant in (("design", False, False), ("mutant_97", False, True), ("lanes", True, False)):
+        proved = prove(os.path.join(out, name), lanes, mutant, None)
         print(f"{name}: {'proved' if proved else 'NOT PROVED'}")
         failed |= not proved
     for fault in FAULTS:
-        proved = prove(os.path.join(out, f"fault_{fault}"), False, fault)
+        proved = prove(os.path.join(out, f"fault_{fault}"), fault == "product_zero", False, fault)
         print(f"fault {fault}: {'proved, which it must not be' if proved else 'counterexample found'}")
         failed |= proved
     print("SURVIVOR PROOFS FAIL" if failed else "SURVIVOR PROOFS PASS")
