@@ -202,11 +202,13 @@ Proofs
 ------
 
 ``tests/survivor_proofs.py`` (``make survivor-proofs``) copies ``rtl/`` to a scratch folder, brings the
-flags below out to the tile, and proves three assertions on the tile with SymbiYosys (``abc pdr``),
-checked on every edge out of reset from the first unit reset on, for any inputs and any macro output.
-The clock gates pass the clock in the proof, which changes only data registers, whose words come from
-the free macro outputs, and the writeback's store registers, which load only while their gate is open.
-The design's own assertions, which hold only from reset, are left out.
+flags below out to the tile, and proves four assertions on the tile with SymbiYosys, checked on every
+edge out of reset from the first unit reset on, for any inputs and any macro output. The first three
+are proved by ``abc pdr`` with the clock gates passing the clock, which changes only data registers,
+whose words come from the free macro outputs, and the writeback's store registers, which load only
+while their gate is open. The lanes' assertion needs the gates, because its flag registers sit behind
+them, so it runs with the gate model and ``multiclock on``. The design's own assertions, which hold
+only from reset, are left out.
 
 .. list-table::
    :header-rows: 1
@@ -229,27 +231,34 @@ The design's own assertions, which hold only from reset, are left out.
      - engine 97, item 4, and engine 15, item 1
      - proved
      - proved
+   * - where a lane adds its product (``accumulate`` with ``product_zero_q`` low), the product and
+       the operand, position, weight and block registers behind it were loaded out of reset
+     - tile 13, item 3
+     - proved
+     - not run
 
 The third uses a shadow flag for each word of ``old_q``. It shifts with ``old_q`` on the gate's enable,
 takes 1 for a word loaded on ``read_data_q`` while the selected accumulator wrapper has ``read_q`` set,
 and is cleared for the other three words on the data edge of a sequence's first read. With the mutant,
 the extra shift after a reset edge loads a flag of 0, because the wrapper's ``read_q`` was reset. Engine
 15 leaves the shifts as they are, and a word loaded on ``read_data_q`` is the macro's word with it too,
-so the proof on the design covers its item 1. Two faults must fail, and both do: the position assertion
-with the other bank's flag, and a skip controller whose last step no longer waits for ``old_ready``
-(counterexamples of 11 and 20 steps in the recorded run).
+so the proof on the design covers its item 1. Three faults must fail, and all do: the position
+assertion with the other bank's flag, a skip controller whose last step no longer waits for
+``old_ready``, and a lane whose ``product_zero_q`` is held at 0 (counterexamples of 11, 16 and 27 steps
+in the recorded run, the last found by bounded model checking to depth 40).
 
 .. code-block:: text
 
    design: proved
    mutant_97: proved
+   lanes: proved
    fault position: counterexample found
    fault old_ready: counterexample found
+   fault product_zero: counterexample found
    SURVIVOR PROOFS PASS
 
-The whole target took 43 s (8 s for the design, 26 s with the mutant). Item 3 of tile 13, the reset
-load of the lanes, and the step from engine 97's item 4 to equal outputs rest on the argument and the
-traces alone.
+The whole target took 85 s. The step from engine 97's item 4 to equal outputs, and the passage of
+engine 15's invalid cycle to the port, rest on the argument and the traces alone.
 
 Sign-off
 --------
