@@ -69,24 +69,24 @@ survivor.
 Engine 15: the read flag of tile 1's accumulator bank 1
 -------------------------------------------------------
 
-With the mutant, ``read_q`` loads ``ce`` alone, so a write also sets it for one cycle. In that cycle ``rdata`` is the
-macro's output, which for a write is the word's contents before the write, and ``hold_q`` takes that
-word. ``rdata`` then differs from the design's from the cycle after the write up to the next read of
-the bank, whose ``read_q`` cycle sets both alike. The bank is written only by the writeback's stores
-(``tile_memory.sv:61``, ``writeback.sv:211`` and ``:212``). ``accumulator_rdata1`` has two loads in the
-tile.
+With the mutant, ``read_q`` loads ``ce`` alone, so a write also sets it for one cycle. In that cycle
+``rdata`` is the macro's output, which for a write is the word's contents before the write, and
+``hold_q`` takes that word. ``rdata`` then differs from the design's from the cycle after the write up
+to the next read of the bank, whose ``read_q`` cycle sets both alike. The bank is written only by the
+writeback's stores (``tile_memory.sv:61``, ``writeback.sv:211`` and ``:212``). ``accumulator_rdata1``
+has two loads in the tile.
 
 1. The writeback's ``old_q`` (``writeback.sv:162`` to ``:177``). For a read it loads at the end of the
    cycle in which ``read_data_q`` is high, which is that read's own ``read_q`` cycle, so it takes the
    macro's word in the design and the mutant alike. A read and a store never share a cycle, because
    ``store_q`` is high only while ``pending_q`` is set and a read issues only while it is clear
-   (``:65``). ``old_q`` also shifts in the four writes of an
-   accumulating vector, which is where the changed words enter. They reach ``old_q[0]``, the only word
-   that is added (``:179`` to ``:184``, used at ``:189`` and ``:199``), only after four more shifts.
-   The next accumulating vector makes those shifts with its four reads before its last step, because
-   the skip controller holds that step until ``old_ready`` (``skip_controller.sv:157`` and ``:158``),
-   which rises on the fourth read's data and falls at every last step (``writeback.sv:109`` to
-   ``:113``). The changed words are therefore never added.
+   (``:65``). ``old_q`` also shifts in the four writes of an accumulating vector, which is where the
+   changed words enter. They reach ``old_q[0]``, the only word that is added (``:179`` to ``:184``, used
+   at ``:189`` and ``:199``), only after four more shifts. The next accumulating vector makes those
+   shifts with its four reads before its last step, because the skip controller holds that step until
+   ``old_ready`` (``skip_controller.sv:157`` and ``:158``), which rises on the fourth read's data and
+   falls at every last step (``writeback.sv:109`` to ``:113``). The changed words are therefore never
+   added.
 2. The drain's ``response_data`` (``tile_drain.sv:110``). A data beat is valid only after the drain's
    own read (``data_valid_q``, ``:72`` to ``:78`` and ``:109``), and the drain owns the bank from
    ``HEADER`` until it returns to ``IDLE`` (``:62`` and ``:86``), while the bank's ``ce`` and ``we``
