@@ -78,6 +78,32 @@ Scan chains of the release's build (``make check-scan-engine``):
 
 Chains 1, 3, 4, 6, 7, 9 and 10 equal chain 0, and chains 5, 8 and 11 equal chain 2.
 
+Faults, release runs and hand-off
+---------------------------------
+
+On the release's build, after the whole run:
+
+* ``make -k checks-faults THREADS=4`` (06:20:35 to 06:27:07) and ``make -k checks-faults-speed
+  THREADS=4`` (to 06:28:55) exited 0: all 19 and all 5 checks failed on their bad inputs, as they must.
+* ``make handoff THREADS=4`` (06:20:35 to 06:37:35) exited 0: ``HANDOFF SDC PASS`` at both periods,
+  ``ENGINE VIEWS SS/TT/FF PASS`` (every compared port within 3 ps both ways), ``FLAT REPORT PASS`` at
+  both periods. ``make doc-images`` then drew the four pictures in ``doc/images``.
+* ``signoff run signoff/NAME.toml --release --out build/signoff_release/NAME`` for the four
+  configurations, the tiles' with ``-j 2`` (06:20:35 to 06:47:06), the engines' with ``-j 3`` (06:29:24
+  to 07:23:33), each with its ``record`` check against the ``runs/signoff.csv`` that the whole run wrote:
+
+  .. code-block:: text
+
+     SIGNOFF PASS tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+     SIGNOFF PASS tile_1200mhz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+     SIGNOFF PASS engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+     SIGNOFF PASS engine_1200mhz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+* CI, ``.ci/run`` with an empty ``HOME`` on a clean clone of commit cda49fb (this record's first
+  version and the release's sources), 06:47:10 to 06:59:20, exit status 0.
+
+The build folders were on a machine cache and are not kept.
+
 Figures
 -------
 
@@ -146,6 +172,6 @@ Setup and hold come from sign-off's reports, the flat, insertion, skew, gate and
 ``make checks`` and ``make checks-speed``. RTL and benches did not change, and coverage (100% of lines
 and branches at both levels), the mutant scores (tile 29 of 30 and 20 of 20, engine 28 of 30 and 19 of
 20), their survivors and lane utilization (97.76% engine, 98.23% tile) came out as in the build of
-e78d4e3. The 1.2 GHz flat setup margin fell from 28.8 to 13.8 ps with the tile's deeper tree, and the
+e78d4e3. The survivors are read against the RTL in the record "Mutant survivors of commit 569d117". The 1.2 GHz flat setup margin fell from 28.8 to 13.8 ps with the tile's deeper tree, and the
 tile's hold, now at an input port (``cmd_data[91]`` to its skid register, +6.1 ps at FF), from 9.5 to
 6.1 ps. No attempt was made in this revision to bring the tile's tree back to its former depth.
