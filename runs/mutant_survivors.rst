@@ -310,8 +310,14 @@ and coverage passed at both levels (coverage 4 of 4 items, lines and branches 10
 Open
 ----
 
-* Tile 13 and engine 97 are equivalent by the argument above. The proofs cover its main steps, but no
-  proof of equal outputs between the design and either mutant was run.
+* Tile 13 and engine 97 are equivalent by the argument above. The proofs cover its main steps, but
+  equal outputs of the design and either mutant are not proved. The equivalence checker was tried on
+  both at the tile, with the tile's synthesized netlist of commit 569d117 as the candidate and a copy of
+  the RTL with the mutant's edit of ``tests/mutant_traces.py`` as the reference, ``scan_en`` at 0 and
+  the job otherwise that of ``tools/equiv.sh``. With free registers (mode replace) both ended
+  inconclusive, exit status 2, because the checker found no relation between the registers and asked
+  for the reset. With both resets held for six ticks (mode reset) neither had a verdict after 30 minutes,
+  when the runs were stopped. Neither result counts as a proof.
 * Engine 15 stays a survivor unless the interface defines ``m_axis_tdata`` while ``m_axis_tvalid`` is
   low.
 * The traces use the simulator's default start, without a random reset. Sign-off's own mutant runs
