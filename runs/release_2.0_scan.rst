@@ -101,6 +101,8 @@ On the release's build, after the whole run:
 
 * CI, ``.ci/run`` with an empty ``HOME`` on a clean clone of commit cda49fb (this record's first
   version and the release's sources), 06:47:10 to 06:59:20, exit status 0.
+  Again on commit 31deae2, which adds the survivors' trace and proof targets and their record, 07:29:18
+  to 07:41:00, exit status 0.
 
 The build folders were on a machine cache and are not kept.
 

@@ -24,7 +24,8 @@ clone (48 min 14 s, exit status 0), gave SIGNOFF PASS for `tile`, `tile_1200mhz`
 `engine_1200mhz`, and every own check passed at both periods, the scan chain bound among them
 (`runs/release_2.0_scan.rst`). On that build the own checks' faults all failed on their bad inputs at
 both periods, `make handoff` passed its read-backs, and `signoff run --release` gave SIGNOFF PASS for
-the four configurations; CI passed on commit cda49fb, the record of that build.
+the four configurations; CI passed on commit cda49fb, the record of that build, and on 31deae2, which
+adds the targets of the survivors' traces and proofs.
 
 Release 1.4 stands on commit c0de9e2 and is rebuilt from it: `git checkout c0de9e2`, then `make
 signoff THREADS=10` from an empty `build/`; its metal-only change's patches are kept in `eco/`, which
