@@ -160,8 +160,9 @@ comes from a register, except the handshake outputs, which are also gated by the
 
 A transfer takes place on a rising clock edge where valid and ready are both high. A sender never
 withdraws valid or changes data before the transfer. ``s_axis`` takes one beat per cycle when nothing
-stalls, except that each tile that receives a packet spends one cycle on its header, so in a sustained
-stream every packet for tiles costs one cycle more. ``m_axis`` gives the beats of a packet one per cycle
+stalls, except that each tile that receives a packet spends one cycle on its header. A stream of packets
+can therefore take up to one cycle more than its beats for each packet with a non-empty ``tile_mask``,
+depending on the packets' lengths and masks. ``m_axis`` gives the beats of a packet one per cycle
 when nothing stalls. The tile's link delivers commands to the tile and responses to the spine at one
 beat per cycle when nothing stalls. Each unit behind a handshake port gates its side of the transfer with
 the port's reset, so it takes or gives a beat on exactly the edges on which the port shows a transfer.
